@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Write the expected results of a test case from its case.json.
+
+Reads <case>/case.json and writes, next to it, config.hex, sector.hex,
+expect_beats.hex, expect_hist.hex and expect_status.hex (hex, one value a
+line, no prefix, $readmemh-readable). See model/README.rst for the formats.
+"""
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import vber_model as model  # noqa: E402
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def load_case(case_dir):
+    with open(os.path.join(case_dir, "case.json")) as handle:
+        case = json.load(handle)
+    lanes = int(case.get("lanes", 4))
+    if not 2 <= lanes <= 5:
+        raise ValueError("lanes must be 2 to 5, not %d" % lanes)
+    registers = {name: int(value) for name, value in case.get("registers", {}).items()}
+    model.register_values(registers)
+    sector = case.get("sector", {})
+    return lanes, registers, sector
+
+
+def generate(case_dir):
+    lanes, registers, sector = load_case(case_dir)
+    values = model.register_values(registers)
+    config = model.Config.from_registers(registers)
+    config.check()
+
+    samples = model.make_sector(config.prbs_seed, config.sector_words,
+                                int(sector.get("seed", 1)),
+                                float(sector.get("channel_sigma", 0.0)),
+                                int(sector.get("gain", config.gain)))
+    beats = model.samples_to_beats(samples)
+    result = model.campaign(registers, beats, lanes)
+
+    config_lines = [len(model.CONFIG_REGISTERS)]
+    for name, offset, _ in model.CONFIG_REGISTERS:
+        config_lines += [offset, values[name]]
+    write_hex(os.path.join(case_dir, "config.hex"), config_lines, 8)
+    write_hex(os.path.join(case_dir, "sector.hex"), beats, 16)
+    write_hex(os.path.join(case_dir, "expect_beats.hex"), [len(result.beats)] + result.beats, 16)
+    write_hex(os.path.join(case_dir, "expect_hist.hex"), [int(v) for v in result.hist.ravel()], 8)
+    status_lines = [len(result.status)]
+    for offset in sorted(result.status):
+        status_lines += [offset, result.status[offset]]
+    write_hex(os.path.join(case_dir, "expect_status.hex"), status_lines, 8)
+    return result
+
+
+def summary(case_dir, result):
+    fit = result.fit
+    failing = sum(1 for beat in result.beats
+                  if model.tally_fields(beat)["bin"] >= result.config.fail_bin)
+    return ("%s: %d lanes, %d passes, %d beats, %d failing codewords, fit valid %d "
+            "steps %d slope %04x intercept %04x prediction %04x"
+            % (case_dir, result.lanes, len(result.passes), len(result.beats), failing,
+               fit.valid, fit.steps, fit.slope, fit.intercept, fit.prediction))
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Generate the expected results of test cases from their case.json.",
+        epilog="Output files, all hex with one value a line: config.hex (count P, then P "
+               "offset/value pairs of the configuration registers 0x014 to 0x07C), sector.hex "
+               "(2 x SECTOR_WORDS 64-bit sample beats), expect_beats.hex (count B, then B "
+               "64-bit tallies), expect_hist.hex (NUM_LANES x 256 32-bit entries, lane 0 "
+               "entry 0 first), expect_status.hex (count S, then S offset/value pairs of "
+               "core registers).")
+    parser.add_argument("cases", nargs="+", help="case directories holding case.json")
+    args = parser.parse_args()
+    for case_dir in args.cases:
+        result = generate(case_dir)
+        print(summary(case_dir, result))
+
+
+if __name__ == "__main__":
+    main()
