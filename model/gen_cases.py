@@ -32,7 +32,19 @@ def load_case(case_dir):
     return lanes, registers, sector
 
 
-def generate(case_dir):
+class TraceWriter:
+    def __init__(self, folder):
+        self.folder = folder
+        os.makedirs(folder, exist_ok=True)
+
+    def __call__(self, pass_number, lane, step, states, samples, z, reference, bits, rels):
+        words = [int(s) | ((int(y) & 0xFF) << 32) | ((int(v) & 0xFF) << 40) | (int(r) << 48)
+                 | (int(b) << 49) | (int(q) << 50)
+                 for s, y, v, r, b, q in zip(states, samples, z, reference, bits, rels)]
+        write_hex(os.path.join(self.folder, "trace_p%d_l%d.hex" % (pass_number, lane)), words, 14)
+
+
+def generate(case_dir, trace_dir=None):
     lanes, registers, sector = load_case(case_dir)
     values = model.register_values(registers)
     config = model.Config.from_registers(registers)
@@ -43,7 +55,8 @@ def generate(case_dir):
                                 float(sector.get("channel_sigma", 0.0)),
                                 int(sector.get("gain", config.gain)))
     beats = model.samples_to_beats(samples)
-    result = model.campaign(registers, beats, lanes)
+    trace = TraceWriter(trace_dir) if trace_dir else None
+    result = model.campaign(registers, beats, lanes, trace=trace)
 
     config_lines = [len(model.CONFIG_REGISTERS)]
     for name, offset, _ in model.CONFIG_REGISTERS:
@@ -79,9 +92,16 @@ def main():
                "entry 0 first), expect_status.hex (count S, then S offset/value pairs of "
                "core registers).")
     parser.add_argument("cases", nargs="+", help="case directories holding case.json")
+    parser.add_argument("--trace", metavar="DIR",
+                        help="also write trace_p<pass>_l<lane>.hex of every active lane and pass "
+                             "into DIR (one case only), one 56-bit line a sample: noise state "
+                             "[31:0], sample [39:32], noisy sample [47:40], reference [48], "
+                             "decided bit [49], reliability [55:50]")
     args = parser.parse_args()
+    if args.trace and len(args.cases) > 1:
+        parser.error("--trace takes one case")
     for case_dir in args.cases:
-        result = generate(case_dir)
+        result = generate(case_dir, args.trace)
         print(summary(case_dir, result))
 
 

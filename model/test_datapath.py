@@ -153,9 +153,10 @@ class SymbolCountTest(unittest.TestCase):
         self.assertEqual(model.error_bin(40, 1), 15)
 
     def test_tally_format(self):
-        beat = model.tally(3, 14, 4097, 255, 15, 0x1234, 0x0ABC)
-        self.assertEqual(beat, 0x3E0010FF_F48D0ABC)
-        self.assertEqual(model.tally_fields(beat), {"lane": 3, "step": 14, "pass": 1, "codeword": 255,
+        # the pass number is sent modulo 4096
+        beat = model.tally(3, 14, 0x1ABC, 255, 15, 0x1234, 0x0ABC)
+        self.assertEqual(beat, 0x3EABC0FF_F48D0ABC)
+        self.assertEqual(model.tally_fields(beat), {"lane": 3, "step": 14, "pass": 0xABC, "codeword": 255,
                                                     "bin": 15, "errors": 0x1234, "weak": 0x0ABC})
 
     def test_histogram_saturation(self):

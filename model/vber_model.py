@@ -467,8 +467,12 @@ class CampaignResult:
     status: dict
 
 
-def campaign(registers, sector_beats=None, lanes=4, samples=None, max_total_passes=100000):
-    """Run one campaign on a captured sector, given as its 64-bit beats or as samples."""
+def campaign(registers, sector_beats=None, lanes=4, samples=None, trace=None, max_total_passes=100000):
+    """Run one campaign on a captured sector, given as its 64-bit beats or as samples.
+
+    trace, if given, is called for every active lane after each pass as
+    trace(pass_number, lane, step, noise_states, samples, z, reference, bits, rels).
+    """
     config = Config.from_registers(registers)
     config.check()
     n = config.samples
@@ -497,18 +501,24 @@ def campaign(registers, sector_beats=None, lanes=4, samples=None, max_total_pass
 
         # noise runs in every lane, active or not
         noisy = []
+        lane_states = {}
         for lane in range(lanes):
             states, noise_state[lane] = xorshift_run(noise_state[lane], n)
             if active[lane]:
                 amp = config.noise_amp[steps[lane]]
                 noisy.append(add_noise(samples, noise_from_states(states, amp)))
+                lane_states[lane] = states
         active_lanes = [lane for lane in range(lanes) if active[lane]]
-        bits, rels = sova_lanes(np.stack(noisy, axis=1), config.gain)
+        z = np.stack(noisy, axis=1)
+        bits, rels = sova_lanes(z, config.gain)
 
         counts = {}
         for column, lane in enumerate(active_lanes):
             counts[lane] = symbol_count(bits[:, column], rels[:, column], reference,
                                         config.cw_symbols, config.weak_threshold)
+            if trace:
+                trace(pass_number, lane, steps[lane], lane_states[lane], samples, z[:, column],
+                      reference, bits[:, column], rels[:, column])
         codewords = n // 10 // config.cw_symbols
         failures = [0] * lanes
         for codeword in range(codewords):
