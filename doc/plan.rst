@@ -1,0 +1,355 @@
+Selenga-VBER specification
+==========================
+
+Selenga-VBER measures how close a disk read channel is to sector failure. A sector of equalized
+read-back samples is captured once into on-chip SRAM and replayed many times through parallel
+detector lanes. Each lane adds noise of its own step to every sample, detects the bits with an
+8-state soft-output Viterbi detector, and counts 10-bit symbol errors in each codeword against the
+PRBS-31 pattern that was written. The error count of every codeword goes into the lane's histogram
+of noise step by error count. When every lane has run its steps, a shared extrapolator fits log2 of
+the failure probability against the noise step and reports the failure rate at a target step.
+
+The block is one flat hard macro, ``vber``, on ASAP7. The ports, registers and the outcome of
+colliding requests are specified in :doc:`interface`. This document specifies the function
+bit-exactly, and derives the clocking, floorplan and power plan. The reference model in
+``model/`` follows it bit for bit.
+
+Parameters and sizes
+--------------------
+
+================  =========  ==========================================================
+Parameter         Value      Meaning
+================  =========  ==========================================================
+NUM_LANES         4          detector lanes, 2 to 5 accepted (set from the first synthesis)
+Sample SRAMs      10         fakeram_256x128, 2,560 words of 16 samples (40,960 samples)
+Histogram SRAMs   NUM_LANES  fakeram7_256x32, 16 steps by 16 bins of 32-bit counts
+================  =========  ==========================================================
+
+The run-time settings (sector length, codeword length, policy, detector gain, noise table, seeds)
+are registers, listed in :doc:`interface`. The core takes a shadow copy of all of them when it
+accepts a command, so they are constant during a capture or a campaign.
+
+Clocks, resets and modes
+------------------------
+
+=========  ================  ============================  =============================
+Clock      Period (func)     Uncertainty setup / hold      Loads
+=========  ================  ============================  =============================
+core_clk   740.7 ps          22 / 8 ps                     buffer, lanes, control,
+                                                           extrapolator, result port,
+                                                           core side of the crossings
+fab_clk    2.5 ns            60 / 8 ps                     AHB slave, registers,
+                                                           fabric side of the crossings
+=========  ================  ============================  =============================
+
+The clocks are asynchronous. In shift mode both run at 10 ns with 60 ps of setup and 8 ps of hold
+uncertainty. Timing uses the SS (0.63 V, 100 C), TT and FF corners with 5% derates on cells and
+nets, and 10% on the SRAM instances, whose only view is typical.
+
+core_rst_n and fab_rst_n are asynchronous, active low. Each enters a reset synchronizer of its own
+domain (vber_reset_sync). Two DFFASRHQNx1 flops assert the reset at once and release it on the
+clock, and two ordinary flops follow them. Every synchronous reset and every clock-gate enable is
+driven from the second ordinary flop. The extra pair keeps the asynchronous assertion away from the
+thousands of flops and gate enables that the reset reaches, so that all of them see it assert on
+the same clock edge. The four asynchronous flops are the only ones off the scan chains.
+
+The modes are ``func`` (scan_en held at 0) and ``shift`` (scan_en held at 1, both resets inactive).
+
+Data flow
+---------
+
+A capture command takes ``2 x SECTOR_WORDS`` beats from the sample stream. Beat 2w is bits 63:0 and
+beat 2w+1 is bits 127:64 of word w. Sample i of word w (i = 0 to 15) is bits 8i+7:8i, and is
+sample 16w+i of the sector. Word w is kept at address w mod 256 of sample SRAM w div 256. Samples
+are 8-bit two's complement.
+
+A campaign command clears every histogram, seeds the noise generators, and runs passes. Each pass
+replays the N = 16 x SECTOR_WORDS samples in order through the broadcast pipeline to every lane.
+At each pass end, campaign control decides each lane's next step. When every lane is done, the
+extrapolator runs and the campaign ends.
+
+Reference pattern
+~~~~~~~~~~~~~~~~~
+
+The written pattern is PRBS-31 (x^31 + x^28 + 1). At every pass start the generator state
+r[30:0] is loaded with PRBS_SEED, or with all ones when PRBS_SEED is 0. Bit k of the sector is
+produced as ``b = r[30] ^ r[27]``, after which ``r = {r[29:0], b}``. Bit k is the reference for
+sample k.
+
+Noise injector
+~~~~~~~~~~~~~~
+
+Each lane has a 32-bit xorshift generator. At campaign start lane l is seeded with
+``NOISE_SEED ^ (0x9E3779B9 * (l + 1) mod 2^32)``, or with 1 where that gives 0. For every valid
+sample that reaches the lane, whether or not the lane is active, the state steps once::
+
+    x = x ^ (x << 13)
+    x = x ^ (x >> 17)
+    x = x ^ (x << 5)          (all modulo 2^32, logical shifts)
+
+The new state gives the noise of that sample. Its four bytes, each read as a signed 8-bit value,
+are summed to u (-512 to 508). With the amplitude A = NOISE_AMP[step] (8 bits, unsigned) of the
+lane's current step, the noise is ``n = floor(u x A / 512)`` and the noisy sample is
+``z = clamp(y + n, -128, 127)``. The generator state runs on across passes and is only reloaded
+at campaign start.
+
+Detector
+~~~~~~~~
+
+The detector is an 8-state soft-output Viterbi detector for the EPR4 target 1 + D - D^2 - D^3.
+The state after bit k is ``s = 4 b(k) + 2 b(k-1) + b(k-2)``. The branch from state
+p = 4 b(k-1) + 2 b(k-2) + b(k-3) with input bit b(k) enters state s = 4 b(k) + (p >> 1), and has the
+ideal value ``e = G x v`` where ``v = x(k) + x(k-1) - x(k-2) - x(k-3)``, x = 2b - 1, and G is the
+6-bit unsigned GAIN. The predecessors of state s are ``p_j = ((s & 3) << 1) | j`` for j = 0, 1.
+
+Branch metric, for noisy sample z::
+
+    bm = floor((e x e - 2 x z x e) / 16)
+
+Path metrics are 16-bit, modulo 2^16. For each state s at step k, the two candidates are
+``m_j = (PM[p_j] + bm(p_j -> s)) mod 2^16``. With ``t = m_1 - m_0`` read as a signed 16-bit value,
+the decision is d = 1 if t < 0 and d = 0 otherwise, the new metric is m_d, and the reliability of
+the decision is ``rho = min(|t| >> 4, 63)``. Add-compare-select is a single-cycle loop.
+
+Each state keeps a 32-entry survivor row of bits and a 32-entry reliability row of 6-bit values,
+entry 0 being the newest (register exchange). With w = p_d the winner and c = p_(1-d) the other
+predecessor, the rows of state s become::
+
+    surv'[s][0] = b(k) = s >> 2              rel'[s][0] = 63
+    surv'[s][i] = surv[w][i-1]               for i = 1 to 31
+    rel'[s][i]  = min(rel[w][i-1], rho)      if surv[w][i-1] != surv[c][i-1]
+                = rel[w][i-1]                otherwise
+
+This is the Hagenauer update. At pass start every path metric is 0, every survivor entry 0 and
+every reliability 63.
+
+The best state at step k is found by a fixed tree over the updated metrics. Pairs (0,1), (2,3),
+(4,5), (6,7) are compared, then the winners of (0,1) with (2,3) and of (4,5) with (6,7), then the two
+remaining. In every comparison the right-hand state wins only if its metric minus the left-hand
+metric, read as a signed 16-bit value, is negative.
+
+After step k (k >= 31), the detector emits bit k-31 and its reliability, taken from entry 31 of
+the best state's rows. After the last step (k = N-1), it emits bits N-31 to N-1 from entries 30
+down to 0 of the best state's rows at that step. Each pass thus gives exactly N decided bits in
+order, each with a 6-bit reliability.
+
+Symbol counter
+~~~~~~~~~~~~~~
+
+Decided bits 10j to 10j+9 form symbol j, and the reference bits of the same positions form its
+reference. A symbol is in error if any of its bits differs from the reference. It is weak if the
+least reliability of its ten bits is below WEAK_THRESHOLD. Symbols cj to cj+CW_SYMBOLS-1 form
+codeword c. N must be a multiple of 10 and N/10 a multiple of CW_SYMBOLS, with CW_SYMBOLS at
+least 16 (see :doc:`interface` for what happens otherwise).
+
+At each codeword end the lane computes ``bin = min(errors >> BIN_SHIFT, 15)``. If the lane is
+active, it adds one, saturating at 2^32 - 1, to histogram entry ``16 x step + bin``, places a tally
+in its tally register for the result port, and counts the codeword as failing when
+bin >= FAIL_BIN. An inactive lane does none of these.
+
+Tally
+~~~~~
+
+=========  =====  ==========================================================
+Bits       Width  Field
+=========  =====  ==========================================================
+63:60      4      lane
+59:56      4      step
+55:44      12     pass number in the campaign, from 0, modulo 4096
+43:32      12     codeword number in the pass, from 0
+31:28      4      bin
+27:14      14     symbol errors in the codeword
+13:0       14     weak symbols in the codeword
+=========  =====  ==========================================================
+
+Campaign control
+~~~~~~~~~~~~~~~~
+
+At campaign start lane l takes step START_STEP + l, counted in 5 bits, with zero passes and zero
+failures at that step. A lane whose step exceeds LAST_STEP is done, and a lane that is not done is
+active. At every pass end each active lane adds one to its passes and its failing codewords of the
+pass to its failures. If then its failures are at least TARGET_FAILS or its passes at least
+MAX_PASSES (0 acts as 1), the lane moves to step + STEP_STRIDE (0 acts as 16) with its counts
+cleared, and is done if that exceeds LAST_STEP. A new pass starts as long as one lane is active.
+When none is, the extrapolator runs, and the campaign ends when it has finished. A campaign whose
+lanes are all done at the start runs no pass, and the extrapolator reads the cleared histograms.
+The step field of a lane's state shows the low four bits of the 5-bit step.
+
+Tail extrapolator
+~~~~~~~~~~~~~~~~~
+
+The extrapolator works in lf16, the bfloat16 layout: sign in bit 15, an 8-bit exponent e with bias
+127, and a 7-bit fraction f. A value with e = 0 is zero, whatever its other bits. There are no
+subnormals, infinities or NaN. The largest magnitude is 0x7FFF. Every zero result is 0x0000.
+The operations are:
+
+``int(k)``
+   A signed integer converted by truncation toward zero.
+``add(x, y)``
+   The exact sum, truncated toward zero to lf16. A magnitude of 2^129 or more saturates to 0x7FFF
+   with the sum's sign, and a magnitude below 2^-126 gives zero.
+``mul(x, y)``
+   L-Mul, following the L-Mul reference document (section on the computation method). With either
+   operand zero the result is zero. Otherwise the sign is the XOR of the signs and
+   ``m = x[14:0] + y[14:0] - 0x3F80 + 0x0008``, the last term being the correction 2^-l(m) with
+   l(7) = 4. If m < 0x0080 the result is zero, and if m > 0x7FFF it saturates to 0x7FFF.
+``div(x, y)``
+   With x zero the result is zero, and with y zero it saturates to 0x7FFF with the XOR of the
+   signs. Otherwise ``m = x[14:0] - y[14:0] + 0x3F80 - 0x0008``, with the same underflow and
+   saturation as mul.
+``log2(x)``
+   For x > 0 the fixed-point value (e - 127) + f/128, truncated toward zero to lf16.
+
+For each step s, N_s is the sum of all bins and all lanes of histogram entries of step s, and F_s
+the sum of those with bin >= FAIL_BIN, both as exact integers. A step is usable if
+N_s >= MIN_CODEWORDS and F_s >= 1. The usable steps, in ascending order, form U with n members.
+With fewer than two, the fit is not valid and the slope, intercept and prediction are 0.
+
+Otherwise, with r the first usable step and T = TARGET_STEP::
+
+    y_s  = add(log2(int(F_s)), -log2(int(N_s)))        for each s in U
+    d_s  = add(y_s, -y_r)
+    Sx   = sum of s over U        D = n x (sum of s^2 over U) - Sx^2        c_s = n x s - Sx
+    num  = 0, then num = add(num, mul(int(c_s), d_s)) for s in U ascending
+    sd   = 0, then sd = add(sd, d_s) for s in U ascending
+    b    = div(num, int(D))
+    pred = add(y_r, div(add(sd, mul(b, int(n x T - Sx))), int(n)))
+    a    = add(y_r, div(add(sd, mul(b, int(-Sx))), int(n)))
+
+The negation -x flips bit 15 of a non-zero value, and the negation of any zero is 0x0000.
+A saturated mul gives magnitude 0x7FFF with the XOR of the signs, as div does. log2 ignores the
+sign bit and gives 0x0000 for a zero operand, and int saturates as add does. None of these arises
+inside the fit. FIT_STEPS reports n also when the fit is not valid. Sx, D, c_s and n x T - Sx are exact integers.
+Subtracting y_r keeps the sum of weighted logs near zero, so the nearly equal products of the
+textbook formula never meet in lf16. The slope is b, the intercept a, the prediction pred
+(log2 of the failure probability at T), and n is reported with them.
+
+Stall
+-----
+
+A beat that is offered and not taken is registered at the result port as ``stall_q``
+(res_valid and not res_ready, registered). In the cycle after a refused beat, every lane, the
+broadcast pipeline, the buffer read and campaign control hold their state. Capture, histogram
+clears, the extrapolator, the crossings and register reads are never held.
+
+The output register loads a tally only while res_valid is low, which also implies that stall_q is
+low, and the lane releases its tally register in the same cycle. A beat therefore never changes
+under a refused valid, no tally is sent twice, and res_ready has no path to the lanes. The lanes
+end their codewords together, so the tallies of one codeword end leave in ascending lane order,
+two cycles apart at most when unstalled.
+
+Events from free-running logic to held logic (a command, an abort, a fabric reset, the end of a
+clear or of the extrapolator) are kept in a free-running flop until campaign control takes them in
+an enabled cycle. Strobes from held logic to free-running logic are qualified with the enable.
+Every state that feeds the histograms and the tallies is held alike, so a campaign with random
+backpressure gives the same histograms and the same beat stream as one without, bit for bit.
+
+The hold uses one level of clock gating. Each register bank's gate is enabled by
+reset or (its own enable and not stall_q), so the synchronous reset always sees clock edges. The
+sample SRAMs' clock is gated by their accesses alone (capture writes and replay reads that are not
+held), and each histogram SRAM's by its accesses (lane updates that are not held, clears,
+extrapolator and register reads). The kit's SRAM model drives unknown read data after an edge with
+ce_in low, so read data is used only in the cycle after a read.
+
+Replay turnaround
+-----------------
+
+The turnaround runs from the cycle in which the last sample of a pass is in the buffer's word
+register to the cycle in which the first sample of the next pass is in the lane input registers,
+and is at most 72 cycles. The first word of the sector is read again during the pass, so the next
+pass waits only for the last codeword's histogram update and the step decisions.
+
+=====================================================  ======
+Step                                                   Cycles
+=====================================================  ======
+broadcast root and lane input register                 2
+noise injector                                         3
+branch metrics                                         2
+add-compare-select and register exchange               2
+best-state selection                                   2
+flush of bits N-31 to N-1, one bit a cycle             31
+symbol compare and codeword count                      2
+histogram read, data, add and write                    4
+next-step decision                                     2
+word register to broadcast root to lane input          2
+total (planned, the status register gives the real)    52
+=====================================================  ======
+
+Status registers give PASS_CYCLES (enabled cycles between the first samples of two passes in the
+word register) and TURNAROUND_CYCLES, so PASS_CYCLES = N + TURNAROUND_CYCLES - 3. Both count only
+cycles in which control is not held, so they are the same with and without backpressure. The
+testbench measures the pass length at the result port, as the cycles between the tallies of one
+codeword in two unstalled passes, and checks both registers against it. The limits are 41,032 and
+72 cycles.
+
+Crossings
+---------
+
+Commands (capture, campaign, abort) cross as toggles through two-flop synchronizers. The command
+code and every configuration register are held constant by the fabric side while a command is
+outstanding, and the core loads its shadow copy on the synchronized edge of the command toggle.
+When the work of a command has ended, the core sets its done toggle equal to that command's
+toggle. The fabric side is busy exactly while the two toggles differ, so busy cannot clear before
+the core has seen the command.
+
+Multi-bit status, counters and histogram reads cross by request and acknowledge. The fabric side
+toggles a request with the word address held, the core reads the value into a holding register and
+toggles its acknowledge, and the fabric side takes the held data on the synchronized edge.
+
+Each side also sees the other's reset as a level. The level from each reset synchronizer is
+stretched by the sending side to at least eight cycles of its own clock, so that the other side's
+synchronizer cannot miss a short reset. While the other side is in reset, and for two cycles after,
+a receiver takes its reference value from its synchronizer, so the toggle that a reset clears never
+looks like a command or an acknowledge. Every crossing therefore survives a reset of either side
+alone.
+
+A core reset alone returns the buffer, lanes, control, extrapolator and result port to idle,
+ends an outstanding command, and leaves the registers as they are. A fabric reset alone returns the
+registers to their defaults and aborts a capture or campaign, which the core ends at a beat
+boundary of both streams. The details seen at the ports are in :doc:`interface`.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long side east-west, at 62% starting utilization, counting standard
+cells after scan insertion and the macros over the core area. The sizes are derived in the
+floorplan section of the run records from the first synthesis.
+
+The ten sample SRAMs stand in one row along the south core edge, in five facing pairs (MY then R0)
+so that each pair shares one pin channel. A west strip keeps the southwest corner free for the
+clock entry. Strips and channels are either at least 14 um wide, so that their rows get taps, or
+covered by hard placement blockages. Capture enters from the west edge above the row. Read data is
+gathered on two half buses that meet at the broadcast root, in the middle of the band north of the
+row, beside the buffer read control and campaign control.
+
+The lanes fill the north band from the west edge, each in a guide region with its histogram SRAM,
+so that the broadcast reaches at most about 115 um each way. The result port and stall_q sit on
+the north edge above the middle of the lanes. The registers, crossings and extrapolator fill the
+east end under the AHB pins.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner. The insertion delay at SS is at most 380 ps from the
+clock pin, split as at most 170 ps for the trunk and at most 170 ps from a tap through the bank
+gate to a flop, leaving 40 ps. Skew over core_clk's sinks is at most 60 ps, and port registers lie
+within 30 ps of the mean arrival. The SRAM clock pins are hung on the register tree.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid is M1 rails with M8 (horizontal) and M9 (vertical) straps,
+joined by via stacks, and via stacks drop from M8 to the SRAMs' M4 stripes. The SoC continues the
+block's straps at its edges, so the drop analysis feeds each rail only at the ends of the M9 straps
+on the north and south edges and of the M8 straps on the east and west edges. Static drop is at
+most 3% of each rail (21 mV at TT), taking 3 mW for each sample SRAM and 1 mW for each histogram
+SRAM as estimates.
+
+Scan
+----
+
+Every flop but the four asynchronous reset flops is a scan flop (SDFHx1, whose QN output inverts
+the chain). There are 16 chains of at most 1,500 flops, stitched by location after the first
+global placement, with fab_clk flops on chains of their own, so no chain crosses domains. No chain
+ends on a synchronizer's first stage. Clock gates are ICGx1 or stronger with their test enable on
+scan_en, which has a buffer tree.
