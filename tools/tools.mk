@@ -1,0 +1,19 @@
+# command lines of the four tools; the top Makefile holds everything else
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+
+SYNTH_THREADS := 8
+SYNTH_EFFORT := medium
+PNR_THREADS := 8
+
+# synthesis: tools/synth.tcl reads its files and settings from the environment
+synth_command = $(GATESYN) tools/synth.tcl
+
+# the router runs the flow's OpenROAD scripts
+pnr_command = $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit
+
+# the simulator, for the project's own netlist runs
+sim_command = $(POPPY) sim
