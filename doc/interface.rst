@@ -83,8 +83,14 @@ AHB-Lite slave
 Only single 32-bit transfers (HSIZE 2) on word-aligned addresses are accepted. Any other size or
 an unaligned address gets an ERROR response. ahb_hburst and ahb_hprot are ignored. An ERROR
 response takes two cycles, the first with ahb_hreadyout low, as AHB-Lite requires. A transfer on a
-fabric register completes with no wait state. A read of a core register or the histogram window
-inserts wait states until the value has crossed, typically eight to twelve fab_clk cycles.
+fabric register completes with no wait state, except a COMMAND write, which takes one because its
+checks depend on the write data. A read of a core register inserts four to five wait states, and a
+histogram read six, while the value crosses. A read made within about twelve cycles after a
+fabric reset waits until the crossing has settled, up to eighteen cycles.
+
+The slave expects ahb_hready high while HRESETn is low, as the interconnect's default slave gives.
+Its data-phase flag, like its address-phase registers, has no reset and takes its value from the
+bus in the first cycle of reset.
 
 Registers
 ---------
@@ -160,7 +166,10 @@ Commands and busy
 ~~~~~~~~~~~~~~~~~
 
 A COMMAND write with capture or campaign sets busy in the same cycle that the write completes, so
-a STATUS read in the next cycle shows it. Busy stays set until the core has ended the work, and is
+a STATUS read in the next cycle shows it. The core takes one command at a time. After a fabric
+reset alone, a new command is accepted and waits, with busy set, until the aborted one has ended.
+A core_rst_n pulse shorter than about three fab_clk cycles may end before STATUS[1] is set. A
+command accepted in that window is ended by the reset, busy clears and no interrupt is raised. Busy stays set until the core has ended the work, and is
 cleared by the core's acknowledge of that command or by a core reset. On the end of a campaign
 IRQ_STATUS[0] is set, and on the end of a capture IRQ_STATUS[1]. An aborted command sets its bit
 too, and CORE_STATUS[1] tells the two apart. irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
