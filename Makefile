@@ -1,0 +1,110 @@
+# Selenga-VBER block flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+FLOW := build/flow
+STAMPS := $(FLOW)/stamps
+SIGNOFF_CONFIG := signoff/vber.toml
+
+# RTL files in the order that design.json gives, else the package first
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+  echo rtl/vber_pkg.sv $(filter-out rtl/vber_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# A stamp holds the checksum of a stage's inputs and is rewritten only when that changes,
+# so a stage is redone when its inputs' content changes, not their dates.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+	  if [ "$$sum" != "$$(cat $(1) 2>/dev/null)" ]; then echo "$$sum" > $(1); fi
+endef
+
+.PHONY: all synth floorplan pdn place early check-floorplan check-floorplan-bad image model bench clean FORCE
+all: place check-floorplan
+
+# synthesis
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS))
+
+$(FLOW)/synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(FLOW)
+	env TOP=vber RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_REPORT=$(FLOW)/synth_cells.rpt SYNTH_NETLIST=$@ \
+	  $(synth_command) > $(FLOW)/synth.log 2>&1 || { tail -20 $(FLOW)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(FLOW)/synth.log
+
+synth: $(FLOW)/synth.v
+
+# layout stages: each reads the one before and writes its .odb and DEF
+FLOW_COMMON := flow/setup.tcl constraints/func.sdc tools/tools.mk
+
+define layout_stage
+$(STAMPS)/$(1).sum: FORCE
+	$$(call stamp,$$@,flow/$(1).tcl $(2) $(FLOW_COMMON))
+
+$(FLOW)/$(1).odb: $(STAMPS)/$(1).sum
+	env FLOW_RESULTS=$(FLOW) SYNTH_NETLIST=$(FLOW)/synth.v \
+	  $$(pnr_command) -log $(FLOW)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(FLOW)/$(1).log; exit 1; }
+
+$(1): $(FLOW)/$(1).odb
+endef
+
+$(STAMPS)/floorplan.sum $(STAMPS)/pdn.sum $(STAMPS)/place.sum: | $(FLOW)/synth.v
+$(eval $(call layout_stage,floorplan,$(FLOW)/synth.v flow/scan.tcl))
+$(STAMPS)/pdn.sum: | $(FLOW)/floorplan.odb
+$(eval $(call layout_stage,pdn,$(FLOW)/floorplan.odb))
+$(STAMPS)/place.sum: | $(FLOW)/pdn.odb
+$(eval $(call layout_stage,place,$(FLOW)/pdn.odb flow/scan.tcl))
+
+# sign-off of constraints and taps on the placed design
+early: $(FLOW)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def
+
+# the project's floorplan and scan targets, on the floorplan and on the placed design
+CHECK_FLOORPLAN = env FLOW_RESULTS=$(FLOW) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW)/place.odb
+	CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) | tee $(FLOW)/check_floorplan.log
+	CHECK_STAGE=place $(CHECK_FLOORPLAN) | tee -a $(FLOW)/check_floorplan.log
+	@! grep -q "^FAIL" $(FLOW)/check_floorplan.log
+
+# the check must fail on a sample SRAM turned R180
+check-floorplan-bad: $(FLOW)/place.odb
+	@if CHECK_STAGE=place CHECK_CASE=tests/cases/floorplan_r180.tcl $(CHECK_FLOORPLAN) \
+	    > $(FLOW)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan passed a macro turned R180"; exit 1; \
+	fi
+	@grep "^FAIL macro_orientation" $(FLOW)/check_floorplan_bad.log
+	@echo "check-floorplan caught the bad case"
+
+# layout picture for the run records, drawn fine and then reduced
+image: $(FLOW)/place.odb
+	env QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW) IMAGE_RESOLUTION=0.1 \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW)/image.log 2>&1
+	convert $(FLOW)/place.png -resize 1100x -colors 64 PNG8:runs/vber_placed.png
+
+# protocol models, outside CI
+model:
+	@mkdir -p build/model
+	@for spec in model/*.m; do \
+	  name=$$(basename $$spec .m); \
+	  rumur --output build/model/$$name.c $$spec && \
+	  cc -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread && \
+	  timeout 300 build/model/$$name || exit 1; \
+	done
+
+# the testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench
+
+clean:
+	rm -rf $(FLOW) build/model build/signoff

@@ -1,0 +1,54 @@
+# libraries, design and constraints, read by every stage
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set results $::env(FLOW_RESULTS)
+set sdc_file constraints/func.sdc
+
+set vt_tags {L SL R}
+set vt_names {LVT SLVT RVT}
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach tag $vt_tags {
+  read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $lef_dir/$master.lef
+}
+
+foreach name $vt_names {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${name}_SS_nldm_*.lib*]
+  }
+}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+if {[info exists flow_input]} {
+  read_db $results/$flow_input.odb
+} else {
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design vber
+}
+read_sdc $sdc_file
+
+# wire parasitics
+source $platform_dir/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the drop analysis, so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform's clock wire is far more resistive than M5, on which the tree runs.
+set_wire_rc -clock -layer M5
+
+# signals on M2 to M7, once the tracks exist
+proc set_flow_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+if {[info exists flow_input]} {
+  set_flow_layers
+}
+
+# DFFHQx4 has no scan twin, the xp cells are barred by the platform, and LVT is the base flavour.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DLL* DHL* FAx1* *_ASAP7_75t_R}
