@@ -30,7 +30,9 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # cells keep their module's path, which the lane guide regions use
+# Lanes keep their borders, or logic of the shared configuration is merged across them and its gates serve every lane from one place.
 set_keep_hierarchy -all -across
+set_keep_hierarchy vber_lane
 set_flatten_separator .
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
