@@ -17,6 +17,7 @@
     "rtl/vber_hist_access.sv",
     "rtl/vber_lf16_norm.sv",
     "rtl/vber_lf16_add.sv",
+    "rtl/vber_lf16_scale.sv",
     "rtl/vber_extrap.sv",
     "rtl/vber_noise.sv",
     "rtl/vber_sova.sv",
@@ -26,19 +27,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vber_tb",
+    "files": [
+      "tb/vber_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/backpressure",
+      "tests/cases/waitvalid",
+      "tests/cases/reset",
+      "tests/cases/config",
+      "tests/cases/short",
+      "tests/cases/edge"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=waitvalid +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=core_reset +seed=14",
+      "+test=fab_reset +seed=5",
+      "+test=fab_reset +seed=15",
+      "+test=config_abort +seed=6",
+      "+test=registers +seed=7",
+      "+test=short_codeword +seed=8",
+      "+test=short_codeword +seed=16"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/vber_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

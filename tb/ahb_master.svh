@@ -17,6 +17,7 @@ int op_count = 0;
 bit inject_req = 1'b0;
 bit inject_placed = 1'b0;
 bit inject_done = 1'b0;
+bit branch_done = 1'b0;
 bit inject_write = 1'b0;
 logic [15:0] inject_addr = '0;
 logic [31:0] inject_wdata = '0;

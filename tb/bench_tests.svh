@@ -224,6 +224,8 @@ task automatic test_core_reset();
   wait_beats(expect_count / 3, campaign_limit() * 4);
   poll_count = 0;
   inject_done = 1'b0;
+  // join_none and a flag in place of fork-join, which the simulator's split build mishandles
+  branch_done = 1'b0;
   fork
     begin
       repeat (random_below(60)) @(posedge core_clk);
@@ -231,15 +233,15 @@ task automatic test_core_reset();
       inject_write = 1'b0;
       inject_addr = REG_CORE_STATUS;
       inject_req = 1'b1;
+      branch_done = 1'b1;
     end
-    begin
-      for (int i = 0; i < 200; i++) begin
-        poll_status_chunk(8);
-        if (inject_done && poll_count > 0 && !poll_value[poll_count-1][1])
-          break;
-      end
-    end
-  join
+  join_none
+  for (int i = 0; i < 200; i++) begin
+    poll_status_chunk(8);
+    if (inject_done && poll_count > 0 && !poll_value[poll_count-1][1])
+      break;
+  end
+  wait (branch_done);
   note($sformatf("core reset from fabric edge %0d to %0d, %0d of %0d beats sent", fall_edge, rise_edge,
                  rx_count, expect_count));
   if (!inject_done)
@@ -273,17 +275,20 @@ task automatic test_core_reset();
   write_ok(REG_COMMAND, CMD_CAMPAIGN);
   wait_refused(20);
   poll_count = 0;
+  branch_done = 1'b0;
   fork
-    pulse_core_reset(2, fall_edge, rise_edge);
     begin
-      for (int i = 0; i < 200; i++) begin
-        poll_status_chunk(8);
-        if (reset_pulse_done && poll_count > 0 && fab_edges_now() > rise_edge + 12 &&
-            !poll_value[poll_count-1][1])
-          break;
-      end
+      pulse_core_reset(2, fall_edge, rise_edge);
+      branch_done = 1'b1;
     end
-  join
+  join_none
+  for (int i = 0; i < 200; i++) begin
+    poll_status_chunk(8);
+    if (reset_pulse_done && poll_count > 0 && fab_edges_now() > rise_edge + 12 &&
+        !poll_value[poll_count-1][1])
+      break;
+  end
+  wait (branch_done);
   repeat (RESET_GRACE_EDGES) @(posedge core_clk);
   if (res_valid !== 1'b0)
     fail("res_valid still high after a short core reset");
