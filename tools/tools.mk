@@ -12,8 +12,9 @@ PNR_THREADS := 8
 # synthesis: tools/synth.tcl reads its files and settings from the environment
 synth_command = $(GATESYN) tools/synth.tcl
 
-# the router runs the flow's OpenROAD scripts
-pnr_command = $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit
+# the router runs the flow's OpenROAD scripts, with its own options from pnr_options.tcl
+PNR_OPTIONS := tools/pnr_options.tcl
+pnr_command = env PNR_OPTIONS=$(PNR_OPTIONS) $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit
 
 # the simulator, for the project's own netlist runs
 sim_command = $(POPPY) sim
