@@ -17,13 +17,28 @@ foreach master $macro_masters {
   read_lef $lef_dir/$master.lef
 }
 
-foreach name $vt_names {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${name}_SS_nldm_*.lib*]
-  }
+# Stages up to placement time the slow corner alone. Later stages set flow_corners, and the views
+# set a single corner, so that no view takes another corner's delays.
+if {![info exists flow_corners]} {
+  set flow_corners {slow}
 }
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
+set corner_tags {slow SS fast FF typical TT}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  set tag [dict get $corner_tags $corner]
+  foreach name $vt_names {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      # RVT at FF has a second, later SIMPLE file: the first release is read, as at the other corners
+      read_liberty {*}$corner_option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_*.lib*]] 0]
+    }
+  }
+  # the SRAMs have a typical view only, which serves every corner
+  foreach master $macro_masters {
+    read_liberty {*}$corner_option $lib_dir/$master.lib
+  }
 }
 
 if {[info exists flow_input]} {
@@ -33,6 +48,17 @@ if {[info exists flow_input]} {
   link_design vber
 }
 read_sdc $sdc_file
+
+# options that only the router takes come from a file of its own, if the make include names one
+proc tool_options {command} {
+  if {[info exists ::tool_options($command)]} {
+    return $::tool_options($command)
+  }
+  return {}
+}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
 
 # wire parasitics
 source $platform_dir/setRC.tcl
