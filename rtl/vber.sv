@@ -197,6 +197,7 @@ module vber
   logic [NUM_LANES-1:0] tally_valid;
   logic [NUM_LANES-1:0][63:0] tally_data;
   logic [NUM_LANES-1:0] tally_take;
+  logic result_hold;
 
   vber_result #(
     .NUM_LANES(NUM_LANES)
@@ -210,6 +211,7 @@ module vber
     .tally_valid(tally_valid),
     .tally_data(tally_data),
     .tally_take(tally_take),
+    .load_hold(result_hold),
     .result_empty(result_empty),
     .counters_clear(counters_clear),
     .stall_cycles(status.stall_cycles),
@@ -261,6 +263,7 @@ module vber
     .counters_clear(counters_clear),
     .seed_load(seed_load),
     .lane_flush(lane_flush),
+    .result_hold(result_hold),
     .lane_active(lane_active),
     .lane_step(lane_step),
     .lane_done(lane_done),

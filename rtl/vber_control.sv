@@ -34,6 +34,7 @@ module vber_control
   output logic counters_clear,
   output logic seed_load,
   output logic lane_flush,
+  output logic result_hold,
 
   output logic [NUM_LANES-1:0] lane_active,
   output logic [NUM_LANES-1:0][3:0] lane_step,
@@ -66,6 +67,7 @@ module vber_control
   logic extrap_start_q;
   logic seed_load_q;
   logic lane_flush_q;
+  logic aborting_q;
   logic pass_start_q;
   logic [1:0] stop_count_q;
   logic extrap_pending_q;
@@ -115,6 +117,9 @@ module vber_control
   assign extrap_start = extrap_start_q & ~stall;
   assign seed_load = seed_load_q;
   assign lane_flush = lane_flush_q;
+
+  // an abort stops the result port from loading further tallies, which the lanes then drop
+  assign result_hold = cmd_abort | aborting_q;
   assign pass_start = pass_start_q;
   assign aborted = aborted_q;
   assign idle = state_q == IDLE;
@@ -270,6 +275,18 @@ module vber_control
 
         default: state_q <= IDLE;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aborting_q <= 1'b0;
+    end else if (!stall) begin
+      if (state_q == IDLE) begin
+        aborting_q <= 1'b0;
+      end else if (cmd_abort && (state_q == CLEAR || state_q == PASS)) begin
+        aborting_q <= 1'b1;
+      end
     end
   end
 

@@ -12,6 +12,7 @@ module vber_result #(
   input  logic [NUM_LANES-1:0] tally_valid,
   input  logic [NUM_LANES-1:0][63:0] tally_data,
   output logic [NUM_LANES-1:0] tally_take,
+  input  logic load_hold,
   output logic result_empty,
 
   input  logic counters_clear,
@@ -46,7 +47,7 @@ module vber_result #(
 
   // the output register loads only while res_valid is low, which also means stall_q is low,
   // so the lane releases its tally in an enabled cycle
-  assign load = ~res_valid & pick_valid;
+  assign load = ~res_valid & pick_valid & ~load_hold;
   assign sent = res_valid & res_ready;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_take
