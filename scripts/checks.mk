@@ -18,7 +18,9 @@ SCAN_NETLIST ?= $(or $(call check_latest,v),$(CHECK_FLOW)/place.v)
 SLVT_DEF ?= $(or $(call check_latest,def),$(CHECK_FLOW)/place.def)
 CLOCK_DATABASES ?= $(foreach stage,cts route final,$(wildcard $(CHECK_FLOW)/$(stage).odb))
 PATH_DB ?= $(or $(call check_latest,odb),$(CHECK_FLOW)/route.odb)
-SIGNOFF_SPEF ?= $(firstword $(wildcard build/signoff/vber/parasitics/slow*.spef build/signoff/vber/parasitics/*slow*.spef))
+# the sign-off command's extraction after a whole run, else the router's own
+SIGNOFF_SPEF ?= $(firstword $(wildcard build/signoff/vber/parasitics/slow*.spef build/signoff/vber/parasitics/*slow*.spef) \
+  $(wildcard $(CHECK_FLOW)/route_slow.spef))
 
 SLVT_LIMIT_PCT ?= 28
 INSERTION_LIMIT_PS ?= 380
@@ -121,9 +123,7 @@ clock_report_run = env CHECK_DB=$(1) CHECK_SPEF=$(call check_spef,$(1)) INSERTIO
 clock-report:
 	@test -n "$(CLOCK_DATABASES)" || { echo "FAIL clock_report: no database after the clock tree in $(CHECK_FLOW)"; exit 1; }
 	@failed=0; \
-	for database in $(CLOCK_DATABASES); do \
-	  $(call clock_report_run,$$database,$(INSERTION_LIMIT_PS),$(SKEW_LIMIT_PS)) || failed=1; \
-	done; \
+	$(foreach database,$(CLOCK_DATABASES),$(call clock_report_run,$(database),$(INSERTION_LIMIT_PS),$(SKEW_LIMIT_PS)) || failed=1;) \
 	exit $$failed
 
 clock-report-bad:
