@@ -37,7 +37,15 @@ set_flatten_separator .
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# inner stages and register hints guide the equivalence check
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+  lappend stage_options -stages $::env(SYNTH_STAGES)
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stage_options
+if {[info exists ::env(SYNTH_HINTS)]} {
+  write_hints $::env(SYNTH_HINTS)
+}
 report_results
 report_cell_usage > $::env(SYNTH_REPORT)
 write_netlist -flat -paths $::env(SYNTH_NETLIST)

@@ -9,8 +9,9 @@ SYNTH_THREADS := 8
 SYNTH_EFFORT := medium
 PNR_THREADS := 8
 
-# synthesis: tools/synth.tcl reads its files and settings from the environment
-synth_command = $(GATESYN) tools/synth.tcl
+# synthesis: tools/synth.tcl reads its files and settings from the environment, and writes
+# its inner stages and register hints beside the netlist for the equivalence check
+synth_command = env SYNTH_STAGES=$(FLOW)/synth_stages SYNTH_HINTS=$(FLOW)/synth_hints $(GATESYN) tools/synth.tcl
 
 # the router runs the flow's OpenROAD scripts, with its own options from pnr_options.tcl
 PNR_OPTIONS := tools/pnr_options.tcl
