@@ -1,0 +1,79 @@
+# continuous integration, included by the top Makefile after the flow's targets
+include tools/unit.mk
+
+CI := build/ci
+CI_STEPS := ci-model ci-extrap ci-extrap-bad ci-signoff ci-flow ci-floorplan route-gate equiv
+
+# Every step runs, each in a make of its own so that it sees the files of the steps before it,
+# and CI fails if any step failed. Step times go to build/ci/times.txt.
+.PHONY: ci $(CI_STEPS) route-gate-bad
+ci:
+	@mkdir -p $(CI) && : > $(CI)/times.txt
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; failed="$$failed $$step"; fi; \
+	  printf "%-14s %-5s %5d s\n" $$step $$verdict $$(( $$(date +%s) - start )) | tee -a $(CI)/times.txt; \
+	done; \
+	cat $(CI)/times.txt; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
+
+# reference model
+ci-model:
+	python3 -m unittest discover -s model
+
+# extrapolator unit testbench: all 24 vectors pass, and the vector with a wrong expectation fails
+EXTRAP_FILES := rtl/vber_pkg.sv rtl/vber_lf16_norm.sv rtl/vber_lf16_add.sv rtl/vber_lf16_scale.sv rtl/vber_extrap.sv \
+  tests/unit/vber_extrap_tb.sv
+
+ci-extrap:
+	@mkdir -p $(CI)/unit
+	$(call unit_simulate,vber_extrap_tb,$(EXTRAP_FILES),+vectors=tests/cases/extrap/vectors.hex) > $(CI)/unit/extrap.log 2>&1 || \
+	  { tail -5 $(CI)/unit/extrap.log; exit 1; }
+	@grep -q "^EXTRAP PASS" $(CI)/unit/extrap.log
+	@test "$$(grep -c '^PASS vector' $(CI)/unit/extrap.log)" -eq 24 || { echo "ci-extrap: not 24 passing vectors"; exit 1; }
+	@grep "vectors pass" $(CI)/unit/extrap.log
+
+ci-extrap-bad:
+	@mkdir -p $(CI)/unit
+	@if $(call unit_simulate,vber_extrap_tb,$(EXTRAP_FILES),+vectors=tests/cases/extrap_bad/vectors.hex) \
+	    > $(CI)/unit/extrap_bad.log 2>&1; then \
+	  echo "ci-extrap-bad: the testbench passed a wrong expectation"; exit 1; \
+	fi
+	@grep -q "^FAIL vector 0" $(CI)/unit/extrap_bad.log && grep -q "EXTRAP FAIL" $(CI)/unit/extrap_bad.log
+	@echo "ci-extrap-bad: the wrong expectation was caught"
+
+# sign-off groups that need no layout
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# the flow at full size, through detailed routing once the Makefile has that stage
+CI_FLOW_TARGET = $(if $(shell $(MAKE) --no-print-directory -n route > /dev/null 2>&1 && echo yes),route,place)
+
+ci-flow:
+	$(MAKE) --no-print-directory $(CI_FLOW_TARGET)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad early
+
+# layout gate on the routed design
+ROUTE_GATE_DEF ?= $(FLOW)/route.def
+ROUTE_GATE_SPEF ?= $(FLOW)/route
+ROUTE_GATE_DRC ?= $(FLOW)/reports/route_drc.rpt
+ROUTE_GATE_THREADS := 2
+route_gate = python3 scripts/route_gate.py --def $(1) --spef-slow $(ROUTE_GATE_SPEF)_slow.spef --spef-fast $(ROUTE_GATE_SPEF)_fast.spef \
+  --drc $(ROUTE_GATE_DRC) --pending signoff/pending --threads $(ROUTE_GATE_THREADS) --out $(2)
+
+route-gate:
+	$(call route_gate,$(ROUTE_GATE_DEF),$(CI)/route_gate)
+
+# the routed DEF with the irq net's wiring taken out must fail on that net
+route-gate-bad:
+	@mkdir -p $(CI)/route_gate_bad
+	python3 tests/cases/route_gate_unrouted.py $(ROUTE_GATE_DEF) $(CI)/route_gate_bad/route.def
+	@if $(call route_gate,$(CI)/route_gate_bad/route.def,$(CI)/route_gate_bad) > $(CI)/route_gate_bad/gate.log; then \
+	  echo "route-gate-bad: the gate passed a net without wire"; exit 1; \
+	fi
+	@grep "^FAIL *unrouted .*irq" $(CI)/route_gate_bad/route_gate.rpt
+	@echo "route-gate-bad: the net without wire was caught"
