@@ -65,7 +65,8 @@
       "tests/cases/reset",
       "tests/cases/config",
       "tests/cases/short",
-      "tests/cases/edge"
+      "tests/cases/edge",
+      "tests/cases/counts"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -74,14 +75,14 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=waitvalid +seed=3",
-      "+test=core_reset +seed=4",
-      "+test=core_reset +seed=14",
+      "+test=core_reset +seed=4 +again=14",
       "+test=fab_reset +seed=5",
       "+test=fab_reset +seed=15",
       "+test=config_abort +seed=6",
       "+test=registers +seed=7",
       "+test=short_codeword +seed=8",
-      "+test=short_codeword +seed=16"
+      "+test=short_codeword +seed=16",
+      "+test=fab_reset_read +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

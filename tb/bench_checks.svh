@@ -202,9 +202,8 @@ task automatic scan_status_polls(int first, int kind);
   end
 endtask
 
-// writes a command, then reads STATUS in every following cycle until busy clears
-task automatic command_and_wait_body(logic [31:0] command, int kind, int limit_cycles);
-  longint start;
+// writes a command, then reads STATUS in every following cycle
+task automatic command_issue_body(logic [31:0] command, int kind, output bit accepted);
   busy_clear_seen = 1'b0;
   op_clear();
   op_add(1'b1, REG_COMMAND, command);
@@ -213,6 +212,7 @@ task automatic command_and_wait_body(logic [31:0] command, int kind, int limit_c
   ahb_pipelined = 1'b1;
   ahb_run();
   ahb_pipelined = 1'b0;
+  accepted = !op_error[0];
   if (op_error[0]) begin
     fail($sformatf("COMMAND 0x%0h got ERROR", command));
     return;
@@ -222,8 +222,14 @@ task automatic command_and_wait_body(logic [31:0] command, int kind, int limit_c
   if (op_accept[1] != op_done[0])
     fail("STATUS read did not follow the command write at once");
   scan_status_polls(1, kind);
-  start = fab_cycle;
-  wait_not_busy_body(kind, limit_cycles, start);
+endtask
+
+// the same until busy clears
+task automatic command_and_wait_body(logic [31:0] command, int kind, int limit_cycles);
+  bit accepted;
+  command_issue_body(command, kind, accepted);
+  if (accepted)
+    wait_not_busy_body(kind, limit_cycles, fab_cycle);
 endtask
 
 task automatic wait_not_busy_body(int kind, int limit_cycles, longint start);
@@ -284,6 +290,7 @@ function automatic int campaign_limit();
 endfunction
 
 task automatic start_campaign();
+  core_fresh = 1'b0;
   rx_count = 0;
   stall_seen = 0;
   expect_on = 1'b1;
@@ -291,9 +298,73 @@ task automatic start_campaign();
 endtask
 
 task automatic run_campaign_body(bit check_hist);
+  bit fresh;
+  bit accepted;
+  fresh = core_fresh;
   start_campaign();
-  command_and_wait_body(CMD_CAMPAIGN, 2, campaign_limit());
+  command_issue_body(CMD_CAMPAIGN, 2, accepted);
+  if (accepted && fresh)
+    check_first_pass_body();
+  if (accepted)
+    wait_not_busy_body(2, campaign_limit(), fab_cycle);
   finish_campaign_body(check_hist);
+endtask
+
+// In the first campaign after a core reset no pass has ended yet while pass 0 runs, so
+// TURNAROUND_CYCLES and PASS_CYCLES still read 0 after its first tally.
+task automatic check_first_pass_body();
+  logic [63:0] last;
+  if (expect_count == 0 || codewords_per_pass < 2)
+    return;
+  for (int i = 0; i < campaign_limit() * 4 && rx_count == 0; i++)
+    @(posedge core_clk);
+  if (rx_count == 0) begin
+    fail("first campaign after reset: no tally arrived");
+    return;
+  end
+  op_clear();
+  op_add(1'b0, REG_TURNAROUND_CYCLES, '0);
+  op_add(1'b0, REG_PASS_CYCLES, '0);
+  ahb_run();
+  last = rx_beat[op_beats[1] - 1];
+  if (last[55:44] != 0 || int'(last[43:32]) >= codewords_per_pass - 1) begin
+    fail($sformatf("bench: pass 0 nearly over before its counters were read (%s)", tally_text(last)));
+    return;
+  end
+  for (int i = 0; i < 2; i++)
+    if (op_error[i] || op_rdata[i] !== 32'h0)
+      fail($sformatf("first campaign after reset: 0x%04h reads 0x%08h (error %0d) in pass 0, expected 0",
+                     op_addr[i], op_rdata[i], op_error[i]));
+  note("pass 0 of the first campaign after reset: TURNAROUND_CYCLES and PASS_CYCLES read 0");
+endtask
+
+// a core reset leaves no campaign behind, so every campaign counter reads 0
+task automatic check_counters_clear_body(string what);
+  op_clear();
+  op_add(1'b0, REG_PASS_CYCLES, '0);
+  op_add(1'b0, REG_TURNAROUND_CYCLES, '0);
+  op_add(1'b0, REG_PASS_COUNT, '0);
+  op_add(1'b0, REG_STALL_CYCLES, '0);
+  op_add(1'b0, REG_BEAT_COUNT, '0);
+  ahb_run();
+  for (int i = 0; i < op_count; i++)
+    if (op_error[i] || op_rdata[i] !== 32'h0)
+      fail($sformatf("%s: 0x%04h reads 0x%08h (error %0d), expected 0", what, op_addr[i], op_rdata[i],
+                     op_error[i]));
+endtask
+
+// an aborted campaign still counts what it sent and what was refused
+task automatic check_abort_counts_body(string what);
+  op_clear();
+  op_add(1'b0, REG_BEAT_COUNT, '0);
+  op_add(1'b0, REG_STALL_CYCLES, '0);
+  ahb_run();
+  if (op_error[0] || op_rdata[0] != 32'(rx_count))
+    fail($sformatf("%s: BEAT_COUNT %0d (error %0d), the bench took %0d beats", what, op_rdata[0], op_error[0],
+                   rx_count));
+  if (op_error[1] || op_rdata[1] != 32'(stall_seen))
+    fail($sformatf("%s: STALL_CYCLES %0d (error %0d), the bench saw %0d refused beats", what, op_rdata[1],
+                   op_error[1], stall_seen));
 endtask
 
 task automatic finish_campaign_body(bit check_hist);
@@ -393,12 +464,20 @@ task automatic check_histograms_body();
 endtask
 
 // pass length from the tallies of one codeword in the last two passes
+function automatic longint enabled_between(int later, int earlier);
+  // cycles with stall_q high are not enabled, and each follows a refused cycle
+  return (rx_cycle[later] - rx_cycle[earlier]) - (rx_refused[later] - rx_refused[earlier]);
+endfunction
+
 task automatic measure_pass(output longint cycles, output bit valid, input bit require_uniform);
   int last_pass;
+  int lanes_last;
+  int lanes_other;
+  int usable;
   int first_index;
   int other_index;
+  int lane;
   longint delta;
-  logic [63:0] beat;
   valid = 1'b0;
   cycles = 0;
   last_pass = -1;
@@ -407,51 +486,52 @@ task automatic measure_pass(output longint cycles, output bit valid, input bit r
       last_pass = int'(rx_beat[i][55:44]);
   if (last_pass < 1)
     return;
-  first_index = -1;
-  for (int i = 0; i < rx_count && i < MAX_BEATS; i++)
-    if (int'(rx_beat[i][55:44]) == last_pass) begin
-      first_index = i;
-      break;
-    end
-  beat = rx_beat[first_index];
-  other_index = -1;
-  for (int i = 0; i < first_index; i++)
-    if (int'(rx_beat[i][55:44]) == last_pass - 1 && rx_beat[i][63:60] == beat[63:60] &&
-        rx_beat[i][43:32] == beat[43:32]) begin
-      other_index = i;
-      break;
-    end
-  if (other_index < 0 || beat[43:32] != 0)
-    return;
-  // the tally leaves at the same offset only if the same lanes end codeword 0 in both passes
-  for (int lane = 0; lane < NUM_LANES; lane++) begin
-    bit in_last;
-    bit in_other;
-    in_last = 1'b0;
-    in_other = 1'b0;
-    for (int i = 0; i < rx_count && i < MAX_BEATS; i++) begin
-      if (rx_beat[i][43:32] == 0 && int'(rx_beat[i][63:60]) == lane) begin
-        if (int'(rx_beat[i][55:44]) == last_pass)
-          in_last = 1'b1;
-        if (int'(rx_beat[i][55:44]) == last_pass - 1)
-          in_other = 1'b1;
-      end
-    end
-    if (in_last != in_other)
-      return;
+
+  // a tally leaves at the same offset in both passes only if the same lower lanes are active in both
+  lanes_last = 0;
+  lanes_other = 0;
+  for (int i = 0; i < rx_count && i < MAX_BEATS; i++) begin
+    if (int'(rx_beat[i][55:44]) == last_pass)
+      lanes_last |= 1 << rx_beat[i][63:60];
+    if (int'(rx_beat[i][55:44]) == last_pass - 1)
+      lanes_other |= 1 << rx_beat[i][63:60];
   end
-  cycles = rx_cycle[first_index] - rx_cycle[other_index];
+  usable = 0;
+  for (int l = 0; l < NUM_LANES; l++)
+    if (lanes_last[l] && lanes_other[l] && (lanes_last & ((1 << l) - 1)) == (lanes_other & ((1 << l) - 1)))
+      usable |= 1 << l;
+  if (usable == 0)
+    return;
+
+  first_index = -1;
+  other_index = -1;
+  for (int i = 0; i < rx_count && i < MAX_BEATS; i++) begin
+    lane = int'(rx_beat[i][63:60]);
+    if (rx_beat[i][43:32] != 0 || !usable[lane])
+      continue;
+    if (int'(rx_beat[i][55:44]) == last_pass && first_index < 0)
+      first_index = i;
+  end
+  if (first_index < 0)
+    return;
+  for (int i = 0; i < first_index; i++)
+    if (int'(rx_beat[i][55:44]) == last_pass - 1 && rx_beat[i][63:60] == rx_beat[first_index][63:60] &&
+        rx_beat[i][43:32] == 0)
+      other_index = i;
+  if (other_index < 0)
+    return;
+  cycles = enabled_between(first_index, other_index);
   valid = 1'b1;
   if (require_uniform) begin
     for (int i = 0; i < rx_count && i < MAX_BEATS; i++) begin
-      if (int'(rx_beat[i][55:44]) != last_pass)
+      if (int'(rx_beat[i][55:44]) != last_pass || !usable[rx_beat[i][63:60]])
         continue;
       for (int j = 0; j < i; j++)
         if (int'(rx_beat[j][55:44]) == last_pass - 1 && rx_beat[j][63:60] == rx_beat[i][63:60] &&
             rx_beat[j][43:32] == rx_beat[i][43:32]) begin
-          delta = rx_cycle[i] - rx_cycle[j];
+          delta = enabled_between(i, j);
           if (delta != cycles)
-            fail($sformatf("tally of lane %0d codeword %0d is %0d cycles after its last pass, not %0d",
+            fail($sformatf("tally of lane %0d codeword %0d is %0d enabled cycles after its last pass, not %0d",
                            rx_beat[i][63:60], rx_beat[i][43:32], delta, cycles));
         end
     end
@@ -468,7 +548,8 @@ task automatic check_pass_length_body(bit require, bit require_uniform);
     return;
   end
   if (measured != last_pass_cycles)
-    fail($sformatf("pass length at the result port is %0d cycles, PASS_CYCLES %0d", measured, last_pass_cycles));
+    fail($sformatf("pass length at the result port is %0d enabled cycles, PASS_CYCLES %0d", measured,
+                   last_pass_cycles));
   if (measured != longint'(16 * sector_words) + last_turnaround - 3)
     fail($sformatf("pass length %0d is not N + TURNAROUND_CYCLES - 3 = %0d + %0d - 3", measured,
                    16 * sector_words, last_turnaround));
@@ -495,6 +576,8 @@ task automatic reset_all();
   repeat (2) @(posedge fab_clk);
   wait_core_ready();
   smp_mode = SMP_OFF;
+  check_counters_clear("after power-on reset");
+  core_fresh = 1'b1;
 endtask
 
 // The shared procedures run in one server process, so that the simulator builds each of
@@ -512,6 +595,8 @@ localparam int DO_FINISH_CAMPAIGN = 10;
 localparam int DO_CHECK_STATUS = 11;
 localparam int DO_CHECK_HISTOGRAMS = 12;
 localparam int DO_CHECK_PASS_LENGTH = 13;
+localparam int DO_CHECK_COUNTERS_CLEAR = 14;
+localparam int DO_CHECK_ABORT_COUNTS = 15;
 
 int do_request = 0;
 string do_text = "";
@@ -543,6 +628,8 @@ initial begin : procedure_server
       DO_CHECK_STATUS: check_status_body();
       DO_CHECK_HISTOGRAMS: check_histograms_body();
       DO_CHECK_PASS_LENGTH: check_pass_length_body(do_first != 0, do_second != 0);
+      DO_CHECK_COUNTERS_CLEAR: check_counters_clear_body(do_text);
+      DO_CHECK_ABORT_COUNTS: check_abort_counts_body(do_text);
       default: fail($sformatf("bench: unknown procedure %0d", do_request));
     endcase
     do_request = 0;
@@ -616,4 +703,14 @@ task automatic check_pass_length(bit require, bit require_uniform);
   do_first = int'(require);
   do_second = int'(require_uniform);
   do_call(DO_CHECK_PASS_LENGTH);
+endtask
+
+task automatic check_counters_clear(string what);
+  do_text = what;
+  do_call(DO_CHECK_COUNTERS_CLEAR);
+endtask
+
+task automatic check_abort_counts(string what);
+  do_text = what;
+  do_call(DO_CHECK_ABORT_COUNTS);
 endtask

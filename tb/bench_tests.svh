@@ -4,6 +4,7 @@ logic [31:0] poll_value [MAX_POLLS];
 longint poll_edge [MAX_POLLS];
 int poll_count = 0;
 bit reset_pulse_done = 1'b0;
+bit check_reset_waits = 1'b0;
 
 task automatic poll_status_chunk(int reads);
   op_clear();
@@ -44,6 +45,7 @@ task automatic pulse_core_reset(int low_cycles, output longint fall_edge, output
   #(0.001 * real'(30 + random_below(680)));
   core_rst_n = 1'b1;
   rise_edge = fab_edges_now();
+  core_fresh = 1'b1;
   reset_pulse_done = 1'b1;
 endtask
 
@@ -68,6 +70,8 @@ task automatic pulse_fab_reset(int low_cycles, bit write, logic [15:0] addr, log
   read_data = op_rdata[0];
   error = op_error[0];
   note($sformatf("transfer after fabric reset took %0d wait states", op_done[0] - op_accept[0] - 1));
+  if (check_reset_waits && op_done[0] - op_accept[0] - 1 > 18)
+    fail($sformatf("transfer after a fabric reset took %0d wait states, more than 18", op_done[0] - op_accept[0] - 1));
 endtask
 
 task automatic wait_core_idle(string what, bit expect_aborted);
@@ -169,7 +173,7 @@ task automatic test_backpressure();
 
   rx_mode = RX_READY;
   run_campaign(1'b0);
-  check_pass_length(1'b0, 1'b0);
+  check_pass_length(1'b1, 1'b1);
   pass_cycles = last_pass_cycles;
   turnaround = last_turnaround;
   pass_count = last_pass_count;
@@ -180,6 +184,7 @@ task automatic test_backpressure();
   rx_turnaround_held = 0;
   note($sformatf("receiver ready %0d%% of cycles", rx_ready_percent));
   run_campaign(1'b1);
+  check_pass_length(1'b1, 1'b1);
   if (stall_seen == 0)
     fail("no beat was refused");
   if (rx_turnaround_held == 0)
@@ -199,6 +204,7 @@ task automatic test_waitvalid();
   run_capture(10);
   rx_mode = RX_WAIT;
   run_campaign(1'b1);
+  check_pass_length(1'b1, 1'b1);
   if (stall_seen < expect_count)
     fail($sformatf("a receiver that waits for valid refused only %0d cycles for %0d beats", stall_seen,
                    expect_count));
@@ -264,6 +270,7 @@ task automatic test_core_reset();
   read_ok(REG_CORE_STATUS, value);
   if (!value[0])
     fail($sformatf("CORE_STATUS 0x%08h after the core reset", value));
+  check_counters_clear("after a core reset in a campaign");
   expect_read(REG_IRQ_STATUS, 32'h0, "no interrupt for a core reset");
   check_configuration("registers after a core reset");
   repeat (400) @(posedge core_clk);
@@ -300,6 +307,7 @@ task automatic test_core_reset();
     fail("STATUS[1] never showed a core reset of two cycles");
   if (poll_count == 0 || poll_value[poll_count-1] !== 32'h0)
     fail("STATUS not clear after a short core reset in a stall");
+  check_counters_clear("after a short core reset in a stall");
   expect_read(REG_IRQ_STATUS, 32'h0, "no interrupt for a core reset");
   repeat (200) @(posedge core_clk);
 
@@ -308,6 +316,7 @@ task automatic test_core_reset();
   rx_mode = RX_RANDOM;
   rx_ready_percent = 50;
   run_campaign(1'b1);
+  check_pass_length(1'b1, 1'b1);
 endtask
 
 task automatic test_fab_reset();
@@ -334,6 +343,7 @@ task automatic test_fab_reset();
   wait_core_idle("campaign after a fabric reset", 1'b1);
   @(negedge core_clk);
   campaign_open = 1'b0;
+  check_abort_counts("campaign aborted by a fabric reset");
   note($sformatf("%0d of %0d beats before the abort", rx_count, expect_count));
   if (rx_count >= expect_count)
     fail("bench: the campaign ended before the fabric reset");
@@ -372,10 +382,81 @@ task automatic test_fab_reset();
   if (smp_taken != taken)
     fail("sample beats taken after the capture was aborted");
 
+  // fabric reset in mid-campaign, a capture command in the first cycle after it
+  configure();
+  run_capture(0);
+  start_campaign();
+  write_ok(REG_COMMAND, CMD_CAMPAIGN);
+  wait_beats(expect_count / 4, campaign_limit() * 4);
+  smp_taken = 0;
+  smp_total = 2 * 2560;
+  smp_gap_percent = 0;
+  smp_mode = SMP_SECTOR;
+  capture_open = 1'b1;
+  pulse_fab_reset(1 + random_below(10), 1'b1, REG_COMMAND, CMD_CAPTURE, value, error);
+  if (error)
+    fail("capture command in the first cycle after a fabric reset got ERROR");
+  read_ok(REG_STATUS, value);
+  if (value[3:0] != 4'b0101)
+    fail($sformatf("STATUS 0x%08h after a capture command behind an aborted campaign", value));
+  busy_clear_seen = 1'b0;
+  wait_not_busy(1, 20000, fab_cycle);
+  @(negedge core_clk);
+  capture_open = 1'b0;
+  campaign_open = 1'b0;
+  smp_mode = SMP_OFF;
+  if (smp_taken != smp_total)
+    fail($sformatf("capture at the default SECTOR_WORDS took %0d of %0d beats", smp_taken, smp_total));
+  if (rx_count >= expect_count)
+    fail("bench: the campaign ended before the fabric reset");
+  check_abort_counts("campaign aborted by a fabric reset, capture after it");
+  expect_read(REG_IRQ_STATUS, 32'h2, "capture after a fabric reset");
+  write_ok(REG_IRQ_STATUS, 32'h2);
+  read_ok(REG_CORE_STATUS, value);
+  if (value[1:0] != 2'b01)
+    fail($sformatf("CORE_STATUS 0x%08h after a capture behind an aborted campaign", value));
+
   // a new capture and campaign
   configure();
   run_capture(10);
   run_campaign(1'b1);
+  check_pass_length(1'b1, 1'b1);
+
+  // histogram and core register reads in the first cycle after a fabric reset
+  hist_reads_after_fab_reset();
+endtask
+
+task automatic hist_reads_after_fab_reset();
+  int picked [6];
+  int found;
+  int entry;
+  logic [31:0] value;
+  bit error;
+  found = 0;
+  for (int i = 0; i < NUM_LANES * 256 && found < 4; i++)
+    if (hist_file[i][3]) begin
+      picked[found] = i;
+      found++;
+    end
+  if (found == 0)
+    fail($sformatf("case %s has no histogram entry with bit 3 set", case_name));
+  for (int i = 0; i < NUM_LANES * 256 && found < 6; i++)
+    if (hist_file[i] > 32'd15) begin
+      picked[found] = i;
+      found++;
+    end
+  for (int i = 0; i < found; i++) begin
+    entry = picked[i];
+    pulse_fab_reset(1 + random_below(10), 1'b0, HIST_BASE + 16'(entry / 256 * 16'h400) + 16'(entry % 256 * 4), '0,
+                    value, error);
+    if (error || value !== hist_file[entry])
+      fail($sformatf("lane %0d step %0d bin %0d read in the first cycle after a fabric reset: error %0d, %0d, model %0d",
+                     entry / 256, entry % 256 / 16, entry % 16, error, value, hist_file[entry]));
+  end
+  pulse_fab_reset(1 + random_below(10), 1'b0, REG_BEAT_COUNT, '0, value, error);
+  if (error || value != 32'(expect_count))
+    fail($sformatf("BEAT_COUNT read in the first cycle after a fabric reset: error %0d, %0d, expected %0d", error,
+                   value, expect_count));
 endtask
 
 task automatic test_config_abort();
@@ -413,6 +494,7 @@ task automatic test_config_abort();
   busy_clear_seen = 1'b0;
   wait_not_busy(2, campaign_limit(), fab_cycle);
   finish_campaign(1'b1);
+  check_pass_length(1'b1, 1'b1);
   foreach (fit[i])
     fit[i] = last_fit[i];
 
@@ -443,6 +525,7 @@ task automatic test_config_abort();
   read_ok(REG_CORE_STATUS, value);
   if (value[1:0] != 2'b11)
     fail($sformatf("CORE_STATUS 0x%08h after an abort in a stall", value));
+  check_abort_counts("campaign aborted in a stall");
   read_ok(REG_IRQ_STATUS, value);
   if (!value[0])
     fail($sformatf("IRQ_STATUS 0x%08h after an aborted campaign", value));
@@ -688,12 +771,33 @@ task automatic test_registers();
   write_ok(REG_NOISE_SEED, config_value(REG_NOISE_SEED, reset_value(REG_NOISE_SEED)));
   #(0.001 * real'(random_below(2000)));
   core_rst_n = 1'b1;
+  core_fresh = 1'b1;
   wait_core_ready();
   read_ok(REG_CORE_STATUS, value);
   if (value[1:0] != 2'b01)
     fail($sformatf("CORE_STATUS 0x%08h after a core reset", value));
   expect_read(REG_STATUS, 32'h0, "after a core reset");
   expect_read(REG_IRQ_STATUS, 32'h0, "after a core reset");
+  check_counters_clear("after a core reset while idle");
+
+  // many passes at one step a lane, so that entries reach every bit up to bit 8
+  load_case("counts");
+  configure();
+  rx_mode = RX_READY;
+  run_capture(0);
+  run_campaign(1'b1);
+  check_pass_length(1'b1, 1'b1);
+  check_hist_bits(9);
+endtask
+
+task automatic check_hist_bits(int bits);
+  logic [31:0] seen;
+  seen = '0;
+  for (int i = 0; i < NUM_LANES * 256; i++)
+    seen |= hist_file[i];
+  for (int i = 0; i < bits; i++)
+    if (!seen[i])
+      fail($sformatf("case %s: no histogram entry has bit %0d set", case_name, i));
 endtask
 
 task automatic test_short_codeword();
@@ -705,6 +809,7 @@ task automatic test_short_codeword();
   rx_turnaround_stalls = 1'b1;
   run_capture(20);
   run_campaign(1'b1);
+  check_pass_length(1'b1, 1'b1);
 
   // done lanes at the start, MAX_PASSES and STEP_STRIDE of zero
   load_case("edge");
@@ -712,4 +817,16 @@ task automatic test_short_codeword();
   rx_mode = RX_WAIT;
   run_capture(0);
   run_campaign(1'b1);
+endtask
+
+// reads in the first cycle after a fabric reset, held to the interface's bound on their waits
+task automatic test_fab_reset_read();
+  watchdog_ns = 100000.0;
+  load_case("reset");
+  configure();
+  rx_mode = RX_READY;
+  run_capture(0);
+  run_campaign(1'b1);
+  check_reset_waits = 1'b1;
+  hist_reads_after_fab_reset();
 endtask

@@ -18,14 +18,14 @@ runs="+test=workload
 +test=backpressure +seed=1
 +test=backpressure +seed=2
 +test=waitvalid +seed=3
-+test=core_reset +seed=4
-+test=core_reset +seed=14
++test=core_reset +seed=4 +again=14
 +test=fab_reset +seed=5
 +test=fab_reset +seed=15
 +test=config_abort +seed=6
 +test=registers +seed=7
 +test=short_codeword +seed=8
-+test=short_codeword +seed=16"
++test=short_codeword +seed=16
++test=fab_reset_read +seed=9"
 if [ -f design.json ]; then
   listed=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null || true)
   if [ -n "$listed" ]; then

@@ -33,8 +33,9 @@ always @(posedge core_clk) begin : sample_source
     if (random_below(100) < smp_gap_percent) begin
       smp_valid <= 1'b0;
     end else if (index < smp_total) begin
+      // a capture at the default length runs past the case's sector
       smp_valid <= 1'b1;
-      smp_data <= sector_file[index];
+      smp_data <= index < 2 * sector_words ? sector_file[index] : {random32(), random32()};
     end else begin
       // beats beyond the sector must not be taken
       smp_valid <= 1'b1;
@@ -109,6 +110,7 @@ bit mon_was_transfer = 1'b0;
 bit mon_was_valid = 1'b0;
 logic [63:0] mon_held_data = '0;
 longint mon_offer_cycle = 0;
+longint mon_offer_refused = 0;
 
 function automatic string tally_text(logic [63:0] beat);
   return $sformatf("%016h (lane %0d step %0d pass %0d codeword %0d bin %0d errors %0d weak %0d)",
@@ -116,7 +118,7 @@ function automatic string tally_text(logic [63:0] beat);
                    beat[27:14], beat[13:0]);
 endfunction
 
-function automatic void take_beat(logic [63:0] beat, longint offered);
+function automatic void take_beat(logic [63:0] beat, longint offered, longint refused_before);
   logic [63:0] last;
   if (!campaign_open)
     fail($sformatf("result beat outside a campaign: %s", tally_text(beat)));
@@ -138,6 +140,7 @@ function automatic void take_beat(logic [63:0] beat, longint offered);
   if (rx_count < MAX_BEATS) begin
     rx_beat[rx_count] = beat;
     rx_cycle[rx_count] = offered;
+    rx_refused[rx_count] = refused_before;
   end
   rx_count++;
 endfunction
@@ -168,12 +171,16 @@ always @(posedge core_clk) begin : result_monitor
       fail("res_valid high in the cycle after a transfer");
     if (core_low_edges >= RESET_GRACE_EDGES && res_valid !== 1'b0)
       fail("res_valid high in core reset");
-    if (res_valid === 1'b1 && !mon_was_valid)
+    if (res_valid === 1'b1 && !mon_was_valid) begin
       mon_offer_cycle = core_cycle;
+      mon_offer_refused = refused_total;
+    end
     if (transfer)
-      take_beat(res_data, mon_offer_cycle);
-    if (refused)
+      take_beat(res_data, mon_offer_cycle, mon_offer_refused);
+    if (refused) begin
       stall_seen++;
+      refused_total++;
+    end
     mon_was_refused = refused;
     mon_was_transfer = transfer;
     mon_was_valid = res_valid === 1'b1 && !transfer;

@@ -213,7 +213,10 @@ module vber_tb;
   int rx_count = 0;
   logic [63:0] rx_beat [0:MAX_BEATS-1];
   longint rx_cycle [0:MAX_BEATS-1];
+  longint rx_refused [0:MAX_BEATS-1];
+  longint refused_total = 0;
   int stall_seen = 0;
+  bit core_fresh = 1'b0;
   int smp_taken = 0;
 
   `include "ahb_master.svh"
@@ -251,6 +254,7 @@ module vber_tb;
   localparam int TEST_CONFIG_ABORT = 6;
   localparam int TEST_REGISTERS = 7;
   localparam int TEST_SHORT_CODEWORD = 8;
+  localparam int TEST_FAB_RESET_READ = 9;
 
   int test_id = 0;
   bit test_finished = 1'b0;
@@ -284,6 +288,8 @@ module vber_tb;
       test_id = TEST_REGISTERS;
     else if (test_name == "short_codeword")
       test_id = TEST_SHORT_CODEWORD;
+    else if (test_name == "fab_reset_read")
+      test_id = TEST_FAB_RESET_READ;
     else
       fail($sformatf("unknown test %s", test_name));
     if (test_id != 0)
@@ -310,9 +316,16 @@ module vber_tb;
     test_finished = 1'b1;
   end
 
+  // +again=N repeats the test with the bench's random choices drawn from seed N
   initial begin
+    int unsigned again;
     wait (test_id == TEST_CORE_RESET);
     test_core_reset();
+    if ($value$plusargs("again=%d", again)) begin
+      note($sformatf("again with seed %0d", again));
+      random_state = (again * 32'h9E3779B9) ^ 32'h5BD1E995;
+      test_core_reset();
+    end
     test_finished = 1'b1;
   end
 
@@ -337,6 +350,12 @@ module vber_tb;
   initial begin
     wait (test_id == TEST_SHORT_CODEWORD);
     test_short_codeword();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == TEST_FAB_RESET_READ);
+    test_fab_reset_read();
     test_finished = 1'b1;
   end
 
