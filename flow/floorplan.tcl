@@ -41,6 +41,15 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_heigh
 source $platform_dir/openRoad/make_tracks.tcl
 set_flow_layers
 
+# The SRAM pins lie on M4 at 0.048 um steps from the macro's origin, on the M4 tracks only when the
+# origin's y is a whole number of track pitches: off by half a pitch, the router found no access to any pin.
+set m4_pitch 0.048
+proc on_m4_tracks {y direction} {
+  set steps [expr {$y / $::m4_pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {round($steps) * $::m4_pitch}]
+}
+
 proc place_fixed {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
@@ -98,7 +107,7 @@ set west_strip 10.0
 set pin_channel 12.0
 # the first macro sits on the site grid, and the others follow at exact offsets so back-to-back pairs abut
 set x [expr {round(($margin + $west_strip) / $site_width) * $site_width}]
-set row_bottom $margin
+set row_bottom [on_m4_tracks $margin up]
 set row_top [expr {$row_bottom + $sample_height}]
 blockage $margin $row_bottom $x $row_top
 foreach {first second} $sample_rams {
@@ -139,7 +148,7 @@ set lane 0
 foreach ram $hist_rams {
   set left [expr {$margin + $edge_room + $lane * $lane_width}]
   set right [expr {$left + $lane_width}]
-  place_fixed $ram [expr {floor(($right - $hist_width) / $site_width) * $site_width}] [expr {$region_top - $hist_height}] R0
+  place_fixed $ram [expr {floor(($right - $hist_width) / $site_width) * $site_width}] [on_m4_tracks [expr {$region_top - $hist_height}] down] R0
   add_region lane_$lane [list $left $band_bottom $right $region_top] [list "g_lane\\\[$lane\\\].*"]
   incr lane
 }
