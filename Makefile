@@ -25,7 +25,7 @@ define stamp
 	  if [ "$$sum" != "$$(cat $(1) 2>/dev/null)" ]; then echo "$$sum" > $(1); fi
 endef
 
-.PHONY: all synth floorplan pdn place cts early check-floorplan check-floorplan-bad image model bench clean FORCE
+.PHONY: all synth floorplan pdn place cts route early check-floorplan check-floorplan-bad image model bench clean FORCE
 all: place check-floorplan
 
 # synthesis
@@ -58,7 +58,7 @@ $(FLOW)/$(1).odb: $(STAMPS)/$(1).sum
 $(1): $(FLOW)/$(1).odb
 endef
 
-$(STAMPS)/floorplan.sum $(STAMPS)/pdn.sum $(STAMPS)/place.sum $(STAMPS)/cts.sum: | $(FLOW)/synth.v
+$(STAMPS)/floorplan.sum $(STAMPS)/pdn.sum $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/route.sum: | $(FLOW)/synth.v
 $(eval $(call layout_stage,floorplan,$(FLOW)/synth.v flow/scan.tcl))
 $(STAMPS)/pdn.sum: | $(FLOW)/floorplan.odb
 $(eval $(call layout_stage,pdn,$(FLOW)/floorplan.odb))
@@ -66,6 +66,8 @@ $(STAMPS)/place.sum: | $(FLOW)/pdn.odb
 $(eval $(call layout_stage,place,$(FLOW)/pdn.odb flow/scan.tcl))
 $(STAMPS)/cts.sum: | $(FLOW)/place.odb
 $(eval $(call layout_stage,cts,$(FLOW)/place.odb flow/report.tcl $(PNR_OPTIONS)))
+$(STAMPS)/route.sum: | $(FLOW)/cts.odb
+$(eval $(call layout_stage,route,$(FLOW)/cts.odb flow/report.tcl $(PNR_OPTIONS)))
 
 # sign-off of constraints and taps on the placed design
 early: $(FLOW)/place.odb

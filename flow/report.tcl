@@ -21,7 +21,7 @@ proc report_stage {stage} {
     set arrivals [lsort -real $arrivals]
     set count [llength $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
-    puts $summary [format "%s: %d sinks, slow-corner arrival %.1f to %.1f ps, mean %.1f, spread %.1f ps" \
+    puts $summary [format "%s: %d sinks, late arrival with derate %.1f to %.1f ps, mean %.1f, spread %.1f ps" \
       $clock $count [lindex $arrivals 0] [lindex $arrivals end] $mean [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   }
   close $summary
@@ -29,6 +29,7 @@ proc report_stage {stage} {
   report_tns -min -digits 1 >> $reports/${stage}_summary.rpt
 
   set latency $reports/${stage}_clocks.rpt
+  file delete $latency
   foreach corner $::flow_corners {
     report_clock_latency -corner $corner -digits 1 >> $latency
     report_clock_skew -corner $corner -digits 1 >> $latency

@@ -3,7 +3,9 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set results $::env(FLOW_RESULTS)
-set sdc_file constraints/func.sdc
+if {![info exists sdc_file]} {
+  set sdc_file constraints/func.sdc
+}
 
 set vt_tags {L SL R}
 set vt_names {LVT SLVT RVT}
@@ -48,6 +50,11 @@ if {[info exists flow_input]} {
   link_design vber
 }
 read_sdc $sdc_file
+# Stages behind the tree set clock_tree_built: the constraints then count port budgets from the
+# tree's mean arrival, and clocks are propagated. Left ideal, a routed stage read half the latency.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # options that only the router takes come from a file of its own, if the make include names one
 proc tool_options {command} {
@@ -68,6 +75,17 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The platform's clock wire is far more resistive than M5, on which the tree runs.
 set_wire_rc -clock -layer M5
 
+# Sign-off reads slews on the scan enable tree too, which the func constraints hold constant and so
+# hide from repair: electrical repair runs with that case analysis lifted, then the constraints return.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_sdc $::sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # signals on M2 to M7, once the tracks exist
 proc set_flow_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -77,4 +95,6 @@ if {[info exists flow_input]} {
 }
 
 # DFFHQx4 has no scan twin, the xp cells are barred by the platform, and LVT is the base flavour.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DLL* DHL* FAx1* *_ASAP7_75t_R}
+# The DC clock gates need 25 ps more enable setup than ICGx5 and take twice its area, and the tree
+# builder had picked them for most bank gates.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DLL* DHL* FAx1* ICGx*DC_ASAP7* *_ASAP7_75t_R}
