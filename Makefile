@@ -65,7 +65,7 @@ $(eval $(call layout_stage,pdn,$(FLOW)/floorplan.odb))
 $(STAMPS)/place.sum: | $(FLOW)/pdn.odb
 $(eval $(call layout_stage,place,$(FLOW)/pdn.odb flow/scan.tcl))
 $(STAMPS)/cts.sum: | $(FLOW)/place.odb
-$(eval $(call layout_stage,cts,$(FLOW)/place.odb flow/report.tcl $(PNR_OPTIONS)))
+$(eval $(call layout_stage,cts,$(FLOW)/place.odb flow/clock_balance.tcl flow/report.tcl $(PNR_OPTIONS)))
 $(STAMPS)/route.sum: | $(FLOW)/cts.odb
 $(eval $(call layout_stage,route,$(FLOW)/cts.odb flow/report.tcl $(PNR_OPTIONS)))
 

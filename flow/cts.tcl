@@ -71,10 +71,46 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM clocks early: their read data comes late (218 ps typical clock-to-output, plus 10%), and the
+# builder had hung them a buffer deeper than the registers, latest of all sinks. The buffer under each
+# SRAM gate is taken out, and the gate moves up to the net that fed its driver.
+set block [ord::get_db_block]
+foreach ram [get_cells -filter "ref_name=~fakeram*" *] {
+  set clock_pin [$block findITerm [get_full_name $ram]/clk]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  set gate [$driver getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    set gate_net [[$gate findITerm A] getNet]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $old_net
+    set gate [[$gate_net getFirstOutput] getInst]
+  }
+  set gate_clock [$gate findITerm CLK]
+  set feeder [[$gate_clock getNet] getFirstOutput]
+  set upper [[$feeder getInst] findITerm A]
+  if {$upper ne "NULL" && [$upper getNet] ne "NULL"} {
+    set upper_net [$upper getNet]
+    $gate_clock disconnect
+    $gate_clock connect $upper_net
+  }
+}
+estimate_parasitics -placement
+
+# balance: the tree builder left a spread of about 70 ps over the sinks (runs/clock_balance.rst)
+source flow/clock_balance.tcl
+balance_clock_tree 45.0 3 {estimate_parasitics -placement}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # repair at the slow and fast corners
+# The finish of setup repair skews the clock tree on purpose, which took the balanced spread from
+# 45 ps back to 65, so it is left out.
 # The SRAM inputs need 50 ps of hold at every corner, so hold repair keeps a margin for routing beyond it.
-repair_design
-repair_timing -setup -skip_pin_swap
+repair_electrical
+repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -skip_pin_swap -hold_margin 15
 detailed_placement
 check_placement
