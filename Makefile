@@ -25,7 +25,7 @@ define stamp
 	  if [ "$$sum" != "$$(cat $(1) 2>/dev/null)" ]; then echo "$$sum" > $(1); fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route early check-floorplan check-floorplan-bad image model bench clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds views signoff early check-floorplan check-floorplan-bad image image-routed model bench clean FORCE
 all: place check-floorplan
 
 # synthesis
@@ -69,6 +69,42 @@ $(eval $(call layout_stage,cts,$(FLOW)/place.odb flow/clock_balance.tcl flow/rep
 $(STAMPS)/route.sum: | $(FLOW)/cts.odb
 $(eval $(call layout_stage,route,$(FLOW)/cts.odb flow/report.tcl $(PNR_OPTIONS)))
 
+# ECO round on the routed database, written as the final layout
+$(STAMPS)/eco.sum: FORCE | $(FLOW)/route.odb
+	$(call stamp,$@,flow/eco.tcl $(FLOW)/route.odb flow/clock_balance.tcl flow/report.tcl $(PNR_OPTIONS) $(FLOW_COMMON))
+
+$(FLOW)/final.odb: $(STAMPS)/eco.sum
+	env FLOW_RESULTS=$(FLOW) $(pnr_command) -log $(FLOW)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(FLOW)/eco.log; exit 1; }
+
+eco: $(FLOW)/final.odb
+
+# GDS: the final DEF merged with the cells' drawn views
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
+	env PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd gds=$@ \
+	  > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+
+gds: $(FLOW)/final.gds
+
+# hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC
+VIEWS := build/views
+$(VIEWS)/vber_ss.lib: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/vber_views.sdc
+	@for corner in fast typical slow; do \
+	  env FLOW_RESULTS=$(FLOW) VIEWS=$(VIEWS) VIEW_CORNER=$$corner \
+	    $(pnr_command) -log $(VIEWS)/views_$$corner.log flow/views.tcl > /dev/null || \
+	    { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW)/final.gds $(VIEWS)/vber.gds
+	cp $(FLOW)/final.v $(VIEWS)/vber.v
+	cp $(FLOW)/final.def $(VIEWS)/vber.def
+	cp $(FLOW)/final_slow.spef $(VIEWS)/vber_ss.spef
+	cp $(FLOW)/final_typical.spef $(VIEWS)/vber_tt.spef
+	cp $(FLOW)/final_fast.spef $(VIEWS)/vber_ff.spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+
+views: $(VIEWS)/vber_ss.lib
+
 # sign-off of constraints and taps on the placed design
 early: $(FLOW)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def
@@ -96,6 +132,11 @@ image: $(FLOW)/place.odb
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW)/image.log 2>&1
 	convert $(FLOW)/place.png -resize 1100x -colors 64 PNG8:runs/vber_placed.png
 
+image-routed: $(FLOW)/final.odb
+	env QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW) IMAGE_STAGE=final IMAGE_RESOLUTION=0.1 \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW)/image_routed.log 2>&1
+	convert $(FLOW)/final.png -resize 1100x -colors 64 PNG8:runs/vber_routed.png
+
 # protocol models, outside CI
 model:
 	@mkdir -p build/model
@@ -106,9 +147,21 @@ model:
 	  timeout 300 build/model/$$name || exit 1; \
 	done
 
+# the whole sign-off: every stage rebuilt from a clean start, the sign-off command, then the
+# project's own checks, whose target the checks' include provides
+OWN_CHECKS ?= own-checks
+
+signoff:
+	rm -rf $(FLOW) $(VIEWS) build/signoff
+	$(MAKE) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) $(OWN_CHECKS) || status=1; \
+	exit $$status
+
 # the testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
 clean:
-	rm -rf $(FLOW) build/model build/signoff
+	rm -rf $(FLOW) $(VIEWS) build/model build/signoff

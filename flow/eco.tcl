@@ -1,0 +1,103 @@
+set flow_input route
+set flow_corners {slow fast typical}
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/report.tcl
+
+set block [ord::get_db_block]
+set reports $results/reports
+set_thread_count 8
+
+# parasitics: the sign-off command's extraction where a whole run has left one, else the router's own
+set signoff_parasitics build/signoff/vber/parasitics
+foreach corner $flow_corners {
+  set spef [lindex [glob -nocomplain $signoff_parasitics/*${corner}*.spef] 0]
+  if {$spef eq "" || [file mtime $spef] < [file mtime $results/route.odb]} {
+    set spef $results/route_$corner.spef
+  }
+  puts "eco: $corner corner from $spef"
+  read_spef -corner $corner $spef
+}
+
+# cells as routed, so that the round can tell what it touched
+set routed_masters {}
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair round on the routed wires
+remove_fillers
+global_route -start_incremental
+
+# The clock arrivals of a few leaves moved by up to 20 ps from the tree stage's estimate to the
+# extraction, so one more balancing pass runs on the extracted wires.
+source flow/clock_balance.tcl
+balance_clock_tree 45.0 1 {}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+repair_electrical
+repair_timing -setup -skip_pin_swap -skip_last_gasp
+repair_timing -hold -skip_pin_swap -hold_margin 10
+
+# Only new and resized cells may move: the rest are locked around legalization.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend touched $inst
+  }
+}
+puts "eco: [llength $touched] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of every net on a touched cell are routed again
+set rerouted 0
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "eco: wires of $rerouted nets removed"
+global_route -end_incremental
+
+# fill again before the detailed route, as in the routing stage
+set fillers {}
+foreach vt {L SL R} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${filler}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}[tool_options detailed_route]
+check_antennas -report_file $reports/eco_antenna.rpt
+global_connect
+
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $flow_corners {
+  write_spef $results/final_$corner.spef
+}
+read_spef $results/final_slow.spef
+report_stage final
