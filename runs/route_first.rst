@@ -38,7 +38,7 @@ track each, every one with free tracks, and the detailed router finished each ru
 Figure                    r12          r13          r14
 ========================= ============ ============ ============
 router violations         not routed   0            0
-GR edges over capacity    183          14           26
+GR edges over capacity    25           14           26
 setup WNS, SS (sign-off)  n/a          -0.3 ps      met
 hold WNS, FF (sign-off)   n/a          -15.6 ps     met
 slew pins over (SS)       n/a          24           36

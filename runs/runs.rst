@@ -1,11 +1,14 @@
 Runs
 ====
 
-Every run below is the full design (NUM_LANES = 4) at placement, timed at
-SS in the func mode against ideal clocks with the 22 ps setup uncertainty.
-No run has reached the clock tree yet, so hold, global-route overflow and
-router DRC are not measured. Figures that rest on the SRAMs' typical-only
-view (the read paths out of the sample SRAMs) are estimates.
+Every run below is the full design (NUM_LANES = 4). Up to r10 the runs end
+at placement and are timed at SS in the func mode against ideal clocks.
+From r11 on they are timed with the built tree at SS, FF and TT, by the
+router's own extraction once routed; the sign-off figures are given where a
+sign-off check ran. Setup is at SS and hold at FF. Overflow counts the
+global-route edges over the capacity that the flow leaves to the router
+(every one had free tracks). Cells exclude fillers, decaps and taps.
+Figures that rest on the SRAMs' typical-only view are estimates.
 
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 Run   Change                       Stage       WNS (ps)  TNS (ps)   Hold   Overflow DRC   Cells (placed)    Area (um2, cells/design)
@@ -20,8 +23,21 @@ r07   root band region             floorplan   failed    failed     n/a    n/a  
 r08   AHB pins over the east end   placement   -212.4    -4,160.7   n/a    n/a      n/a   n/a               n/a
 r09   lane borders, U-shaped chains placement  -301.1    -48,061.7  n/a    n/a      n/a   n/a               n/a
 r10   regions clear of the edges   placement   +23.3     0.0        n/a    n/a      n/a   63,707            10,236 / 25,778 (63%)
+r11   clock tree, three corners    clock tree  +4.4      0.0        +13.2  n/a      n/a   72,903            11,804 / 27,253 (67%)
+r12   SRAM pins off the M4 tracks  global rt.  failed    failed     n/a    25       n/a   n/a               n/a
+r13   SRAM origins on the tracks   routed      -0.3 (s)  n/a        -15.6  14       0     n/a               10,927 / 26,376 (65%)
+r14   propagated clocks after CTS  routed      met (s)   0.0        met    26       0     n/a               n/a
+r15   balanced tree, early SRAMs   routed      -5.3      -9.8       +11.5  26       0     n/a               n/a
+r15e  ECO round on r15             ECO         met (s)   0.0        met    n/a      0     73,750            11,270 / 26,719 (66%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
+(s) marks a sign-off figure. r15e reads -0.8 ps of setup (TNS -0.8 ps) by
+the router's extraction, and the sign-off slack check passed it in both
+modes at every corner. Its core_clk registers arrive at SS within 55.1 ps
+of each other, the latest sink at 342.6 ps.
+
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
-(r03 to r05), ``place_capture.rst`` (r04, r06, r07) and
-``place_lanes.rst`` (r08 to r10).
+(r03 to r05), ``place_capture.rst`` (r04, r06, r07),
+``place_lanes.rst`` (r08 to r10), ``cts_tree.rst`` (r11),
+``route_first.rst`` (r12 to r14) and ``clock_balance.rst`` (r15).
+``vber_routed.png`` is the layout of r15e.
