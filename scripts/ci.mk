@@ -55,7 +55,7 @@ ci-flow:
 	$(MAKE) --no-print-directory $(CI_FLOW_TARGET)
 
 ci-floorplan:
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad early
+	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-bad early
 
 # layout gate on the routed design
 ROUTE_GATE_DEF ?= $(FLOW)/route.def

@@ -22,6 +22,7 @@ class Gate:
     def __init__(self):
         self.failures = []
         self.lines = []
+        self.notes = []
 
     def check(self, item, ok, figure):
         self.lines.append((item, ok, figure))
@@ -47,6 +48,24 @@ def read_pending(path):
     return rows, problems
 
 
+def clock_gate_libraries(out):
+    """Copies of the kit's sequential libraries without the condition on the clock gates' output arcs.
+
+    The kit gives the CLK to GCLK arcs the condition ENA or SE. With it and scan_en held high,
+    the timer stopped the clock at every gate in shift mode, and 25,152 endpoints were untimed."""
+    folder = out / "liberty"
+    folder.mkdir(exist_ok=True)
+    platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ["FLOW_HOME"]) / "platforms/asap7"))
+    sources = sorted((platform / "lib/NLDM").glob("asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_*.lib"))
+    changed = 0
+    for source in sources:
+        lines = source.read_text().splitlines(keepends=True)
+        kept = [line for line in lines if line.strip() != 'when : "(ENA) + (!ENA * SE)";']
+        changed += len(lines) - len(kept)
+        (folder / source.name).write_text("".join(kept))
+    return folder, len(sources), changed
+
+
 def run_mode(args, mode, out):
     records = out / f"{mode}.records"
     records.unlink(missing_ok=True)
@@ -56,7 +75,8 @@ def run_mode(args, mode, out):
                GATE_DEF=str(args.def_file),
                GATE_SPEF_SLOW=str(args.spef_slow),
                GATE_SPEF_FAST=str(args.spef_fast),
-               GATE_PHYSICAL="1" if mode == "func" else "0")
+               GATE_PHYSICAL="1" if mode == "func" else "0",
+               GATE_SEQ_DIR=str(out / "liberty"))
     command = [args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(args.script)]
     with open(out / f"{mode}.log", "w") as log:
         try:
@@ -111,6 +131,9 @@ def main():
     if missing:
         return report(gate, pending, args.out)
 
+    folder, copied, changed = clock_gate_libraries(args.out)
+    gate.check("liberty", copied == 6 and changed > 0, f"{copied} sequential libraries, {changed} clock gate arcs freed")
+
     # both modes side by side
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(MODES)) as pool:
         runs = list(pool.map(lambda mode: run_mode(args, mode, args.out), MODES))
@@ -125,16 +148,16 @@ def main():
     if len(facts) < len(MODES):
         return report(gate, pending, args.out)
 
-    # An endpoint counts as unconstrained only where no mode times it, since scan_en leaves D
-    # pins untimed in shift and SI pins untimed in func.
-    untimed = None
-    known = {"sdc_unmatched", "unconstrained", "endpoints", "clocks", "unannotated", "slack", "macro", "macros", "placement",
+    known = {"sdc_unmatched", "unconstrained", "endpoints", "clocks", "unannotated", "dangling", "slack", "macro", "macros", "placement",
              "supply", "supply_pins", "supply_net_unrouted", "unrouted", "signal_nets"}
     for mode, records in facts.items():
         unknown = sorted({record[0] for record in records} - known)
         gate.check(f"records-{mode}", not unknown, "unknown " + " ".join(unknown) if unknown else "all read")
-        pins = {record[1] for record in records if record[0] == "unconstrained"}
-        untimed = pins if untimed is None else untimed & pins
+        untimed = sorted(record[1] for record in records if record[0] == "unconstrained")
+        endpoints = next((record[1] for record in records if record[0] == "endpoints"), "0")
+        gate.check(f"unconstrained-{mode}", endpoints != "0" and not untimed,
+                   f"{len(untimed)} of {endpoints} endpoints untimed, such as {untimed[:3]}" if untimed
+                   else f"{endpoints} endpoints timed")
         unmatched = [" ".join(record[1:]) for record in records if record[0] == "sdc_unmatched"]
         gate.check(f"sdc-{mode}", not unmatched, "; ".join(unmatched) or "every query matches")
         annotation = next((record for record in records if record[0] == "unannotated"), None)
@@ -150,16 +173,16 @@ def main():
             ok = worst != "none" and float(worst) >= 0
             figure = f"worst {worst} ps, {failing} endpoints fail" + (f", at {endpoint}" if not ok else "")
             gate.check(f"{side}-{corner}-{mode}", ok, figure)
-    gate.check("unconstrained", not untimed,
-               f"{len(untimed)} endpoints untimed in every mode, such as {sorted(untimed)[:3]}" if untimed
-               else "every endpoint is timed in some mode")
-
     physical = facts["func"]
     def of(kind):
         return [" ".join(record[1:]) for record in physical if record[0] == kind]
     def count(kind):
         values = of(kind)
         return int(values[0]) if values else 0
+
+    dangling = of("dangling")
+    if dangling:
+        gate.notes.append(f"{len(dangling)} cell outputs drive no net, such as {dangling[:4]}")
 
     macros = of("macro")
     gate.check("macro", count("macros") > 0 and not macros,
@@ -194,6 +217,7 @@ def report(gate, pending, out):
             verdict = "FAIL"
             failed = True
         lines.append(f"{verdict:8s} {item:20s} {figure}")
+    lines += [f"note     {note}" for note in gate.notes]
     for key in sorted(set(pending) - covered):
         lines.append(f"note     {PENDING_PREFIX}{key} in signoff/pending covers nothing that fails")
     lines.append("ROUTE GATE FAIL" if failed else "ROUTE GATE PASS")

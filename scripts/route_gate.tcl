@@ -21,12 +21,17 @@ foreach master $macro_masters {
 }
 
 # The FF files are named after the SS ones, because the kit holds two dates of one FF library.
+# The sequential files come from GATE_SEQ_DIR, where the clock gates' output arcs have no condition.
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
   foreach flavour {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       set slow_file [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
-      read_liberty -corner $corner [string map [list _SS_ _${tag}_] $slow_file]
+      set file [string map [list _SS_ _${tag}_] $slow_file]
+      if {$group eq "SEQ"} {
+        set file $::env(GATE_SEQ_DIR)/[file tail $file]
+      }
+      read_liberty -corner $corner $file
     }
   }
   foreach master $macro_masters {
@@ -41,9 +46,19 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(GATE_SPEF_[string toupper $corner])
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {[regexp {Found (\d+) unannotated.*Found (\d+) partially unannotated} $annotation -> none partial]} {
-  record unannotated $none $partial
+# Drivers whose output has no net have nothing to annotate, and are recorded apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {[regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated} $annotation -> count names partial]} {
+  set unannotated 0
+  foreach name [split [string trim $names] "\n"] {
+    set pin [get_pins -quiet [string trim $name]]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+      record dangling [string trim $name]
+    } else {
+      incr unannotated
+    }
+  }
+  record unannotated $unannotated $partial
 }
 
 # Object queries of the SDC that match nothing are recorded: the commands are wrapped while it is read.
