@@ -85,8 +85,11 @@ an unaligned address gets an ERROR response. ahb_hburst and ahb_hprot are ignore
 response takes two cycles, the first with ahb_hreadyout low, as AHB-Lite requires. A transfer on a
 fabric register completes with no wait state, except a COMMAND write, which takes one because its
 checks depend on the write data. A read of a core register inserts four to five wait states, and a
-histogram read six, while the value crosses. A read made within about twelve cycles after a
-fabric reset waits until the crossing has settled, up to eighteen cycles.
+histogram read six, while the value crosses. A transfer sampled in the first cycles after a
+fabric reset waits until the internal reset has ended and the crossing has settled, which takes at
+most 21 wait states. The internal reset ends four cycles after fab_rst_n rises, the reset flag
+seen by the core falls eight cycles later, requests start two cycles after that, and the
+crossing itself takes up to seven.
 
 The slave expects ahb_hready high while HRESETn is low, as the interconnect's default slave gives.
 Its data-phase flag, like its address-phase registers, has no reset and takes its value from the

@@ -70,8 +70,8 @@ task automatic pulse_fab_reset(int low_cycles, bit write, logic [15:0] addr, log
   read_data = op_rdata[0];
   error = op_error[0];
   note($sformatf("transfer after fabric reset took %0d wait states", op_done[0] - op_accept[0] - 1));
-  if (check_reset_waits && op_done[0] - op_accept[0] - 1 > 18)
-    fail($sformatf("transfer after a fabric reset took %0d wait states, more than 18", op_done[0] - op_accept[0] - 1));
+  if (check_reset_waits && op_done[0] - op_accept[0] - 1 > 21)
+    fail($sformatf("transfer after a fabric reset took %0d wait states, more than 21", op_done[0] - op_accept[0] - 1));
 endtask
 
 task automatic wait_core_idle(string what, bit expect_aborted);
