@@ -39,6 +39,9 @@ set_propagated_clock [all_clocks]
 repair_electrical
 repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -skip_pin_swap -hold_margin 10
+# Hold buffers at the ends of long nets were left with slews just over the limit (0.326 ns against
+# 0.32 at SS), so electrical repair runs again with a margin.
+repair_electrical -slew_margin 10
 
 # Only new and resized cells may move: the rest are locked around legalization.
 set touched {}

@@ -77,9 +77,9 @@ set_wire_rc -clock -layer M5
 
 # Sign-off reads slews on the scan enable tree too, which the func constraints hold constant and so
 # hide from repair: electrical repair runs with that case analysis lifted, then the constraints return.
-proc repair_electrical {} {
+proc repair_electrical {args} {
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design {*}$args
   read_sdc $::sdc_file
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
