@@ -39,7 +39,7 @@ def read_pending(path):
         text = line.strip()
         if not text or text.startswith("#"):
             continue
-        key, _, reason = text.partition(" ")
+        key, _, reason = text.replace("\t", " ").partition(" ")
         if not key.startswith(PENDING_PREFIX):
             continue
         if not reason.strip():
