@@ -25,7 +25,7 @@ define stamp
 	  if [ "$$sum" != "$$(cat $(1) 2>/dev/null)" ]; then echo "$$sum" > $(1); fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco gds views signoff early check-floorplan check-floorplan-bad image image-routed model bench clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds views signoff early check-floorplan check-floorplan-bad image image-routed bench clean FORCE
 all: place check-floorplan
 
 # synthesis
@@ -137,16 +137,6 @@ image-routed: $(FLOW)/final.odb
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW)/image_routed.log 2>&1
 	convert $(FLOW)/final.png -resize 1100x -colors 64 PNG8:runs/vber_routed.png
 
-# protocol models, outside CI
-model:
-	@mkdir -p build/model
-	@for spec in model/*.m; do \
-	  name=$$(basename $$spec .m); \
-	  rumur --output build/model/$$name.c $$spec && \
-	  cc -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread && \
-	  timeout 300 build/model/$$name || exit 1; \
-	done
-
 # the whole sign-off: every stage rebuilt from a clean start, the sign-off command, then the
 # project's own checks, whose target the checks' include provides
 OWN_CHECKS ?= own-checks
@@ -165,3 +155,7 @@ bench:
 
 clean:
 	rm -rf $(FLOW) $(VIEWS) build/model build/signoff
+
+include scripts/checks.mk
+include tools/equiv.mk
+include scripts/ci.mk

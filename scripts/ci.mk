@@ -46,7 +46,7 @@ ci-extrap-bad:
 
 # sign-off groups that need no layout
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # the flow at full size, through detailed routing once the Makefile has that stage
 CI_FLOW_TARGET = $(if $(shell $(MAKE) --no-print-directory -n route > /dev/null 2>&1 && echo yes),route,place)
