@@ -21,7 +21,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name rails -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid rails -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid rails -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid rails -layers {M1 M9} -max_columns 4
+# The DRC deck wants 45 nm between V6 cuts, which the default pitch of the stacks' arrays breaks.
+add_pdn_connect -grid rails -layers {M1 M9} -max_columns 4 -cut_pitch 0.078
 pdngen
 pdngen -reset
 
@@ -37,7 +38,9 @@ add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -name sram -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+# Under a full M8 strap the stack's M6 and M7 pads stood 1.6 um tall, over the deck's 0.64 um
+# limit on M6, so the arrays keep to four rows.
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 4 -cut_pitch 0.078
 # The second pass finds the first pass's stacks in its way and reports them, which is expected.
 pdngen -failed_via_report $results/pdn_failed_vias.rpt
 
