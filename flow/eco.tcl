@@ -6,6 +6,7 @@ source flow/report.tcl
 
 set block [ord::get_db_block]
 set reports $results/reports
+file mkdir $reports
 set_thread_count 8
 
 # parasitics: the sign-off command's extraction where a whole run has left one, else the router's own
@@ -37,7 +38,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 repair_electrical
-repair_timing -setup -skip_pin_swap -skip_last_gasp
+# The detectors' add-compare-select paths end within 2 ps of the period on the router's extraction,
+# which sign-off's own extraction can read a little worse, so the round keeps a margin.
+repair_timing -setup -skip_pin_swap -skip_last_gasp -setup_margin 10
 repair_timing -hold -skip_pin_swap -hold_margin 10
 # Hold buffers at the ends of long nets were left with slews just over the limit (0.326 ns against
 # 0.32 at SS), so electrical repair runs again with a margin.
