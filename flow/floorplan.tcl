@@ -157,6 +157,10 @@ foreach ram $hist_rams {
 # where the write bus and the read half buses run; left free, the placer drew them to the east end.
 add_region root [list [expr {$margin + $edge_room}] $row_top $row_end $band_bottom] {u_buffer.* u_broadcast.* u_control.*}
 
+# The core reset's asynchronous pair stands in the west edge room nearest its pin. Placed freely it
+# went to the east end, 250 um from core_rst_n, and its recovery path missed by 18 ps.
+add_region core_reset [list $margin $row_top [expr {$margin + $edge_room}] [expr {$row_top + 8.0}]] {u_core_reset.u_*}
+
 # rows, taps and the end caps; pieces under 14 um have no tap and are dropped
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2 -row_min_width 14
