@@ -21,7 +21,7 @@ r05   new detector RTL             placement   -12.9     -42.6      n/a    n/a  
 r06   SRAM pairs abut exactly      placement   -35.8     -182.9     n/a    n/a      n/a   n/a               n/a
 r07   root band region             floorplan   failed    failed     n/a    n/a      n/a   n/a               n/a
 r08   AHB pins over the east end   placement   -212.4    -4,160.7   n/a    n/a      n/a   n/a               n/a
-r09   lane borders, U-shaped chains placement  -301.1    -48,061.7  n/a    n/a      n/a   n/a               n/a
+r09   lane borders, U-shaped scan  placement   -301.1    -48,061.7  n/a    n/a      n/a   n/a               n/a
 r10   regions clear of the edges   placement   +23.3     0.0        n/a    n/a      n/a   63,707            10,236 / 25,778 (63%)
 r11   clock tree, three corners    clock tree  +4.4      0.0        +13.2  n/a      n/a   72,903            11,804 / 27,253 (67%)
 r12   SRAM pins off the M4 tracks  global rt.  failed    failed     n/a    25       n/a   n/a               n/a
@@ -29,15 +29,22 @@ r13   SRAM origins on the tracks   routed      -0.3 (s)  n/a        -15.6  14   
 r14   propagated clocks after CTS  routed      met (s)   0.0        met    26       0     n/a               n/a
 r15   balanced tree, early SRAMs   routed      -5.3      -9.8       +11.5  26       0     n/a               n/a
 r15e  ECO round on r15             ECO         met (s)   0.0        met    n/a      0     73,750            11,270 / 26,719 (66%)
+r16   slew repair after hold       ECO         met (s)   0.0        met    n/a      0     73,737            n/a
+r17   grid via pitch, ECO margin   ECO         -17.8     -17.8      +10.6  8        0     72,006            11,119 / 26,568 (65%)
+r18   reset pair beside its pin    ECO         met (s)   0.0        met    6        0     72,357            11,174 / 26,623 (65%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
-(s) marks a sign-off figure. r15e reads -0.8 ps of setup (TNS -0.8 ps) by
-the router's extraction, and the sign-off slack check passed it in both
-modes at every corner. Its core_clk registers arrive at SS within 55.1 ps
-of each other, the latest sink at 342.6 ps.
+(s) marks a sign-off figure. r18 is the delivered layout: +9.6 ps of setup
+at SS and +14.8 ps of hold at FF by the router's extraction, and the
+sign-off slack, electrical, routing and LVS checks pass on it. Its core_clk
+registers arrive at SS within 50.6 ps of each other, the latest sink at
+316.8 ps. The router left no violation in any routed run; the sign-off DRC
+deck found 9,580 markers in r16's power grid and 8 in r18's
+(``signoff_first.rst``).
 
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),
 ``place_lanes.rst`` (r08 to r10), ``cts_tree.rst`` (r11),
-``route_first.rst`` (r12 to r14) and ``clock_balance.rst`` (r15).
-``vber_routed.png`` is the layout of r15e.
+``route_first.rst`` (r12 to r14), ``clock_balance.rst`` (r15) and
+``signoff_first.rst`` (r16 to r18). ``vber_routed.png`` is the layout of
+r18.
