@@ -40,7 +40,9 @@ sign-off slack, electrical, routing and LVS checks pass on it. Its core_clk
 registers arrive at SS within 50.6 ps of each other, the latest sink at
 316.8 ps. The router left no violation in any routed run; the sign-off DRC
 deck found 9,580 markers in r16's power grid and 8 in r18's
-(``signoff_first.rst``).
+(``signoff_first.rst``). The static drop of r18 misses the 3% limit at
+local peaks beside the macros (10.8% on VDD, 16.8% on VSS), from M1 rails
+fed only every 10.8 um; the grid is not yet mended.
 
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),

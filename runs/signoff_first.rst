@@ -63,3 +63,21 @@ cells                     73,737           72,006           72,357
 
 The sign-off run on r17 was stopped once r18 was built. The skew and insertion figures are the
 project's clock report (arrival midway between early and late, at SS on the router's extraction).
+
+Power and IR drop on r18
+------------------------
+
+The remaining layout checks ran on r18 as well: placement, macros, grid, corners, parasitics, sdc,
+constrained, exceptions and power passed (88.0 mW on the workload run, the SRAMs at their estimated
+power), and the static drop failed on both rails::
+
+  fail drop/VDD: 10.826 % (at most 3), 75.8 mV at clkbuf_leaf_211_core_clk (240.732, 91.53)
+  fail drop/VSS: 16.762 % (at most 3), 117 mV at rebuffer668 (147.528, 141.48)
+
+The median drop is 16 mV on VDD and 15 mV on VSS, within the 21 mV limit; the peaks are local. The
+cells draw their current through M1 rails 0.018 um wide, which the platform rates at about 70 ohm
+per um, fed only where an M9 strap's via stack lands, every 10.8 um for each rail. Where a strap
+falls inside an SRAM or its halo, the rail piece beside the macro is fed from one end over twice
+that length: both peaks lie beside macros, one east of the sample SRAM row's end and one beside
+lane 1's histogram SRAM at the top of the core. The grid needs parallel M2 rails and stacks at
+least every 5.4 um, or stacks at the macros' edges, and a new drop analysis; this was not done.
