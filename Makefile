@@ -142,7 +142,7 @@ image-routed: $(FLOW)/final.odb
 OWN_CHECKS ?= own-checks
 
 signoff:
-	rm -rf $(FLOW) $(VIEWS) build/signoff
+	rm -rf $(FLOW) $(VIEWS) build/signoff/vber
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
