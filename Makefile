@@ -140,12 +140,14 @@ image-routed: $(FLOW)/final.odb
 # the whole sign-off: every stage rebuilt from a clean start, the sign-off command, then the
 # project's own checks, whose target the checks' include provides
 OWN_CHECKS ?= own-checks
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(FLOW) $(VIEWS) build/signoff/vber
 	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
 	exit $$status
 
