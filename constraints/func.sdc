@@ -68,7 +68,7 @@ set_output_delay {*}$fab_edge -max [expr {0.50 * $fab_period}] $fab_scan_out
 set_output_delay {*}$fab_edge -min 0 $fab_scan_out
 
 # resets
-# The reset inputs are asynchronous and reach only the reset synchronizers and the flop that catches a core reset on the fabric side, so their delay is bounded in place of a budget.
+# The core reset is asynchronous and reaches only its own reset synchronizer, so its delay is bounded in place of a budget.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # The fabric reset is the AHB's HRESETn and meets only its own synchronizer.

@@ -31,6 +31,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first placement, and scan_en reaches the clock gates' SE pins there"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes single transfers and ignores burst type and protection, and only bit 1 of HTRANS tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), as the interface specifies"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
