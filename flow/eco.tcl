@@ -46,6 +46,24 @@ repair_timing -hold -skip_pin_swap -hold_margin 10
 # 0.32 at SS), so electrical repair runs again with a margin.
 repair_electrical -slew_margin 10
 
+# Setup repair after the tree takes away the port buffer on core_rst_n's recovery path, which
+# leaves the port driving the synchronizer directly, so each reset port gets a buffer at its pin again.
+set dbu [$block getDbUnitsPerMicron]
+foreach port {core_rst_n fab_rst_n} {
+  set bterm [$block findBTerm $port]
+  set unbuffered 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+  }
+  if {!$unbuffered} continue
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu + 1.0}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] -location [list $x $y] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+  puts "eco: buffer added at port $port"
+}
+
 # Only new and resized cells may move: the rest are locked around legalization.
 set touched {}
 foreach inst [$block getInsts] {
