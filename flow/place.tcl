@@ -18,14 +18,6 @@ estimate_parasitics -placement
 
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
-
-# The reset ports' buffers are kept, because setup repair after the tree removed the one on
-# core_rst_n's recovery path and left the port driving the synchronizer directly.
-foreach port {core_rst_n fab_rst_n} {
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]]] {
-    set_dont_touch [get_cells -of_objects $pin]
-  }
-}
 repair_design
 detailed_placement
 
