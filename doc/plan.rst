@@ -312,20 +312,30 @@ Floorplan
 ---------
 
 The outline is 2:1 with the long side east-west, at 62% starting utilization, counting standard
-cells after scan insertion and the macros over the core area. The sizes are derived in the
-floorplan section of the run records from the first synthesis.
+cells after scan insertion and the macros over the core area. Synthesis of the frozen RTL gives
+8,642 um2 of cells, 9,833 um2 after the scan flops replace the plain ones, and the macros take
+15,449 um2. The core is then (9,833 + 15,449) / 0.62 = 40,778 um2, which a core of 285.50 by
+142.83 um holds, inside a die with a margin of four rows on every side. The macros take 38% of
+the core.
 
 The ten sample SRAMs stand in one row along the south core edge, in five facing pairs (MY then R0)
 so that each pair shares one pin channel. A west strip keeps the southwest corner free for the
-clock entry. Strips and channels are either at least 14 um wide, so that their rows get taps, or
+clock entry, and the row ends at x = 238.27 um. The row sits 0.024 um above the core edge, where
+the SRAMs' M4 pins fall on the M4 tracks; half a pitch off, the router finds no access to any of
+their pins. Strips and channels are either at least 14 um wide, so that their rows get taps, or
 covered by hard placement blockages. Capture enters from the west edge above the row. Read data is
 gathered on two half buses that meet at the broadcast root, in the middle of the band north of the
 row, beside the buffer read control and campaign control.
 
-The lanes fill the north band from the west edge, each in a guide region with its histogram SRAM,
-so that the broadcast reaches at most about 115 um each way. The result port and stall_q sit on
-the north edge above the middle of the lanes. The registers, crossings and extrapolator fill the
-east end under the AHB pins.
+The lanes fill the north band, each in a guide region of 70.62 by 47.81 um with its histogram
+SRAM. At 62% density they need more than 70% of the band west of the row's end, so they take the
+band's whole width, and the broadcast reaches at most about 140 um each way. The buffer read
+control, the broadcast root and campaign control have a region in the band just above the SRAM
+row. The result port and stall_q sit on the north edge above the middle of the lanes. The
+registers, crossings and extrapolator fill the east end under the AHB pins. Every region keeps
+3 um from the west and north edges, where the port buffers stand. The asynchronous pair of the
+core reset synchronizer has a small region beside its pin, since the placer otherwise draws it
+towards the logic it resets, 250 um away.
 
 Clock tree
 ----------
@@ -333,13 +343,18 @@ Clock tree
 The clock enters at the southwest corner. The insertion delay at SS is at most 380 ps from the
 clock pin, split as at most 170 ps for the trunk and at most 170 ps from a tap through the bank
 gate to a flop, leaving 40 ps. Skew over core_clk's sinks is at most 60 ps, and port registers lie
-within 30 ps of the mean arrival. The SRAM clock pins are hung on the register tree.
+within 30 ps of the mean arrival. The SRAM clock pins stay on the register tree, behind their own
+gates, which are moved up one level so that the SRAMs are not the latest sinks. The tree builder
+leaves about 70 ps of spread, so early leaves are delayed by buffer chains after the tree and once
+more after routing, on extracted wires.
 
 Power grid
 ----------
 
 Signals route on M1 to M7. The grid is M1 rails with M8 (horizontal) and M9 (vertical) straps,
-joined by via stacks, and via stacks drop from M8 to the SRAMs' M4 stripes. The SoC continues the
+joined by via stacks. The SRAMs' M4 supply stripes run parallel to M8, so short M5 straps over each
+SRAM take the stacks down from M8. Every stack uses a cut pitch of 0.078 um, which the kit's deck
+needs between V6 and V1 cuts. The SoC continues the
 block's straps at its edges, so the drop analysis feeds each rail only at the ends of the M9 straps
 on the north and south edges and of the M8 straps on the east and west edges. Static drop is at
 most 3% of each rail (21 mV at TT), taking 3 mW for each sample SRAM and 1 mW for each histogram
