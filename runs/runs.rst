@@ -32,6 +32,7 @@ r15e  ECO round on r15             ECO         met (s)   0.0        met    n/a  
 r16   slew repair after hold       ECO         met (s)   0.0        met    n/a      0     73,737            n/a
 r17   grid via pitch, ECO margin   ECO         -17.8     -17.8      +10.6  8        0     72,006            11,119 / 26,568 (65%)
 r18   reset pair beside its pin    ECO         met (s)   0.0        met    6        0     72,357            11,174 / 26,623 (65%)
+r19   whole sign-off, clean build  sign-off    +14.4 (s) 0.0        +13.8  6        0     72,357            11,081 / 26,530 (65%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. r18 is the delivered layout: +9.6 ps of setup
@@ -48,5 +49,6 @@ The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),
 ``place_lanes.rst`` (r08 to r10), ``cts_tree.rst`` (r11),
 ``route_first.rst`` (r12 to r14), ``clock_balance.rst`` (r15) and
-``signoff_first.rst`` (r16 to r18). ``vber_routed.png`` is the layout of
-r18.
+``signoff_first.rst`` (r16 to r18) and ``signoff_whole.rst`` (r19, the whole
+sign-off run). ``pdn_ir.rst`` records the grid trial pdn_1, which was not adopted.
+``vber_routed.png`` is the layout of r18 and r19.

@@ -21,6 +21,12 @@ PATH_DB ?= $(or $(call check_latest,odb),$(CHECK_FLOW)/route.odb)
 # the final layout takes the sign-off command's extraction after a whole run, else the router's own
 SIGNOFF_SPEF ?= $(firstword $(wildcard build/signoff/vber/parasitics/slow*.spef build/signoff/vber/parasitics/*slow*.spef) \
   $(wildcard $(CHECK_FLOW)/final_slow.spef))
+SLVT_LIMIT_PCT ?= 28
+INSERTION_LIMIT_PS ?= 380
+SKEW_LIMIT_PS ?= 60
+
+TRACE_COMMAND = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_trace.tcl
+# extracted parasitics belong to the routed layout alone
 check_spef = $(if $(filter final.odb,$(notdir $(1))),$(SIGNOFF_SPEF),$(if $(filter route.odb,$(notdir $(1))),$(wildcard $(CHECK_FLOW)/route_slow.spef)))
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad fourstate fourstate-bad slvt-share slvt-share-bad \
