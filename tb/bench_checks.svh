@@ -54,7 +54,7 @@ task automatic load_case_body(string name);
                  cw_symbols, expect_count));
 endtask
 
-// register helpers
+// register accesses
 
 function automatic logic [31:0] config_value(logic [15:0] offset, logic [31:0] otherwise);
   for (int i = 0; i < int'(config_file[0]) && i < MAX_CONFIG; i++)
