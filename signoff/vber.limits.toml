@@ -80,3 +80,15 @@ max = 41032
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 72
+
+# outline at RTL freeze: 2:1, long side east-west, 62% starting utilization
+# (core 285.50 x 142.83 um in a die with a margin of four rows)
+[[goal]]
+figure = "die_area_um2"
+max = 41710
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
