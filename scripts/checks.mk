@@ -19,7 +19,7 @@ SLVT_DEF ?= $(or $(call check_latest,def),$(CHECK_FLOW)/place.def)
 CLOCK_DATABASES ?= $(foreach stage,cts route final,$(wildcard $(CHECK_FLOW)/$(stage).odb))
 PATH_DB ?= $(or $(call check_latest,odb),$(CHECK_FLOW)/route.odb)
 # the final layout takes the sign-off command's extraction after a whole run, else the router's own
-SIGNOFF_SPEF ?= $(firstword $(wildcard build/signoff/vber/parasitics/slow*.spef build/signoff/vber/parasitics/*slow*.spef) \
+SIGNOFF_SPEF ?= $(firstword $(wildcard build/signoff/vber/parasitics/SS.spef) \
   $(wildcard $(CHECK_FLOW)/final_slow.spef))
 SLVT_LIMIT_PCT ?= 28
 INSERTION_LIMIT_PS ?= 380
@@ -30,21 +30,21 @@ TRACE_COMMAND = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scr
 check_spef = $(if $(filter final.odb,$(notdir $(1))),$(SIGNOFF_SPEF),$(if $(filter route.odb,$(notdir $(1))),$(wildcard $(CHECK_FLOW)/route_slow.spef)))
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad fourstate fourstate-bad slvt-share slvt-share-bad \
-  clock-report clock-report-bad path-report path-report-bad
+  clock-report clock-report-bad path-report path-report-bad views-lef views-lef-bad views-timing views-timing-bad
 
 # every check runs, and the closing line counts them; each runs in a make of the same top file
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
 	@passed=0; failed=0; \
-	for check in scan-shift fourstate slvt-share clock-report path-report; do \
+	for check in scan-shift fourstate slvt-share clock-report path-report views-lef views-timing; do \
 	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 own-checks-bad:
 	@passed=0; failed=0; \
-	for check in scan-shift-bad fourstate-bad slvt-share-bad clock-report-bad path-report-bad; do \
+	for check in scan-shift-bad fourstate-bad slvt-share-bad clock-report-bad path-report-bad views-lef-bad views-timing-bad; do \
 	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -131,8 +131,17 @@ clock-report-bad:
 	@$(call clock_report_run,$(firstword $(CLOCK_DATABASES)),100,5) > $(CHECKS)/clock_bad/tightened.log 2>&1 || true
 	$(call expect_failure,$(CHECKS)/clock_bad/tightened.log,insertion .* (at most 100),clock_report at 100 ps and 5 ps)
 
-# stall and broadcast paths apart from the rest
-path_report_run = env CHECK_DB=$(1) CHECK_SPEF=$(call check_spef,$(1)) CHECK_CASE=$(3) PATH_REPORT=$(2).rpt \
+# stall and broadcast paths apart from the rest, setup at SS and hold at FF
+# The final layout takes the sign-off run's extraction when that run wrote both corners after the
+# layout, and otherwise the flow's own, written beside the database.
+SIGNOFF_PARASITICS ?= build/signoff/vber/parasitics
+path_signoff = $(if $(filter final.odb,$(notdir $(1))),$(shell \
+  test $(SIGNOFF_PARASITICS)/SS.spef -nt $(1) && test $(SIGNOFF_PARASITICS)/FF.spef -nt $(1) && echo yes))
+path_spef = $(if $(call path_signoff,$(1)),$(SIGNOFF_PARASITICS)/$(2).spef,$(wildcard $(basename $(1))_$(3).spef))
+path_origin = $(if $(call path_signoff,$(1)),the sign-off run's extraction,the flow's extraction)
+
+path_report_run = env CHECK_DB=$(1) CHECK_SPEF=$(call path_spef,$(1),SS,slow) CHECK_SPEF_FF=$(call path_spef,$(1),FF,fast) \
+  PATH_PARASITICS_ORIGIN="$(call path_origin,$(1))" CHECK_CASE=$(3) PATH_REPORT=$(2).rpt \
   tclsh scripts/run_check.tcl path_report $(2).log "$(check_router) scripts/path_report.tcl"
 
 path-report:
@@ -140,10 +149,99 @@ path-report:
 	@$(call path_report_run,$(PATH_DB),$(CHECKS)/path_report/path_report,) > $(CHECKS)/path_report/verdict.txt; \
 	  status=$$?; cat $(CHECKS)/path_report/path_report.rpt 2>/dev/null; cat $(CHECKS)/path_report/verdict.txt; exit $$status
 
-# the stall register taken out of timing, and the core clock shortened
+# the stall register taken out of timing, the core clock shortened, hold checks taken off the stall
+# and broadcast registers, lane 3 cut off from the broadcast root, and a path report that comes out empty
+PATH_BAD := $(CHECKS)/path_bad
+path_bad_run = $(call path_report_run,$(PATH_DB),$(PATH_BAD)/$(1),tests/cases/path_report/$(1).tcl) > $(PATH_BAD)/$(1).out 2>&1 || true
+
 path-report-bad:
-	@mkdir -p $(CHECKS)/path_bad
-	@$(call path_report_run,$(PATH_DB),$(CHECKS)/path_bad/no_stall,tests/cases/path_report/no_stall.tcl) > $(CHECKS)/path_bad/no_stall.out 2>&1 || true
-	$(call expect_failure,$(CHECKS)/path_bad/no_stall.out,no path in: Stall paths,path_report without stall paths)
-	@$(call path_report_run,$(PATH_DB),$(CHECKS)/path_bad/short_clock,tests/cases/path_report/short_clock.tcl) > $(CHECKS)/path_bad/short_clock.out 2>&1 || true
-	$(call expect_failure,$(CHECKS)/path_bad/short_clock.out,negative slack,path_report at a shorter core clock)
+	@mkdir -p $(PATH_BAD)
+	@$(call path_bad_run,no_stall)
+	$(call expect_failure,$(PATH_BAD)/no_stall.out,no setup path in: stall into,path_report without stall paths)
+	@$(call path_bad_run,short_clock)
+	$(call expect_failure,$(PATH_BAD)/short_clock.out,negative setup slack,path_report at a shorter core clock)
+	@$(call path_bad_run,no_hold)
+	$(call expect_failure,$(PATH_BAD)/no_hold.out,no hold path in: stall into,path_report without hold paths)
+	@$(call path_bad_run,no_lane_broadcast)
+	$(call expect_failure,$(PATH_BAD)/no_lane_broadcast.out,no setup path in: root into lane 3,path_report without broadcast into lane 3)
+	@$(call path_bad_run,empty_report)
+	$(call expect_failure,$(PATH_BAD)/empty_report.out,unparsed report section,path_report on an empty path report)
+
+# hand-off views: the LEF against the planned pins, supply pins and obstructions, and the Liberty
+# of each corner in a test top against the flat block of the same layout
+CHECK_VIEWS ?= $(or $(VIEWS),build/views)
+VIEW_CHECKS := $(CHECKS)/views
+VIEW_CORNERS := slow:ss typical:tt fast:ff
+VIEW_CASES := tests/cases/views
+
+views_lef_run = env VIEWS_LEF=$(1) VIEWS_LIB=$(2) \
+  tclsh scripts/run_check.tcl views_lef $(3) "tclsh scripts/check_views_lef.tcl"
+
+views-lef:
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call views_lef_run,$(CHECK_VIEWS)/vber.lef,$(CHECK_VIEWS)/vber_ss.lib,$(VIEW_CHECKS)/lef.log)
+
+# each bad LEF is the built one with one fault: a result pin on M6, a sample pin moved off its edge,
+# a sample pin without a shape, M3 left open, a VSS shape on the west edge, a line that the check
+# does not read, a cut file and a missing one
+VIEW_LEF_BAD := $(VIEW_CHECKS)/lef_bad
+views_lef_bad_run = sed -f $(VIEW_CASES)/$(1).sed $(CHECK_VIEWS)/vber.lef > $(VIEW_LEF_BAD)/$(1).lef; \
+  ! cmp -s $(CHECK_VIEWS)/vber.lef $(VIEW_LEF_BAD)/$(1).lef || { echo "FAIL views_lef_bad: $(1).sed no longer changes the LEF"; exit 1; }; \
+  $(call views_lef_run,$(VIEW_LEF_BAD)/$(1).lef,$(CHECK_VIEWS)/vber_ss.lib,$(VIEW_LEF_BAD)/$(1).log) > $(VIEW_LEF_BAD)/$(1).out 2>&1 || true
+
+views-lef-bad:
+	@test -s $(CHECK_VIEWS)/vber.lef || { echo "FAIL views_lef_bad: no $(CHECK_VIEWS)/vber.lef to derive the cases from"; exit 1; }
+	@rm -rf $(VIEW_LEF_BAD) && mkdir -p $(VIEW_LEF_BAD)
+	@$(call views_lef_bad_run,result_on_m6)
+	$(call expect_failure,$(VIEW_LEF_BAD)/result_on_m6.out,res_valid on M6,views_lef with a result pin on M6)
+	@$(call views_lef_bad_run,sample_off_edge)
+	$(call expect_failure,$(VIEW_LEF_BAD)/sample_off_edge.out,smp_valid at .* off the west edge,views_lef with a sample pin off the west edge)
+	@$(call views_lef_bad_run,sample_no_shape)
+	$(call expect_failure,$(VIEW_LEF_BAD)/sample_no_shape.out,smp_valid has no shape,views_lef with a sample pin without a shape)
+	@$(call views_lef_bad_run,m3_open)
+	$(call expect_failure,$(VIEW_LEF_BAD)/m3_open.out,M3 open at,views_lef without the M3 obstruction)
+	@$(call views_lef_bad_run,vss_west)
+	$(call expect_failure,$(VIEW_LEF_BAD)/vss_west.out,is no strap end on the north or south edge,views_lef with a VSS shape on the west edge)
+	@$(call views_lef_bad_run,unread_line)
+	$(call expect_failure,$(VIEW_LEF_BAD)/unread_line.out,unparsed: ANTENNAGATEAREA,views_lef with a line it does not read)
+	@head -n 2000 $(CHECK_VIEWS)/vber.lef > $(VIEW_LEF_BAD)/cut.lef
+	@$(call views_lef_run,$(VIEW_LEF_BAD)/cut.lef,$(CHECK_VIEWS)/vber_ss.lib,$(VIEW_LEF_BAD)/cut.log) > $(VIEW_LEF_BAD)/cut.out 2>&1 || true
+	$(call expect_failure,$(VIEW_LEF_BAD)/cut.out,ends before END LIBRARY,views_lef on a cut LEF)
+	@$(call views_lef_run,$(VIEW_LEF_BAD)/missing.lef,$(CHECK_VIEWS)/vber_ss.lib,$(VIEW_LEF_BAD)/missing.log) > $(VIEW_LEF_BAD)/missing.out 2>&1 || true
+	$(call expect_failure,$(VIEW_LEF_BAD)/missing.out,could not be read,views_lef on a missing LEF)
+
+# The flat block is timed from the views' netlist and SPEF, then the model in the test top.
+views_timing_command = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_views_timing.tcl
+views_flat_run = rm -f $(2); env VIEW_CORNER=$(1) CHECK_SIDE=flat FLAT_FIGURES=$(2) FLAT_NETLIST=$(CHECK_VIEWS)/vber.v \
+  FLAT_SPEF=$(CHECK_VIEWS)/vber_$(3).spef tclsh scripts/run_check.tcl views_timing $(4) "$(views_timing_command)"
+views_top_run = env VIEW_CORNER=$(1) CHECK_SIDE=top FLAT_FIGURES=$(2) VIEWS_LIB=$(3) TIMING_REPORT=$(4).rpt \
+  tclsh scripts/run_check.tcl views_timing $(4).log "$(views_timing_command)"
+
+views-timing:
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=0; \
+	for entry in $(VIEW_CORNERS); do \
+	  corner=$${entry%:*}; tag=$${entry#*:}; \
+	  $(call views_flat_run,$$corner,$(VIEW_CHECKS)/flat_$$tag.tcl,$$tag,$(VIEW_CHECKS)/flat_$$tag.log) || { failed=1; continue; }; \
+	  $(call views_top_run,$$corner,$(VIEW_CHECKS)/flat_$$tag.tcl,$(CHECK_VIEWS)/vber_$$tag.lib,$(VIEW_CHECKS)/top_$$tag) || failed=1; \
+	done; \
+	exit $$failed
+
+# the FF model against the flat block at SS, a cut model, a missing model, and flat figures
+# whose port section is empty
+VIEW_TIMING_BAD := $(VIEW_CHECKS)/timing_bad
+
+views-timing-bad:
+	@rm -rf $(VIEW_TIMING_BAD) && mkdir -p $(VIEW_TIMING_BAD)
+	@$(call views_flat_run,slow,$(VIEW_TIMING_BAD)/flat_ss.tcl,ss,$(VIEW_TIMING_BAD)/flat_ss.log) || \
+	  { echo "FAIL views_timing_bad: the flat block did not time, see $(VIEW_TIMING_BAD)/flat_ss.log"; exit 1; }
+	@$(call views_top_run,slow,$(VIEW_TIMING_BAD)/flat_ss.tcl,$(CHECK_VIEWS)/vber_ff.lib,$(VIEW_TIMING_BAD)/wrong_corner) > $(VIEW_TIMING_BAD)/wrong_corner.out 2>&1 || true
+	$(call expect_failure,$(VIEW_TIMING_BAD)/wrong_corner.out,port_slack ss: .* apart:,views_timing with the FF model at SS)
+	@head -n 3000 $(CHECK_VIEWS)/vber_ss.lib > $(VIEW_TIMING_BAD)/cut.lib
+	@$(call views_top_run,slow,$(VIEW_TIMING_BAD)/flat_ss.tcl,$(VIEW_TIMING_BAD)/cut.lib,$(VIEW_TIMING_BAD)/cut) > $(VIEW_TIMING_BAD)/cut.out 2>&1 || true
+	$(call expect_failure,$(VIEW_TIMING_BAD)/cut.out,the model could not be read,views_timing on a cut model)
+	@$(call views_top_run,slow,$(VIEW_TIMING_BAD)/flat_ss.tcl,$(VIEW_TIMING_BAD)/missing.lib,$(VIEW_TIMING_BAD)/missing) > $(VIEW_TIMING_BAD)/missing.out 2>&1 || true
+	$(call expect_failure,$(VIEW_TIMING_BAD)/missing.out,missing.lib is missing,views_timing on a missing model)
+	@tclsh $(VIEW_CASES)/empty_ports.tcl $(VIEW_TIMING_BAD)/flat_ss.tcl $(VIEW_TIMING_BAD)/no_ports.tcl
+	@$(call views_top_run,slow,$(VIEW_TIMING_BAD)/no_ports.tcl,$(CHECK_VIEWS)/vber_ss.lib,$(VIEW_TIMING_BAD)/no_ports) > $(VIEW_TIMING_BAD)/no_ports.out 2>&1 || true
+	$(call expect_failure,$(VIEW_TIMING_BAD)/no_ports.out,no ports section,views_timing on flat figures without ports)
