@@ -10,6 +10,7 @@ import gen_cases
 import vber_model as model
 
 SMOKE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "smoke")
+PRELOAD = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "preload")
 
 
 def clean_sector(registers, words=40):
@@ -110,6 +111,24 @@ class PolicyTest(unittest.TestCase):
             self.assertEqual([f["weak"] for f in fields], weak)
         self.assertGreater(sum(f["errors"] for f in map(model.tally_fields, result.beats)), 0)
 
+    def test_preload_adds_and_saturates(self):
+        registers = {"STEPS": steps_register(stride=1)}
+        plain = self.run_campaign(registers, amp=60)
+        preload = [0] * model.HIST_ENTRIES
+        preload[0] = 1000
+        preload[1] = model.HIST_MAX - 1
+        preload[17] = model.HIST_MAX
+        registers = quiet(registers)
+        registers.update({"NOISE_AMP%d" % i: 60 for i in range(16)})
+        loaded = model.campaign(registers, lanes=4, samples=clean_sector(registers), preload=preload)
+        self.assertEqual(loaded.beats, plain.beats)
+        for lane in range(4):
+            for entry in range(model.HIST_ENTRIES):
+                expected = min(preload[entry] + int(plain.hist[lane, entry]), model.HIST_MAX)
+                self.assertEqual(int(loaded.hist[lane, entry]), expected)
+        with self.assertRaises(ValueError):
+            model.campaign(registers, lanes=4, samples=clean_sector(registers), preload=preload[:-1])
+
     def test_out_of_range(self):
         with self.assertRaises(ValueError):
             model.campaign({"SECTOR_WORDS": 41, "CODEWORD": 16}, samples=np.zeros(656))
@@ -156,6 +175,16 @@ class GeneratorTest(unittest.TestCase):
             gen_cases.generate(folder)
             for name in ("config.hex", "sector.hex", "expect_beats.hex", "expect_hist.hex", "expect_status.hex"):
                 with open(os.path.join(folder, name)) as new, open(os.path.join(SMOKE, name)) as old:
+                    self.assertEqual(new.read(), old.read(), name)
+
+    def test_committed_preload_is_current(self):
+        names = ("config.hex", "sector.hex", "expect_beats.hex", "expect_hist.hex", "expect_status.hex",
+                 "preload.hex")
+        with tempfile.TemporaryDirectory() as folder:
+            shutil.copy(os.path.join(PRELOAD, "case.json"), folder)
+            gen_cases.generate(folder, header=True)
+            for name in names:
+                with open(os.path.join(folder, name)) as new, open(os.path.join(PRELOAD, name)) as old:
                     self.assertEqual(new.read(), old.read(), name)
 
 

@@ -467,8 +467,12 @@ class CampaignResult:
     status: dict
 
 
-def campaign(registers, sector_beats=None, lanes=4, samples=None, trace=None, max_total_passes=100000):
+def campaign(registers, sector_beats=None, lanes=4, samples=None, trace=None, max_total_passes=100000,
+             preload=None):
     """Run one campaign on a captured sector, given as its 64-bit beats or as samples.
+
+    preload, if given, is the 256 entries that the histogram clear leaves in every lane in
+    place of zeros (the testbench's SRAM model can do this), and the counts add to them.
 
     trace, if given, is called for every active lane after each pass as
     trace(pass_number, lane, step, noise_states, samples, z, reference, bits, rels).
@@ -487,6 +491,10 @@ def campaign(registers, sector_beats=None, lanes=4, samples=None, trace=None, ma
     state = [LaneState(step=config.start_step + lane) for lane in range(lanes)]
     noise_state = [lane_seed(config.noise_seed, lane) for lane in range(lanes)]
     hist = np.zeros((lanes, HIST_ENTRIES), dtype=np.int64)
+    if preload is not None:
+        if len(preload) != HIST_ENTRIES or not all(0 <= int(v) <= HIST_MAX for v in preload):
+            raise ValueError("preload needs %d entries of 32 bits" % HIST_ENTRIES)
+        hist[:] = np.asarray([int(v) for v in preload], dtype=np.int64)
     beats = []
     records = []
     max_passes = config.max_passes or 1

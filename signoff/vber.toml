@@ -22,8 +22,18 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the testbench's model, which can leave preloaded counts where the histogram clear writes zeros
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# the main bench holds twelve runs, so the run with preloaded histogram counts stands here
+[[extra_bench]]
+top = "vber_tb"
+files = ["tb/vber_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hist_preload +seed=21 +hist_preload=tests/cases/preload/preload.hex"]
 
 [[inserted]]
 hold = { scan_en = 0 }

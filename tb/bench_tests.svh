@@ -830,3 +830,33 @@ task automatic test_fab_reset_read();
   check_reset_waits = 1'b1;
   hist_reads_after_fab_reset();
 endtask
+
+// The histogram SRAM model stores the case's preload.hex where the clear writes zeros. The
+// extrapolator splits each step's sum at bit 20, and only a sum of 2^33 or more sets bit 13 of
+// the upper half, which no campaign of test length reaches.
+task automatic test_hist_preload();
+  string path;
+  longint step_sum;
+  bit reached;
+  watchdog_ns = 100000.0;
+  if (!$value$plusargs("hist_preload=%s", path) || path != {case_root, "/preload/preload.hex"})
+    fail($sformatf("hist_preload needs +hist_preload=%s/preload/preload.hex", case_root));
+  load_case("preload");
+  reached = 1'b0;
+  for (int step = 0; step < 16; step++) begin
+    step_sum = 0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int bin = 0; bin < 16; bin++)
+        step_sum += longint'(hist_file[256 * lane + 16 * step + bin]);
+    if (step_sum >= 64'h2_0000_0000)
+      reached = 1'b1;
+  end
+  if (!reached)
+    fail($sformatf("case %s: no step sum reaches 2^33", case_name));
+  configure();
+  rx_mode = RX_RANDOM;
+  rx_ready_percent = 50;
+  run_capture(0);
+  run_campaign(1'b1);
+  check_pass_length(1'b1, 1'b1);
+endtask

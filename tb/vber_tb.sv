@@ -255,6 +255,7 @@ module vber_tb;
   localparam int TEST_REGISTERS = 7;
   localparam int TEST_SHORT_CODEWORD = 8;
   localparam int TEST_FAB_RESET_READ = 9;
+  localparam int TEST_HIST_PRELOAD = 10;
 
   int test_id = 0;
   bit test_finished = 1'b0;
@@ -290,6 +291,8 @@ module vber_tb;
       test_id = TEST_SHORT_CODEWORD;
     else if (test_name == "fab_reset_read")
       test_id = TEST_FAB_RESET_READ;
+    else if (test_name == "hist_preload")
+      test_id = TEST_HIST_PRELOAD;
     else
       fail($sformatf("unknown test %s", test_name));
     if (test_id != 0)
@@ -356,6 +359,12 @@ module vber_tb;
   initial begin
     wait (test_id == TEST_FAB_RESET_READ);
     test_fab_reset_read();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_id == TEST_HIST_PRELOAD);
+    test_hist_preload();
     test_finished = 1'b1;
   end
 
