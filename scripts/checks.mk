@@ -213,7 +213,7 @@ views-lef-bad:
 # The flat block is timed from the views' netlist and SPEF, then the model in the test top.
 views_timing_command = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_views_timing.tcl
 views_flat_run = rm -f $(2); env VIEW_CORNER=$(1) CHECK_SIDE=flat FLAT_FIGURES=$(2) FLAT_NETLIST=$(CHECK_VIEWS)/vber.v \
-  FLAT_SPEF=$(CHECK_VIEWS)/vber_$(3).spef tclsh scripts/run_check.tcl views_timing $(4) "$(views_timing_command)"
+  FLAT_SPEF=$(3) tclsh scripts/run_check.tcl views_timing $(4) "$(views_timing_command)"
 views_top_run = env VIEW_CORNER=$(1) CHECK_SIDE=top FLAT_FIGURES=$(2) VIEWS_LIB=$(3) TIMING_REPORT=$(4).rpt \
   tclsh scripts/run_check.tcl views_timing $(4).log "$(views_timing_command)"
 
@@ -222,18 +222,21 @@ views-timing:
 	@failed=0; \
 	for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%:*}; tag=$${entry#*:}; \
-	  $(call views_flat_run,$$corner,$(VIEW_CHECKS)/flat_$$tag.tcl,$$tag,$(VIEW_CHECKS)/flat_$$tag.log) || { failed=1; continue; }; \
+	  $(call views_flat_run,$$corner,$(VIEW_CHECKS)/flat_$$tag.tcl,$(CHECK_VIEWS)/vber_$$tag.spef,$(VIEW_CHECKS)/flat_$$tag.log) || { failed=1; continue; }; \
 	  $(call views_top_run,$$corner,$(VIEW_CHECKS)/flat_$$tag.tcl,$(CHECK_VIEWS)/vber_$$tag.lib,$(VIEW_CHECKS)/top_$$tag) || failed=1; \
 	done; \
 	exit $$failed
 
-# the FF model against the flat block at SS, a cut model, a missing model, and flat figures
-# whose port section is empty
+# the SS SPEF without one net, the FF model against the flat block at SS, a cut model, a missing
+# model, and flat figures whose port section is empty
 VIEW_TIMING_BAD := $(VIEW_CHECKS)/timing_bad
 
 views-timing-bad:
 	@rm -rf $(VIEW_TIMING_BAD) && mkdir -p $(VIEW_TIMING_BAD)
-	@$(call views_flat_run,slow,$(VIEW_TIMING_BAD)/flat_ss.tcl,ss,$(VIEW_TIMING_BAD)/flat_ss.log) || \
+	@awk -f $(VIEW_CASES)/drop_first_net.awk $(CHECK_VIEWS)/vber_ss.spef > $(VIEW_TIMING_BAD)/dropped_net.spef
+	@$(call views_flat_run,slow,$(VIEW_TIMING_BAD)/dropped_net.tcl,$(VIEW_TIMING_BAD)/dropped_net.spef,$(VIEW_TIMING_BAD)/dropped_net.log) > $(VIEW_TIMING_BAD)/dropped_net.out 2>&1 || true
+	$(call expect_failure,$(VIEW_TIMING_BAD)/dropped_net.out,drivers with loads and 0 partly without parasitics,views_timing on a SPEF without one net)
+	@$(call views_flat_run,slow,$(VIEW_TIMING_BAD)/flat_ss.tcl,$(CHECK_VIEWS)/vber_ss.spef,$(VIEW_TIMING_BAD)/flat_ss.log) || \
 	  { echo "FAIL views_timing_bad: the flat block did not time, see $(VIEW_TIMING_BAD)/flat_ss.log"; exit 1; }
 	@$(call views_top_run,slow,$(VIEW_TIMING_BAD)/flat_ss.tcl,$(CHECK_VIEWS)/vber_ff.lib,$(VIEW_TIMING_BAD)/wrong_corner) > $(VIEW_TIMING_BAD)/wrong_corner.out 2>&1 || true
 	$(call expect_failure,$(VIEW_TIMING_BAD)/wrong_corner.out,port_slack ss: .* apart:,views_timing with the FF model at SS)

@@ -1,0 +1,3 @@
+/^\*D_NET/ && !dropped { skipping = 1 }
+skipping && /^\*END/ { skipping = 0; dropped = 1; next }
+!skipping { print }

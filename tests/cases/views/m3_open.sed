@@ -1,0 +1,1 @@
+/^  OBS$/,/^  END$/{/^ *LAYER M3 ;$/,/RECT/d}

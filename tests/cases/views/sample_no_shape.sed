@@ -1,0 +1,1 @@
+/^  PIN smp_valid$/,/^  END smp_valid$/{/RECT/d}

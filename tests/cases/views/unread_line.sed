@@ -1,0 +1,1 @@
+/^  PIN irq$/a\    ANTENNAGATEAREA 0.0147 LAYER M1 ;
