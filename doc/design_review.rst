@@ -166,3 +166,67 @@ are named by their ``+test`` argument.
      - Address-phase registers without reset. A transfer sampled in internal reset waits with
        ahb_hreadyout low until the reset ends.
      - bench ``fab_reset``
+
+Power grid review
+-----------------
+
+The grid was designed again from the block's current, and the derivation in the plan (Power grid)
+was read in the same way before the first trial, with the requirements and the plan alone. The
+reader recomputed the currents, resistances and drops, and worked the drop budget, the track loss
+under the stacks and the macro edges. The 21 mV held at every point worked (worst 17.1 mV), on the
+condition that the clock leaf buffers are spread. The plan was corrected for each row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A rail piece that ends at a halo can hang 5.9 um beyond its last stack, not 4.1 um, since
+       the stacks stand at the strap's centre. At the unspread leaf cluster's density the hang
+       alone drops 18.9 mV, and the worst point beside the last sample SRAM's halo reaches
+       29.9 mV.
+     - serious
+     - The hang is derived as 5.9 um. The leaf buffers are placed among their loads, which
+       removes the cluster.
+     - ir check of the final run, worst points read from its voltage map
+   * - G2
+     - The plan gave one cut pitch of 0.078 um for every stack, which leaves 38 nm between V8
+       cuts against the 57 nm of the LEF and the deck.
+     - serious
+     - The plan states 0.078 um on V1 to V7 and 0.098 um on V8, as the grid is built.
+     - drc and grid checks of the final run
+   * - G3
+     - A sample SRAM feeds only the two or three straps that cross it, so the worst strap drops
+       7.3 mV at y = 72 um, not 4.4 mV at y = 93 um.
+     - minor
+     - The plan gives both figures. The strap share of 9 mV holds.
+     - ir check of the final run
+   * - G4
+     - The SRAMs' 36.2 mW is 2.2 mW above the requirements' 34 mW of estimates.
+     - minor
+     - The analysis adds the estimates to the SRAMs' Liberty energy. The grid is sized on the
+       higher figure, which the plan now states.
+     - power check of the final run
+   * - G5
+     - The stacks take 11 to 16% of the tracks on M5 and M7, not 10%.
+     - minor
+     - The plan gives the corrected loss. Routing shows whether it fits.
+     - routing check and the router's congestion report of the final run
+   * - G6
+     - The outermost straps stand 0.33 um inside the east and west edges, so an SoC shape on M8
+       or M9 within 0.67 um outside the block breaks the 1 um rule. The plan also counted 48
+       feed points a net where there are 96.
+     - minor
+     - The SoC keeps M8 and M9 1 um clear of those edges (integration notes). The feed count is
+       corrected.
+     - integration notes, view check of the LEF
+   * - G7
+     - The sentence on rail current spoke of half rows while its figure takes 0.54 um of height.
+     - minor
+     - Reworded. The figures stand.
+     - none needed

@@ -46,6 +46,15 @@ The clocks are asynchronous. In shift mode both run at 10 ns with 60 ps of setup
 uncertainty. Timing uses the SS (0.63 V, 100 C), TT and FF corners with 5% derates on cells and
 nets, and 10% on the SRAM instances, whose only view is typical.
 
+The stall enable and the broadcast sample are the two paths that cross the die in one cycle, and
+the path report (``make path-report``) times them apart from the rest on the final layout. In run
+r19 (commit f7f89f2), with the sign-off run's extraction, the stall enable from stall_q keeps
+94.3 ps of setup slack at SS, at campaign control, and the broadcast from the root registers to
+the lane input registers keeps 447.6 ps. In r19 the lane input registers still stand beside the
+root, the centroid of each lane's set at most 52 um from that of the root registers, so the
+broadcast margin will fall once they are placed at their lanes. Both figures are from r19 and are
+to be refreshed from the next sign-off run.
+
 core_rst_n and fab_rst_n are asynchronous, active low. Each enters a reset synchronizer of its own
 domain (vber_reset_sync). Two DFFASRHQNx1 flops assert the reset at once and release it on the
 clock, and two ordinary flops follow them. Every synchronous reset and every clock-gate enable is
@@ -348,17 +357,140 @@ gates, which are moved up one level so that the SRAMs are not the latest sinks. 
 leaves about 70 ps of spread, so early leaves are delayed by buffer chains after the tree and once
 more after routing, on extracted wires.
 
+The tree builder legalizes its buffers itself, and a buffer of no group stays out of the lane
+regions, so the leaf buffers of lane registers ended up in the strip above the lanes and at the
+SRAM row's east end, far from their loads. Right after the tree is built, every clock buffer whose
+loads lie mostly in one region moves to their centre and joins that region. The trunk, the nets
+of the tree that drive clock buffers alone, runs on M6 and M7 with a non-default rule of double
+spacing at the least width. M6 and M7 take only the widths of their width table (32, 160 and
+288 nm and up), so a double width of 64 nm cannot be drawn, and 160 nm made the tree 53 ps later
+than the insertion budget allows (runs/grid_trials.rst).
+
 Power grid
 ----------
 
-Signals route on M1 to M7. The grid is M1 rails with M8 (horizontal) and M9 (vertical) straps,
-joined by via stacks. The SRAMs' M4 supply stripes run parallel to M8, so short M5 straps over each
-SRAM take the stacks down from M8. Every stack uses a cut pitch of 0.078 um, which the kit's deck
-needs between V6 and V1 cuts. The SoC continues the
-block's straps at its edges, so the drop analysis feeds each rail only at the ends of the M9 straps
-on the north and south edges and of the M8 straps on the east and west edges. Static drop is at
-most 3% of each rail (21 mV at TT), taking 3 mW for each sample SRAM and 1 mW for each histogram
-SRAM as estimates.
+Signals route on M1 to M7 and power on M8 and M9. The SoC continues the block's straps at its
+edges, so the drop analysis feeds each net only at the ends of its straps on the die edges. Static
+drop is at most 3% of each net (21 mV at TT), taking 3 mW for each sample SRAM and 1 mW for each
+histogram SRAM as estimates. The grid is sized from the block's current as follows.
+
+Current
+~~~~~~~
+
+The workload of the sign-off run r19 draws 88.0 mW at TT, 51.8 mW in cells and 36.2 mW in the
+SRAMs, so each net carries 126 mA. The SRAM figure is 2.2 mW above the requirements' estimates
+(34 mW), because the analysis adds the estimates to the clock-pin energy of the SRAMs' Liberty
+views, and the grid is sized on the higher figure. The current is far from even:
+
+=============================================  =========  =========  ============
+Area                                           Power      Current    Density
+=============================================  =========  =========  ============
+lane band (y > 92 um, west of x = 236 um)      40.4 mW    57.7 mA    4.6 uA/um2
+top rows of the lanes (6 by 6 um, worst)       0.28 mW    0.41 mA    11.3 uA/um2
+east end (x > 236 um, all heights)             10.7 mW    15.2 mA    2.0 uA/um2
+clock leaf cluster east of the SRAM row        0.73 mW    1.04 mA    28.9 uA/um2
+sample SRAM (each, estimate)                   3.0 mW     4.29 mA    3.1 uA/um2
+histogram SRAM (each, estimate)                1.0 mW     1.43 mA    4.1 uA/um2
+=============================================  =========  =========  ============
+
+A rail of one net serves the two rows that share it, and carries that net's whole current for
+both, so it carries the current of 0.54 um of height: 2.5 uA per um of rail in the lane band, 6.1 in its
+top rows and 15.6 in the clock leaf cluster.
+
+Resistance
+~~~~~~~~~~
+
+The drop analysis takes the kit's resistances: 1.268 ohm a square on M1, which makes the 18 nm
+rail 70.4 ohm/um; 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8;
+and 0.401 ohm a square on M8 and M9. A stack from a rail to M8 with four cuts on every level has
+(3 x 17.2 + 2 x 11.8 + 2 x 8.2) / 4 = 22.9 ohm.
+
+Budget
+~~~~~~
+
+The 21 mV are shared out as at most 9 mV in the straps from the die edge to the farthest point,
+3 mV in a stack, 4 mV along a rail between two stacks, and 5 mV of margin for the hot spots and
+for the rail pieces beside the macros.
+
+Straps
+~~~~~~
+
+The straps carry the current from the north and south edges. A strap of width w on each of M8
+and M9, one per net every p um, holds the current of a p um wide column and has 0.401 / 2w ohm/um.
+With the currents above, the lane band at the top of the column and the sample SRAMs at its
+bottom, the worst point lies inside the SRAM row. A sample SRAM's current reaches only the two or
+three straps of each net that cross its 16.7 um width, so the strap that collects 9.1 um of a
+macro's supply stripes carries 28 uA per um over the row and drops 7.3 mV at y = 72 um. Averaged
+over the row, the same current gives 4.4 mV at y = 93 um. The kit's deck
+limits the straps: M8 and M9 may be at most 2.0 um wide, and an edge over 1 um long needs 1 um
+to any other shape on its layer (M8.S.8 and M9.S.8). The densest pattern is then 2.0 um straps
+with 1.0 um gaps, VDD and VSS in turn, so p = 6.0 um and each net covers a third of the layer.
+
+=========================================  ==============  ===============
+Straps                                     Worst drop      Note
+=========================================  ==============  ===============
+M9 alone, 1.6 um every 10.8 um (r18)       19.8 mV         grid of r18
+M9 alone, 2.0 um every 6.0 um              8.8 mV
+M8 and M9, 2.0 um every 6.0 um             4.4 mV          this grid, row average
+M8 and M9, 2.0 um every 6.0 um             7.3 mV          this grid, worst SRAM strap
+=========================================  ==============  ===============
+
+The figures come from a one-dimensional model of one strap fed at both ends. The same 1 um rule
+decides the direction of M8. An M8 strap across the rows covers rails of both nets, and a rail
+of the other net beneath it can get no stack, since the stack's M8 pad would stand within 1 um
+of the strap's long edge. So M8 runs under every M9 strap, with the same net and outline. The
+stacks' M8 pads lie inside it, and their V8 cuts join M8 to M9 at every stack. The M9 strap ends
+on the north and south edges are the feed points, 96 for each net (48 straps with two ends). No
+strap ends on the east or west edge. The outermost straps stand 0.33 um inside the east and west
+edges, so the SoC must keep its own M8 and M9 shapes 1 um clear of those edges (M8.S.8, M9.S.8).
+
+Stacks and rails
+~~~~~~~~~~~~~~~~
+
+Each rail gets a stack to every M9 strap of its net, one every 6.0 um. Between two stacks a rail
+fed from both ends drops i r p^2 / 8, and a stack carries i p:
+
+===========================  ============  ============  ============
+Place                        Rail          Stack         Sum with straps
+===========================  ============  ============  ============
+lane band                    0.8 mV        0.3 mV        5.5 mV
+top rows of the lanes        1.9 mV        0.8 mV        3.0 mV (near the north edge)
+clock leaf cluster           4.9 mV        2.1 mV        11.4 mV
+===========================  ============  ============  ============
+
+A rail piece that ends at a macro's halo is fed from one side only. Since the stacks stand in a
+column at each strap's centre, its end can hang up to p minus a stack's width, 5.9 um, beyond the
+last stack of its net, which adds i r d^2 / 2: 3.0 mV in the lane band, but 18.9 mV at the density
+of the clock leaf cluster. The grid generator puts no stack where a strap covers only the end of a
+rail piece, so a rail piece whose end lies more than 3 um from its first stack gets a stack from
+M1 to M8 of its own, inside the rail and the M8 strap, wherever a strap of its net covers enough
+of the rail near the end. The rest keep a hang of 3 to 5.9 um, and the leaf buffers, which stood
+in a cluster at the SRAM row's east end, are placed among their loads (Clock tree), so no such
+cluster is left.
+
+The stacks are four cuts wide (about 0.3 um). Under every strap they form a column one stack wide
+on M2 to M7. With each pad's spacing on both sides it takes about 8 of the 83 M3 tracks in each
+3 um (11%), and 11 to 16% of the tracks on M5 and M7, where the wider pads need the wide-metal
+spacing, against 6% in the grid of r18.
+
+The kit's deck wants 30 nm between the corners of two V1 cuts that have no 5 nm M2 end cap
+(V1.S.3), a rule that the technology LEF lacks. The flops and clock gates hold V1 cuts of their
+own (SDFHx1 has them in its pins and obstructions), next to the rails, and a stack placed before
+the cells cannot avoid them. Before the detailed route, and again in the ECO round, every stack
+cut that stands within 31 nm of a cell's cut corner to corner, or within 18 nm side by side
+(V1.S.1), is dropped from its array. The array's other cuts, its pads and the stack above stay,
+and about 570 of some 45,800 stack cuts go. Signal cuts are the router's, which keeps the LEF's
+18 nm cut spacing to a V1 blockage on each of the two neighbouring M2 tracks of every array, one
+cut high and 8 nm longer than the array at both ends. A signal cut on a neighbouring track then
+either stands beside the array, 18 nm away across the track gap, or at least 26 nm beyond the
+array's end, which is 31.6 nm corner to corner. A cut on the rail's own track keeps the M2
+end-of-line spacing of 31 nm from the array's pad. Both rules follow from one query over every
+array, not from the windows that the deck samples. A run of the deck's V1 spacing rules over the
+whole die of trial t5 found no V1.S.3 marker.
+
+The SRAMs' M4 supply stripes cross the M9 straps, so stacks run from each stripe straight up to
+every M9 strap of its net that crosses the macro. The stacks use a cut pitch of 0.078 um on V1 to
+V7, which the kit's deck needs between V6 cuts, and 0.098 um on V8, whose cuts need 57 nm.
 
 Scan
 ----

@@ -2,14 +2,16 @@ include = "signoff/vber.limits.toml"
 design = "design.json"
 patience = 3
 
-# the layout stage judged: final after the ECO round; -D stage=route judges the routed database
+# the layout stage judged: final after the ECO round; -D stage=route judges the routed database,
+# and -D flow=FOLDER a layout trial built in another folder
 [vars]
 stage = "final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/$stage.def"
-gds = "build/flow/$stage.gds"
+synth = "$flow/synth.v"
+def = "$flow/$stage.def"
+gds = "$flow/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -76,5 +78,6 @@ reason = "histogram and status read data is held by the core side until the fabr
 # (build/flow/power_sources.txt), and the bench's workload run for the activity
 [power]
 workload = "test=workload"
-sources.VDD = [["M8", 0.100, 19.980], ["M8", 0.100, 30.780], ["M8", 0.100, 41.580], ["M8", 0.100, 52.380], ["M8", 0.100, 63.180], ["M8", 0.100, 73.980], ["M8", 0.100, 84.780], ["M8", 0.100, 9.180], ["M8", 287.558, 106.380], ["M8", 287.558, 117.180], ["M8", 287.558, 127.980], ["M8", 287.558, 138.780], ["M9", 106.380, 0.100], ["M9", 106.380, 144.890], ["M9", 117.180, 0.100], ["M9", 117.180, 144.890], ["M9", 127.980, 0.100], ["M9", 127.980, 144.890], ["M9", 138.780, 0.100], ["M9", 138.780, 144.890], ["M9", 149.580, 0.100], ["M9", 149.580, 144.890], ["M9", 160.380, 0.100], ["M9", 160.380, 144.890], ["M9", 171.180, 0.100], ["M9", 171.180, 144.890], ["M9", 181.980, 0.100], ["M9", 181.980, 144.890], ["M9", 19.980, 0.100], ["M9", 19.980, 144.890], ["M9", 192.780, 0.100], ["M9", 192.780, 144.890], ["M9", 203.580, 0.100], ["M9", 203.580, 144.890], ["M9", 214.380, 0.100], ["M9", 214.380, 144.890], ["M9", 225.180, 0.100], ["M9", 225.180, 144.890], ["M9", 235.980, 0.100], ["M9", 235.980, 144.890], ["M9", 246.780, 0.100], ["M9", 246.780, 144.890], ["M9", 257.580, 0.100], ["M9", 257.580, 144.890], ["M9", 268.380, 0.100], ["M9", 268.380, 144.890], ["M9", 279.180, 0.100], ["M9", 279.180, 144.890], ["M9", 30.780, 0.100], ["M9", 30.780, 144.890], ["M9", 41.580, 0.100], ["M9", 41.580, 144.890], ["M9", 52.380, 0.100], ["M9", 52.380, 144.890], ["M9", 63.180, 0.100], ["M9", 63.180, 144.890], ["M9", 73.980, 0.100], ["M9", 73.980, 144.890], ["M9", 84.780, 0.100], ["M9", 84.780, 144.890], ["M9", 9.180, 0.100], ["M9", 9.180, 144.890], ["M9", 95.580, 0.100], ["M9", 95.580, 144.890]]
-sources.VSS = [["M8", 0.100, 14.580], ["M8", 0.100, 25.380], ["M8", 0.100, 3.780], ["M8", 0.100, 36.180], ["M8", 0.100, 46.980], ["M8", 0.100, 57.780], ["M8", 0.100, 68.580], ["M8", 0.100, 79.380], ["M8", 287.558, 100.980], ["M8", 287.558, 111.780], ["M8", 287.558, 122.580], ["M8", 287.558, 133.380], ["M9", 100.980, 0.100], ["M9", 100.980, 144.890], ["M9", 111.780, 0.100], ["M9", 111.780, 144.890], ["M9", 122.580, 0.100], ["M9", 122.580, 144.890], ["M9", 133.380, 0.100], ["M9", 133.380, 144.890], ["M9", 14.580, 0.100], ["M9", 14.580, 144.890], ["M9", 144.180, 0.100], ["M9", 144.180, 144.890], ["M9", 154.980, 0.100], ["M9", 154.980, 144.890], ["M9", 165.780, 0.100], ["M9", 165.780, 144.890], ["M9", 176.580, 0.100], ["M9", 176.580, 144.890], ["M9", 187.380, 0.100], ["M9", 187.380, 144.890], ["M9", 198.180, 0.100], ["M9", 198.180, 144.890], ["M9", 208.980, 0.100], ["M9", 208.980, 144.890], ["M9", 219.780, 0.100], ["M9", 219.780, 144.890], ["M9", 230.580, 0.100], ["M9", 230.580, 144.890], ["M9", 241.380, 0.100], ["M9", 241.380, 144.890], ["M9", 25.380, 0.100], ["M9", 25.380, 144.890], ["M9", 252.180, 0.100], ["M9", 252.180, 144.890], ["M9", 262.980, 0.100], ["M9", 262.980, 144.890], ["M9", 273.780, 0.100], ["M9", 273.780, 144.890], ["M9", 284.580, 0.100], ["M9", 284.580, 144.890], ["M9", 3.780, 0.100], ["M9", 3.780, 144.890], ["M9", 36.180, 0.100], ["M9", 36.180, 144.890], ["M9", 46.980, 0.100], ["M9", 46.980, 144.890], ["M9", 57.780, 0.100], ["M9", 57.780, 144.890], ["M9", 68.580, 0.100], ["M9", 68.580, 144.890], ["M9", 79.380, 0.100], ["M9", 79.380, 144.890], ["M9", 90.180, 0.100], ["M9", 90.180, 144.890]]
+sources.VDD = [["M9", 10.329, 0.100], ["M9", 10.329, 144.890], ["M9", 100.329, 0.100], ["M9", 100.329, 144.890], ["M9", 106.329, 0.100], ["M9", 106.329, 144.890], ["M9", 112.329, 0.100], ["M9", 112.329, 144.890], ["M9", 118.329, 0.100], ["M9", 118.329, 144.890], ["M9", 124.329, 0.100], ["M9", 124.329, 144.890], ["M9", 130.329, 0.100], ["M9", 130.329, 144.890], ["M9", 136.329, 0.100], ["M9", 136.329, 144.890], ["M9", 142.329, 0.100], ["M9", 142.329, 144.890], ["M9", 148.329, 0.100], ["M9", 148.329, 144.890], ["M9", 154.329, 0.100], ["M9", 154.329, 144.890], ["M9", 16.329, 0.100], ["M9", 16.329, 144.890], ["M9", 160.329, 0.100], ["M9", 160.329, 144.890], ["M9", 166.329, 0.100], ["M9", 166.329, 144.890], ["M9", 172.329, 0.100], ["M9", 172.329, 144.890], ["M9", 178.329, 0.100], ["M9", 178.329, 144.890], ["M9", 184.329, 0.100], ["M9", 184.329, 144.890], ["M9", 190.329, 0.100], ["M9", 190.329, 144.890], ["M9", 196.329, 0.100], ["M9", 196.329, 144.890], ["M9", 202.329, 0.100], ["M9", 202.329, 144.890], ["M9", 208.329, 0.100], ["M9", 208.329, 144.890], ["M9", 214.329, 0.100], ["M9", 214.329, 144.890], ["M9", 22.329, 0.100], ["M9", 22.329, 144.890], ["M9", 220.329, 0.100], ["M9", 220.329, 144.890], ["M9", 226.329, 0.100], ["M9", 226.329, 144.890], ["M9", 232.329, 0.100], ["M9", 232.329, 144.890], ["M9", 238.329, 0.100], ["M9", 238.329, 144.890], ["M9", 244.329, 0.100], ["M9", 244.329, 144.890], ["M9", 250.329, 0.100], ["M9", 250.329, 144.890], ["M9", 256.329, 0.100], ["M9", 256.329, 144.890], ["M9", 262.329, 0.100], ["M9", 262.329, 144.890], ["M9", 268.329, 0.100], ["M9", 268.329, 144.890], ["M9", 274.329, 0.100], ["M9", 274.329, 144.890], ["M9", 28.329, 0.100], ["M9", 28.329, 144.890], ["M9", 280.329, 0.100], ["M9", 280.329, 144.890], ["M9", 286.329, 0.100], ["M9", 286.329, 144.890], ["M9", 34.329, 0.100], ["M9", 34.329, 144.890], ["M9", 4.329, 0.100], ["M9", 4.329, 144.890], ["M9", 40.329, 0.100], ["M9", 40.329, 144.890], ["M9", 46.329, 0.100], ["M9", 46.329, 144.890], ["M9", 52.329, 0.100], ["M9", 52.329, 144.890], ["M9", 58.329, 0.100], ["M9", 58.329, 144.890], ["M9", 64.329, 0.100], ["M9", 64.329, 144.890], ["M9", 70.329, 0.100], ["M9", 70.329, 144.890], ["M9", 76.329, 0.100], ["M9", 76.329, 144.890], ["M9", 82.329, 0.100], ["M9", 82.329, 144.890], ["M9", 88.329, 0.100], ["M9", 88.329, 144.890], ["M9", 94.329, 0.100], ["M9", 94.329, 144.890]]
+sources.VSS = [["M9", 1.329, 0.100], ["M9", 1.329, 144.890], ["M9", 103.329, 0.100], ["M9", 103.329, 144.890], ["M9", 109.329, 0.100], ["M9", 109.329, 144.890], ["M9", 115.329, 0.100], ["M9", 115.329, 144.890], ["M9", 121.329, 0.100], ["M9", 121.329, 144.890], ["M9", 127.329, 0.100], ["M9", 127.329, 144.890], ["M9", 13.329, 0.100], ["M9", 13.329, 144.890], ["M9", 133.329, 0.100], ["M9", 133.329, 144.890], ["M9", 139.329, 0.100], ["M9", 139.329, 144.890], ["M9", 145.329, 0.100], ["M9", 145.329, 144.890], ["M9", 151.329, 0.100], ["M9", 151.329, 144.890], ["M9", 157.329, 0.100], ["M9", 157.329, 144.890], ["M9", 163.329, 0.100], ["M9", 163.329, 144.890], ["M9", 169.329, 0.100], ["M9", 169.329, 144.890], ["M9", 175.329, 0.100], ["M9", 175.329, 144.890], ["M9", 181.329, 0.100], ["M9", 181.329, 144.890], ["M9", 187.329, 0.100], ["M9", 187.329, 144.890], ["M9", 19.329, 0.100], ["M9", 19.329, 144.890], ["M9", 193.329, 0.100], ["M9", 193.329, 144.890], ["M9", 199.329, 0.100], ["M9", 199.329, 144.890], ["M9", 205.329, 0.100], ["M9", 205.329, 144.890], ["M9", 211.329, 0.100], ["M9", 211.329, 144.890], ["M9", 217.329, 0.100], ["M9", 217.329, 144.890], ["M9", 223.329, 0.100], ["M9", 223.329, 144.890], ["M9", 229.329, 0.100], ["M9", 229.329, 144.890], ["M9", 235.329, 0.100], ["M9", 235.329, 144.890], ["M9", 241.329, 0.100], ["M9", 241.329, 144.890], ["M9", 247.329, 0.100], ["M9", 247.329, 144.890], ["M9", 25.329, 0.100], ["M9", 25.329, 144.890], ["M9", 253.329, 0.100], ["M9", 253.329, 144.890], ["M9", 259.329, 0.100], ["M9", 259.329, 144.890], ["M9", 265.329, 0.100], ["M9", 265.329, 144.890], ["M9", 271.329, 0.100], ["M9", 271.329, 144.890], ["M9", 277.329, 0.100], ["M9", 277.329, 144.890], ["M9", 283.329, 0.100], ["M9", 283.329, 144.890], ["M9", 31.329, 0.100], ["M9", 31.329, 144.890], ["M9", 37.329, 0.100], ["M9", 37.329, 144.890], ["M9", 43.329, 0.100], ["M9", 43.329, 144.890], ["M9", 49.329, 0.100], ["M9", 49.329, 144.890], ["M9", 55.329, 0.100], ["M9", 55.329, 144.890], ["M9", 61.329, 0.100], ["M9", 61.329, 144.890], ["M9", 67.329, 0.100], ["M9", 67.329, 144.890], ["M9", 7.329, 0.100], ["M9", 7.329, 144.890], ["M9", 73.329, 0.100], ["M9", 73.329, 144.890], ["M9", 79.329, 0.100], ["M9", 79.329, 144.890], ["M9", 85.329, 0.100], ["M9", 85.329, 144.890], ["M9", 91.329, 0.100], ["M9", 91.329, 144.890], ["M9", 97.329, 0.100], ["M9", 97.329, 144.890]]
+
