@@ -67,11 +67,11 @@ $(eval $(call layout_stage,place,$(FLOW)/pdn.odb flow/scan.tcl))
 $(STAMPS)/cts.sum: | $(FLOW)/place.odb
 $(eval $(call layout_stage,cts,$(FLOW)/place.odb flow/clock_balance.tcl flow/report.tcl $(PNR_OPTIONS)))
 $(STAMPS)/route.sum: | $(FLOW)/cts.odb
-$(eval $(call layout_stage,route,$(FLOW)/cts.odb flow/report.tcl $(PNR_OPTIONS)))
+$(eval $(call layout_stage,route,$(FLOW)/cts.odb flow/report.tcl flow/grid_v1.tcl $(PNR_OPTIONS)))
 
 # ECO round on the routed database, written as the final layout
 $(STAMPS)/eco.sum: FORCE | $(FLOW)/route.odb
-	$(call stamp,$@,flow/eco.tcl $(FLOW)/route.odb flow/clock_balance.tcl flow/report.tcl $(PNR_OPTIONS) $(FLOW_COMMON))
+	$(call stamp,$@,flow/eco.tcl $(FLOW)/route.odb flow/clock_balance.tcl flow/report.tcl flow/grid_v1.tcl $(PNR_OPTIONS) $(FLOW_COMMON))
 
 $(FLOW)/final.odb: $(STAMPS)/eco.sum
 	env FLOW_RESULTS=$(FLOW) $(pnr_command) -log $(FLOW)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(FLOW)/eco.log; exit 1; }
@@ -95,6 +95,7 @@ $(VIEWS)/vber_ss.lib: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl constra
 	    $(pnr_command) -log $(VIEWS)/views_$$corner.log flow/views.tcl > /dev/null || \
 	    { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
+	sed -i -e '1{/^#/d;/^\/\*.*\*\/$$/d}' $(VIEWS)/vber.lef $(VIEWS)/vber_ss.lib $(VIEWS)/vber_tt.lib $(VIEWS)/vber_ff.lib $(VIEWS)/vber.sdc
 	cp $(FLOW)/final.gds $(VIEWS)/vber.gds
 	cp $(FLOW)/final.v $(VIEWS)/vber.v
 	cp $(FLOW)/final.def $(VIEWS)/vber.def

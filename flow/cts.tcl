@@ -44,8 +44,11 @@ puts "cts: $strong_gates bank gates take ICGx2"
 set clock_buffers [lmap size {4f 6f 8 12f 16f 24} { format BUFx%s_ASAP7_75t_SL $size }]
 clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none {*}[tool_options clock_tree_synthesis]
 
-# trunk: the nets of the tree that drive clock buffers alone, with double width and spacing on M6 and M7
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# trunk: the nets of the tree that drive clock buffers alone, with double spacing on M6 and M7
+# M6 and M7 take only the widths of their width table (32, 160, 288 nm and up), so the router wrote a
+# double width of 64 nm as minimum-width taper. 160 nm took effect but made the tree 53 ps later,
+# over the insertion budget (runs/grid_trials.rst), so the trunk keeps the least width.
+create_ndr -name clock_trunk -width {M6:M7 0.032} -spacing {M6:M7 0.064}
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -63,7 +66,11 @@ foreach net [$block getNets] {
     incr trunk_nets
   }
 }
-puts "cts: $trunk_nets trunk nets take the double rule"
+puts "cts: $trunk_nets trunk nets take the double spacing rule"
+
+# the leaf buffers back among their loads before any timing of the tree
+join_regions
+detailed_placement
 
 # constraints again, now that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -112,6 +119,7 @@ set_propagated_clock [all_clocks]
 repair_electrical
 repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -skip_pin_swap -hold_margin 15
+join_regions
 detailed_placement
 check_placement
 estimate_parasitics -placement

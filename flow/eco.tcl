@@ -77,6 +77,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $touched] new or resized cells"
+join_regions
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -110,6 +111,10 @@ foreach vt {L SL R} {
 filler_placement $fillers
 global_connect
 check_placement
+
+# stack cuts beside the cells' own V1 cuts
+source flow/grid_v1.tcl
+trim_grid_v1
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}[tool_options detailed_route]
 check_antennas -report_file $reports/eco_antenna.rpt

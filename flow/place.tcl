@@ -19,11 +19,13 @@ estimate_parasitics -placement
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
 repair_design
+join_regions
 detailed_placement
 
 # setup repair against ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+join_regions
 detailed_placement
 improve_placement
 estimate_parasitics -placement

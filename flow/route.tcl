@@ -24,6 +24,7 @@ global_route -start_incremental
 repair_electrical
 repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -skip_pin_swap -hold_margin 15
+join_regions
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -43,6 +44,10 @@ foreach vt {L SL R} {
 filler_placement $fillers
 global_connect
 check_placement
+
+# stack cuts beside the cells' own V1 cuts
+source flow/grid_v1.tcl
+trim_grid_v1
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}[tool_options detailed_route]
