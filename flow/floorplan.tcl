@@ -149,7 +149,15 @@ foreach ram $hist_rams {
   set left [expr {$margin + $edge_room + $lane * $lane_width}]
   set right [expr {$left + $lane_width}]
   place_fixed $ram [expr {floor(($right - $hist_width) / $site_width) * $site_width}] [on_m4_tracks [expr {$region_top - $hist_height}] down] R0
-  add_region lane_$lane [list $left $band_bottom $right $region_top] [list "g_lane\\\[$lane\\\].*"]
+  # the lane's input registers of the broadcast stand in the lane, so that the hop from the root crosses the die
+  set patterns [list "g_lane\\\[$lane\\\].*"]
+  foreach name {valid ref first last} {
+    lappend patterns "u_broadcast.lane_$name\\\[$lane\\\]*"
+  }
+  for {set bit [expr {8 * $lane}]} {$bit < 8 * ($lane + 1)} {incr bit} {
+    lappend patterns "u_broadcast.lane_sample\\\[$bit\\\]*"
+  }
+  add_region lane_$lane [list $left $band_bottom $right $region_top] $patterns
   incr lane
 }
 
