@@ -46,14 +46,17 @@ bench runs passing             12 of 12             all
 
 The survivors, and why the bench does not reach them:
 
-- The fabric reset flag stretched by one cycle less. The core still sees a stretched flag of three
-  fabric cycles, which its synchronizer catches, so no run can tell the two apart at the ports.
+- The fabric reset flag stretched by one cycle more (the stretch constant 3 read as 2). The first
+  toggle and the end of the wait states follow the count reaching 0, which does not move, so no
+  run can tell the two apart at the ports. (An earlier version of this record gave it as one cycle
+  less.)
 - Bit 8 of the L-Mul field in the extrapolator's underflow test. It needs a product near 2^-125,
   which the fit's inputs cannot produce.
 - Bit 3 of the histogram read register stuck at 0 in its held value. Every read uses the register
   in the cycle it is loaded, so the held value reaches no output.
-- Bit 13 of the high half of the extrapolator's codeword sum, which needs sums near 2^29
-  codewords.
+- Bit 13 of the high half of the extrapolator's codeword sum, which stands for 2^33 and needs
+  step sums of that size (an earlier version of this record gave 2^29). The run with preloaded
+  histogram counts now catches it (``bench_survivors.rst``).
 - In control logic, the tally bin register loading while stalled (a stall never follows a
   codeword end closely enough, since tallies drain in about eight cycles against codewords of at
   least 160), and the buffer's sample counter reset value, which each pass start reloads.
