@@ -1,4 +1,4 @@
-Grid trials t1 to t6
+Grid trials t1 to t7
 ====================
 
 The grid of r18 dropped 10.8% on VDD and 16.8% on VSS, and its stacks left 8 markers of V1.S.3 in
@@ -97,7 +97,34 @@ t6: stacks at the rail piece ends
 
 Where a rail piece's end lies more than 3 um from its first stack and a strap of its net covers
 enough of the rail near the end, a stack from M1 to M8 is added inside both the rail and the M8
-strap (105 such stacks). 793 ends have no such strap and keep a hang of 3 to 5.9 um.
+strap (105 such stacks). 793 ends have no such strap and keep a hang of 3 to 5.9 um. The drop fell
+to 1.99% on VDD and 2.23% on VSS, with both worst points among leaf buffers inside the lanes:
+
+::
+
+  drop/VDD  1.985 % (at most 3), 13.9 mV at clkbuf_4_0__f_core_clk (182.25, 116.91)
+  drop/VSS  2.2264 % (at most 3), 15.6 mV at clkbuf_leaf_12_core_clk (147.906, 108.54)
+
+The router left 210 Rect Only violations on M5 and M6, two at each added stack. The grid generator
+adds a fill piece on M5 and M6 at every stack, so that the union of the pads of two vias on one
+layer is a rectangle, and the added stacks had copied the vias alone.
+
+t7: the fill pieces with the added stacks
+-----------------------------------------
+
+The added stacks take the fill pieces of the stack that they copy. The router left no violation,
+and every layout check of the sign-off command passed: slack, clocks, electrical, routing, grid,
+LVS, power, drc with no V1.S.3 marker in its sample, and the drop.
+
+::
+
+  drop/VDD  2.146 % (at most 3), 15 mV at clkbuf_leaf_1_core_clk (109.89, 107.73)
+  drop/VSS  2.0577 % (at most 3), 14.4 mV at clkbuf_leaf_115_core_clk (147.744, 113.4)
+  setup/func/SS  0.017753 ns (at least 0)
+  hold/func/FF   0.007388 ns (at least 0)
+
+The deck's V1 spacing rules over the whole die of t7 found no V1.S.3 marker. A second build of
+t7 from its power grid onward gave the same DEF and netlist byte for byte.
 
 Results
 -------
@@ -111,6 +138,8 @@ t2     16           -0.2/-30.8   n/a        148.4 (f)  2.57%        2.59%       
 t3     0            -5.3/+13.4   383.3      60.9       3.83%        4.56%        26
 t4     0            +8.2/+14.0   436.0      71.0       n/a          n/a          n/a
 t5     0            +10.2/+10.0  347.3      51.9       2.86%        4.03%        0
+t6     210          +10.3/+9.9   n/a        n/a        1.99%        2.23%        n/a
+t7     0            +9.5/+9.9    345.3      44.3       2.15%        2.06%        0
 ====== ============ ============ ========== ========== ============ ============ ==========
 
 (f) is the flow's own spread of late arrivals. n/a marks a figure that the trial's run did not

@@ -81,3 +81,19 @@ workload = "test=workload"
 sources.VDD = [["M9", 10.329, 0.100], ["M9", 10.329, 144.890], ["M9", 100.329, 0.100], ["M9", 100.329, 144.890], ["M9", 106.329, 0.100], ["M9", 106.329, 144.890], ["M9", 112.329, 0.100], ["M9", 112.329, 144.890], ["M9", 118.329, 0.100], ["M9", 118.329, 144.890], ["M9", 124.329, 0.100], ["M9", 124.329, 144.890], ["M9", 130.329, 0.100], ["M9", 130.329, 144.890], ["M9", 136.329, 0.100], ["M9", 136.329, 144.890], ["M9", 142.329, 0.100], ["M9", 142.329, 144.890], ["M9", 148.329, 0.100], ["M9", 148.329, 144.890], ["M9", 154.329, 0.100], ["M9", 154.329, 144.890], ["M9", 16.329, 0.100], ["M9", 16.329, 144.890], ["M9", 160.329, 0.100], ["M9", 160.329, 144.890], ["M9", 166.329, 0.100], ["M9", 166.329, 144.890], ["M9", 172.329, 0.100], ["M9", 172.329, 144.890], ["M9", 178.329, 0.100], ["M9", 178.329, 144.890], ["M9", 184.329, 0.100], ["M9", 184.329, 144.890], ["M9", 190.329, 0.100], ["M9", 190.329, 144.890], ["M9", 196.329, 0.100], ["M9", 196.329, 144.890], ["M9", 202.329, 0.100], ["M9", 202.329, 144.890], ["M9", 208.329, 0.100], ["M9", 208.329, 144.890], ["M9", 214.329, 0.100], ["M9", 214.329, 144.890], ["M9", 22.329, 0.100], ["M9", 22.329, 144.890], ["M9", 220.329, 0.100], ["M9", 220.329, 144.890], ["M9", 226.329, 0.100], ["M9", 226.329, 144.890], ["M9", 232.329, 0.100], ["M9", 232.329, 144.890], ["M9", 238.329, 0.100], ["M9", 238.329, 144.890], ["M9", 244.329, 0.100], ["M9", 244.329, 144.890], ["M9", 250.329, 0.100], ["M9", 250.329, 144.890], ["M9", 256.329, 0.100], ["M9", 256.329, 144.890], ["M9", 262.329, 0.100], ["M9", 262.329, 144.890], ["M9", 268.329, 0.100], ["M9", 268.329, 144.890], ["M9", 274.329, 0.100], ["M9", 274.329, 144.890], ["M9", 28.329, 0.100], ["M9", 28.329, 144.890], ["M9", 280.329, 0.100], ["M9", 280.329, 144.890], ["M9", 286.329, 0.100], ["M9", 286.329, 144.890], ["M9", 34.329, 0.100], ["M9", 34.329, 144.890], ["M9", 4.329, 0.100], ["M9", 4.329, 144.890], ["M9", 40.329, 0.100], ["M9", 40.329, 144.890], ["M9", 46.329, 0.100], ["M9", 46.329, 144.890], ["M9", 52.329, 0.100], ["M9", 52.329, 144.890], ["M9", 58.329, 0.100], ["M9", 58.329, 144.890], ["M9", 64.329, 0.100], ["M9", 64.329, 144.890], ["M9", 70.329, 0.100], ["M9", 70.329, 144.890], ["M9", 76.329, 0.100], ["M9", 76.329, 144.890], ["M9", 82.329, 0.100], ["M9", 82.329, 144.890], ["M9", 88.329, 0.100], ["M9", 88.329, 144.890], ["M9", 94.329, 0.100], ["M9", 94.329, 144.890]]
 sources.VSS = [["M9", 1.329, 0.100], ["M9", 1.329, 144.890], ["M9", 103.329, 0.100], ["M9", 103.329, 144.890], ["M9", 109.329, 0.100], ["M9", 109.329, 144.890], ["M9", 115.329, 0.100], ["M9", 115.329, 144.890], ["M9", 121.329, 0.100], ["M9", 121.329, 144.890], ["M9", 127.329, 0.100], ["M9", 127.329, 144.890], ["M9", 13.329, 0.100], ["M9", 13.329, 144.890], ["M9", 133.329, 0.100], ["M9", 133.329, 144.890], ["M9", 139.329, 0.100], ["M9", 139.329, 144.890], ["M9", 145.329, 0.100], ["M9", 145.329, 144.890], ["M9", 151.329, 0.100], ["M9", 151.329, 144.890], ["M9", 157.329, 0.100], ["M9", 157.329, 144.890], ["M9", 163.329, 0.100], ["M9", 163.329, 144.890], ["M9", 169.329, 0.100], ["M9", 169.329, 144.890], ["M9", 175.329, 0.100], ["M9", 175.329, 144.890], ["M9", 181.329, 0.100], ["M9", 181.329, 144.890], ["M9", 187.329, 0.100], ["M9", 187.329, 144.890], ["M9", 19.329, 0.100], ["M9", 19.329, 144.890], ["M9", 193.329, 0.100], ["M9", 193.329, 144.890], ["M9", 199.329, 0.100], ["M9", 199.329, 144.890], ["M9", 205.329, 0.100], ["M9", 205.329, 144.890], ["M9", 211.329, 0.100], ["M9", 211.329, 144.890], ["M9", 217.329, 0.100], ["M9", 217.329, 144.890], ["M9", 223.329, 0.100], ["M9", 223.329, 144.890], ["M9", 229.329, 0.100], ["M9", 229.329, 144.890], ["M9", 235.329, 0.100], ["M9", 235.329, 144.890], ["M9", 241.329, 0.100], ["M9", 241.329, 144.890], ["M9", 247.329, 0.100], ["M9", 247.329, 144.890], ["M9", 25.329, 0.100], ["M9", 25.329, 144.890], ["M9", 253.329, 0.100], ["M9", 253.329, 144.890], ["M9", 259.329, 0.100], ["M9", 259.329, 144.890], ["M9", 265.329, 0.100], ["M9", 265.329, 144.890], ["M9", 271.329, 0.100], ["M9", 271.329, 144.890], ["M9", 277.329, 0.100], ["M9", 277.329, 144.890], ["M9", 283.329, 0.100], ["M9", 283.329, 144.890], ["M9", 31.329, 0.100], ["M9", 31.329, 144.890], ["M9", 37.329, 0.100], ["M9", 37.329, 144.890], ["M9", 43.329, 0.100], ["M9", 43.329, 144.890], ["M9", 49.329, 0.100], ["M9", 49.329, 144.890], ["M9", 55.329, 0.100], ["M9", 55.329, 144.890], ["M9", 61.329, 0.100], ["M9", 61.329, 144.890], ["M9", 67.329, 0.100], ["M9", 67.329, 144.890], ["M9", 7.329, 0.100], ["M9", 7.329, 144.890], ["M9", 73.329, 0.100], ["M9", 73.329, 144.890], ["M9", 79.329, 0.100], ["M9", 79.329, 144.890], ["M9", 85.329, 0.100], ["M9", 85.329, 144.890], ["M9", 91.329, 0.100], ["M9", 91.329, 144.890], ["M9", 97.329, 0.100], ["M9", 97.329, 144.890]]
 
+# the released abstract and timing models in views/, against those of a fresh make views
+[[rebuilt]]
+committed = "views/vber.lef"
+built = "build/views/vber.lef"
+
+[[rebuilt]]
+committed = "views/vber_ss.lib"
+built = "build/views/vber_ss.lib"
+
+[[rebuilt]]
+committed = "views/vber_tt.lib"
+built = "build/views/vber_tt.lib"
+
+[[rebuilt]]
+committed = "views/vber_ff.lib"
+built = "build/views/vber_ff.lib"
