@@ -33,22 +33,30 @@ r16   slew repair after hold       ECO         met (s)   0.0        met    n/a  
 r17   grid via pitch, ECO margin   ECO         -17.8     -17.8      +10.6  8        0     72,006            11,119 / 26,568 (65%)
 r18   reset pair beside its pin    ECO         met (s)   0.0        met    6        0     72,357            11,174 / 26,623 (65%)
 r19   whole sign-off, clean build  sign-off    +14.4 (s) 0.0        +13.8  6        0     72,357            11,081 / 26,530 (65%)
+t2    grid from the current        ECO         -0.2      -0.2       -30.8  46       16    n/a               n/a
+t3    V1 blockages, regions joined ECO         -5.3      -19.9      +13.4  20       0     n/a               n/a
+t4    trunk rule of 160 nm         ECO         +8.2      0.0        +14.0  24       0     n/a               n/a
+t5    leaves among their loads     ECO         +10.2     0.0        +10.0  20       0     n/a               n/a
+t6    stacks at rail piece ends    ECO         +10.3     0.0        +9.9   26       210   n/a               n/a
+t7    fill with the added stacks   ECO         +9.5      0.0        +9.9   28       0     n/a               n/a
+r20   whole sign-off, clean build  sign-off    +17.8 (s) 0.0        +7.4   28       0     75,635            11,259 / 26,708 (66%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
-(s) marks a sign-off figure. r18 is the delivered layout: +9.6 ps of setup
-at SS and +14.8 ps of hold at FF by the router's extraction, and the
-sign-off slack, electrical, routing and LVS checks pass on it. Its core_clk
-registers arrive at SS within 50.6 ps of each other, the latest sink at
-316.8 ps. The router left no violation in any routed run; the sign-off DRC
-deck found 9,580 markers in r16's power grid and 8 in r18's
-(``signoff_first.rst``). The static drop of r18 misses the 3% limit at
-local peaks beside the macros (10.8% on VDD, 16.8% on VSS), from M1 rails
-fed only every 10.8 um; the grid is not yet mended.
+(s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
+timed by the router's extraction (t1, whose sign-off trial was cut off, is described in
+``grid_trials.rst``). r20 is the delivered layout, the same as t7 byte for byte, and the whole
+sign-off run on it gave SIGNOFF PASS with every own check passing, and then the release run
+(``signoff_final.rst``). Its hold figure is the sign-off command's at FF. The drop is 2.15% on VDD
+and 2.06% on VSS, the deck's sample holds no marker, and the core_clk registers arrive at SS
+within 47.8 ps of each other, the latest sink at 355.6 ps. Its global route left 28 edges over
+the capacity that the flow gives the router, with none short of tracks, most of them at the
+SRAM row's east end (234 to 240 um, 91 um).
 
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),
 ``place_lanes.rst`` (r08 to r10), ``cts_tree.rst`` (r11),
 ``route_first.rst`` (r12 to r14), ``clock_balance.rst`` (r15) and
-``signoff_first.rst`` (r16 to r18) and ``signoff_whole.rst`` (r19, the whole
-sign-off run). ``pdn_ir.rst`` records the grid trial pdn_1, which was not adopted.
-``vber_routed.png`` is the layout of r18 and r19.
+``signoff_first.rst`` (r16 to r18), ``signoff_whole.rst`` (r19, the whole
+sign-off run), ``grid_trials.rst`` (t1 to t7) and ``signoff_final.rst`` (r20 and release 1.0).
+``pdn_ir.rst`` records the grid trial pdn_1, which was not adopted, and ``bench_survivors.rst``
+the tests for the mutants that survived at freeze. ``vber_routed.png`` is the layout of r20.
