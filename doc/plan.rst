@@ -48,12 +48,12 @@ nets, and 10% on the SRAM instances, whose only view is typical.
 
 The stall enable and the broadcast sample are the two paths that cross the die in one cycle, and
 the path report (``make path-report``) times them apart from the rest on the final layout. In run
-r19 (commit f7f89f2), with the sign-off run's extraction, the stall enable from stall_q keeps
-94.3 ps of setup slack at SS, at campaign control, and the broadcast from the root registers to
-the lane input registers keeps 447.6 ps. In r19 the lane input registers still stand beside the
-root, the centroid of each lane's set at most 52 um from that of the root registers, so the
-broadcast margin will fall once they are placed at their lanes. Both figures are from r19 and are
-to be refreshed from the next sign-off run.
+r20 (commit 231fcbb), with the sign-off run's extraction, the stall enable from stall_q keeps
+71.3 ps of setup slack at SS, at campaign control, and at least 88.3 ps into each lane. The
+broadcast from the root registers to the lane input registers, which stand in their lanes, keeps
+at least 230.8 ps, and the hop from those registers into the lane at least 389.7 ps. The farthest
+lane's input registers lie 101 um from the root registers, and their data arrive 776 ps after
+the clock edge at the pin.
 
 core_rst_n and fab_rst_n are asynchronous, active low. Each enters a reset synchronizer of its own
 domain (vber_reset_sync). Two DFFASRHQNx1 flops assert the reset at once and release it on the

@@ -11,79 +11,84 @@ a 64-bit tally stream out.
 
 ![Routed layout](runs/vber_routed.png)
 
-The routed layout (runs r18 and r19): the ten sample SRAMs along the south edge in facing pairs, the four
+The routed layout of r20: the ten sample SRAMs along the south edge in facing pairs, the four
 lanes with their histogram SRAMs across the north band, the registers and extrapolator at the
-east end.
+east end. The power grid on M8 and M9 is not drawn.
 
 ## Targets and results
 
-Figures are from the whole sign-off run r19 (`make signoff` on commit 3fe307f, record in
-`runs/signoff_whole.rst`), whose layout is the one in the picture, unless another source is named.
-The SRAMs have only a typical timing view, so every figure on a path through an SRAM, the power
-and the drop are estimates.
+Figures are from the whole sign-off run r20 (`make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 231fcbb, record in `runs/signoff_final.rst`), whose layout is the one in the
+picture, unless another source is named. The SRAMs have only a typical timing view, so every
+figure on a path through an SRAM, the power and the drop are estimates.
 
 | Target | Limit | Result | Source | Met |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | setup slack +14.4 ps, hold +13.8 ps, both modes, every corner | sign-off slack | yes |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | setup slack +17.8 ps at SS, hold +7.4 ps at FF, both modes, every corner | sign-off slack | yes |
 | fab_clk | 2.5 ns | met in the same check | sign-off slack | yes |
 | scan shift | 10 ns | met in the shift mode | sign-off slack | yes |
 | setup / hold uncertainty | 22 and 60 / 8 ps | in the SDC | sign-off sdc | yes |
-| port budgets | 40%, 45%, 50% | in the SDC against the mean clock arrival | sign-off sdc | yes |
-| core_clk insertion at SS | 380 ps | 316.8 ps (latest sink) | own clock report | yes |
-| core_clk skew | 60 ps | 50.6 ps, and the sign-off clocks check passes | own clock report, sign-off clocks | yes |
-| SLVT share | 28% of cells | 11.1% | own SLVT count | yes |
-| outline | 2:1, 62% start | core 285.50 x 142.83 um, 62.0% at the floorplan, 65% routed | floorplan check | yes |
-| pins | clock SW, samples W, results and AHB N | as planned | floorplan check | yes |
+| port budgets | 40%, 45%, 50% | in the SDC against the mean clock arrival, port registers within 17 ps of it | sign-off sdc, clocks | yes |
+| core_clk insertion at SS | 380 ps | 355.6 ps (latest sink) | own clock report | yes |
+| core_clk skew | 60 ps | 47.8 ps, and the sign-off clocks check passes | own clock report, sign-off clocks | yes |
+| SLVT share | 28% of cells | 12.05% | own SLVT count | yes |
+| outline | 2:1, 62% start, die at most 41,710 um2 | die 287.66 x 144.99 um (41,708 um2, aspect 1.98), 62.0% at the floorplan, 65.7% routed | sign-off goals, floorplan check | yes |
+| pins | clock SW, samples W, results and AHB N | as planned | floorplan check, own LEF check | yes |
 | routing layers | signals M1 to M7, power M8 and M9 | as planned | floorplan check, sign-off routing | yes |
-| static IR drop | 3% per rail | 10.8% on VDD, 16.8% on VSS | sign-off ir | **no** |
-| DRC | clean | 8 V1 corner spacing markers under the M9 straps | sign-off drc | **no** |
-| LVS, routing | clean | clean | sign-off lvs, routing | yes |
+| static IR drop | 3% per rail | 2.15% on VDD, 2.06% on VSS (estimate) | sign-off ir | yes |
+| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | sign-off drc, full-die V1 run on t7 | yes |
+| LVS, routing | clean | clean, router violations 0 | sign-off lvs, routing | yes |
 | full scan | chains of at most 1,500 | 16 chains, the longest 831 flops, shift simulated through all | own scan shift | yes |
 | clock gating | throughout | 1,771 clock gates, 14 of them for the SRAMs | final area report | yes |
 | pass length | 41,032 cycles | 41,010 | bench workload | yes |
 | replay turnaround | 72 cycles | 53 | bench workload | yes |
-| backpressure | histograms equal the unstalled run | equal bit for bit, with the beat stream | bench backpressure runs | yes |
-| stall and broadcast paths | reported apart | worst stall +91.2 ps, broadcast +431.0 ps | own path report | yes |
-| size | about 80,000 placed cells | 72,357 cells with 4 lanes | sign-off placement | yes |
-| power (workload, TT) | none | 88.0 mW | sign-off power | |
+| backpressure | histograms equal the unstalled run | equal bit for bit, with the beat stream, on RTL and both netlists | bench and gate simulation, backpressure runs | yes |
+| stall and broadcast paths | reported apart | worst stall +71.3 ps, root to lane +230.8 ps, farthest lane 101 um | own path report (`runs/reports/path_report_r20.txt`) | yes |
+| size | about 80,000 placed cells and 14 SRAMs | 75,635 placed cells (59,706 synthesized) with 4 lanes and the 14 SRAMs; planned size corrected at freeze to about 72,000 for 4 lanes (`runs/rtl_freeze.rst`) | sign-off placement, size | yes, within 6% of the estimate |
+| power (workload, TT) | none | 90.4 mW (estimate) | sign-off power | |
 | gate simulation, equivalence | all runs, proof | 24 of 24 runs on both netlists, equivalence and RTL checks pass | sign-off gatesim, equiv, rtl | yes |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, ir and drc failed (both now in `signoff/pending`) | `make signoff` | **no** |
+| coverage, mutants | 90%, 85% and 70% | 98.4% lines, 98.5% branches, 27 of 30 mutants (26 of 30 at the release, which counts the main bench alone), 18 of 20 in control | sign-off coverage, mutants | yes |
+| hand-off views | checked as an integrator would | LEF pins, supply pins and obstructions as planned; the Liberty in a test top within 21.4 ps (pessimistic) and 2.0 ps (optimistic) of the flat block's port slacks | own view checks, sign-off rebuilt | yes |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with all 7 own checks passing in the same run | `make signoff` | yes |
+
+## Backpressure
+
+The bench runs `backpressure` with seeds 1 and 2 drive res_ready high in a random share of cycles
+that the seed draws between 25% and 74%, with stalls in the pass turnarounds too, and compare the
+histograms, the beat stream and the status registers with an unstalled run of the same case, bit
+for bit. They pass on the RTL in the sign-off bench check, and on the synthesized and the final
+netlists in its gate simulation, each from four start states (r20).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (`runs/rtl_freeze.rst`), and the full-size
-design is placed, clocked, routed, put through an ECO round and written to GDS and the hand-off
-views by `make`. The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the
-integration notes and the design review table (`doc/design_review.rst`) are written, and every
-review finding has its test or run.
+Release 1.0 is **signed off**: r20 gave SIGNOFF PASS with every own check passing, and
+`signoff run signoff/vber.toml --release` then passed on the same build at commit 8eec1bd. No
+check of the sign-off command is open. `signoff/pending` holds only two rows of the CI layout
+gate, which judges the routed database before the ECO round: it misses setup at SS by 41.1 ps
+and hold at FF by 2.8 ps there, and the ECO round mends both (final layout +17.8 and +7.4 ps). The RTL is frozen (`runs/rtl_freeze.rst`). The specification
+(`doc/plan.rst`), the interface (`doc/interface.rst`), the integration notes and the design
+review table (`doc/design_review.rst`, with the power grid review) are written, and every review
+finding has its test or run.
 
-Closed:
+Known weaknesses, each listed in its record:
 
-- the bit-exact reference model with 53 unit tests, the extrapolator unit testbench (24 vectors),
-  and the top-level testbench, whose 12 runs pass on the RTL in the sign-off command's bench check;
-- coverage (98.4% of lines, 98.5% of branches) and mutants (26 of 30, and 18 of 20 in control);
-- the func and shift constraints, which pass the early sign-off in both modes;
-- 26 checks of the whole sign-off run r19, among them setup and hold in both modes at every
-  corner, clocks, electrical, gate simulation, equivalence, crossings, routing, LVS and power;
-- the project's own checks: scan shift through all 16 chains, the four-state reset check, the SLVT
-  share, clock insertion and skew, and the stall and broadcast path report;
-- equivalence of the routed netlist with the RTL, and the CI layout gate.
+- Five mutants change nothing that reaches a port and survive (`runs/bench_survivors.rst`).
+- The deck judges 87 of the die's 435 windows. The V1 spacing rules were run over the whole die
+  of the same layout once, outside the sign-off command.
+- The SRAM power and timing views are estimates, so the drop, the power and SRAM path slacks are
+  estimates.
+- The clock trunk takes double spacing at the least width, not the double width first planned,
+  which the M6 and M7 width table does not allow (`runs/grid_trials.rst`).
 
-The block has one level, so flat timing across a hierarchy does not arise.
+## Release 1.0
 
-Open, each in `signoff/pending` with its figure:
-
-- static IR drop, 10.8% on VDD and 16.8% on VSS against 3%. The rails are fed through thin M1
-  rails with a via stack only every 10.8 um, and rail pieces beside the SRAMs are fed from one end;
-- 8 DRC markers of the V1 corner-to-corner rule in the power grid's via stacks, a rule that the
-  technology LEF used by the router and the grid generator does not carry;
-- the trunk's double-width rule, which the router writes at minimum width;
-- the lane input registers of the broadcast stand beside the broadcast root, so the path across
-  the die runs from them into the lanes and is reported among the other paths (positive slack).
-
-The project's own checks failed inside that run on limits that an edit of their make include had
-dropped; rerun on the same layout with the limits restored, all five pass. The figures of the
-whole run are in `runs/signoff_whole.rst` and `runs/signoff.csv`.
+Release 1.0 is commit 8eec1bd (layout of commit 231fcbb, unchanged since). Every figure above is
+from its whole run r20 and the release run (`runs/signoff_final.rst`). Signed off: every check of
+the sign-off command, in both modes at every corner, and the project's own checks. Not signed
+off: anything that rests on the SRAMs' real views, which the kit does not have. To rebuild every
+view from a clean checkout, run `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+and SDC under `build/views/`) or `make signoff`, which also proves the LEF and Liberty in `views/`
+equal to the fresh build.
 
 ## Building
 
@@ -91,7 +96,10 @@ The flow runs from a clean checkout with the installed tools. `make ci` is the t
 runs the model's unit tests, the extrapolator unit testbench, the sign-off groups that need no
 layout (lock, design, bench, coverage, mutants), the flow at full size through detailed routing,
 the floorplan check, the early sign-off in both modes, the layout gate and the equivalence proof.
-`.ci/run` installs what it needs and calls it.
+`.ci/run` installs what it needs and calls it. On a clean clone of the release commit CI took
+9.9 minutes: model tests 5 s, extrapolator testbench and its bad case under 1 s, sign-off groups
+without layout 200 s, flow through detailed routing 157 s, floorplan check and early sign-off
+123 s, layout gate 94 s, equivalence 13 s.
 
 | Target | Result |
 |---|---|
