@@ -1,70 +1,202 @@
 Integration notes
 =================
 
-Selenga-VBER is delivered as one flat hard macro, ``vber``, with its GDS, LEF, Liberty at the SS,
-TT and FF corners, the final netlist, SPEF and the SDC of each mode. ``make views`` builds them
-under ``build/views/`` from a clean checkout. This page lists what the SoC must provide around it.
-The ports and registers are specified in :doc:`interface`.
+Selenga-VBER is delivered as one flat hard macro, ``vber``, of 287.658 by 144.990 um on ASAP7.
+The SoC carries one instance. ``make views`` writes its views to ``build/views/`` from the final
+layout, after the ECO round:
 
-Clocks and resets
------------------
+=======================  =====================================================================
+File                     View
+=======================  =====================================================================
+vber.gds                 layout, merged with the cells' drawn views
+vber.lef                 abstract, with every routing layer obstructed
+vber_ss.lib              timing model at SS (0.63 V, 100 C)
+vber_tt.lib              timing model at TT
+vber_ff.lib              timing model at FF
+vber.v                   final netlist
+vber_ss.spef and others  extracted parasitics of each corner
+func.sdc, shift.sdc      constraints of the functional and the scan shift mode
+=======================  =====================================================================
 
-============  ==============  =========================================================
-Input         Requirement
-============  ==============  =========================================================
-core_clk      1.35 GHz        from the clock generator at the southwest corner
-fab_clk       400 MHz         asynchronous to core_clk, no phase relation assumed
-core_rst_n    asynchronous    any pulse width; the block stretches it internally
-fab_rst_n     asynchronous    the AHB's HRESETn
-============  ==============  =========================================================
+The LEF and the three Liberty files are also committed in ``views/``, and sign-off compares them
+with a fresh build. The ports and registers are specified in :doc:`interface`, and the floorplan,
+clocking and power grid are derived in :doc:`plan`.
 
-The block synchronizes each reset in its own domain. Either reset may be asserted alone at any
-time. Software sees a core reset in STATUS[1] and must wait for it to clear before it accesses a
-core register.
+The figures on this page come from the final layout of the whole sign-off run r20 (release 1.0).
+``make views-lef`` and ``make views-timing`` check the views as described below, and passed in
+that run.
 
-The clock pin is placed at the lowest point of the west edge. The core_clk insertion delay inside
-the block is at most 380 ps at SS, and the Liberty view carries it, so the SoC's tree balances
-against the view's latency.
-
-Port timing
------------
-
-=================  ==========================================  ========================
-Interface          Budget inside the block                     Edge
-=================  ==========================================  ========================
-sample stream      40% of the core period each way (296 ps)    west, above the SRAM row
-result stream      45% of the core period each way (333 ps)    north, middle
-AHB-Lite, irq      50% of the fabric period each way (1.25 ns) north, east part
-scan               50% of the chain's clock period             east
-=================  ==========================================  ========================
-
-The budgets count from the mean clock arrival at the block's port registers. Every input is
-characterized with a BUFx4 driver and every output with a 5 fF load.
-
-The AHB slave needs ahb_hready high while HRESETn is low, which an interconnect's default slave
-gives. It decodes ahb_haddr[15:0], so the SoC maps it into a 64 KiB window.
-
-Scan
+Pins
 ----
 
-There are 16 chains: scan_in[13:0] and scan_out[13:0] on core_clk, scan_in[15:14] and
-scan_out[15:14] on fab_clk, each at most 1,500 flops. scan_en is high during shift. In shift mode
-both clocks run at up to 100 MHz and both resets are held inactive. Each chain inverts its data
-an odd or even number of times, as the chain report of the build states. The four asynchronous
-reset flops are not on a chain.
+Every signal pin is a 24 by 84 nm shape that touches the die edge. Positions are measured along
+the edge from its south or west end.
+
+==========  =====  =============================================  ==================
+Edge        Layer  Pins                                           Position (um)
+==========  =====  =============================================  ==================
+west        M4     core_clk, fab_clk, core_rst_n, from the south  5.72 to 5.92
+west        M4     smp_valid, smp_data, smp_ready                 87.23 to 93.47
+north       M5     res_valid, res_data, res_ready                 115.55 to 177.37
+north       M5     AHB-Lite slave, irq, fab_rst_n                 240.35 to 285.66
+east        M4     scan_en, scan_in, scan_out                     2.08 to 142.91
+==========  =====  =============================================  ==================
+
+No pin is on the south edge, along the sample SRAM row. The clock pins are the lowest three of
+the west edge, at the southwest corner beside the SoC's clock generator. The sample port is above
+the SRAM row, the result port over the middle of the lanes and the AHB port east of the SRAM
+row's end. The AHB pins in use lie between 249.56 and
+271.16 um. The unread inputs (ahb_hburst, ahb_hprot and ahb_htrans[0]) are spread over the rest of
+the span. The scan outputs are grouped at 85.98 to 87.61 um, and the scan inputs spread over the
+east edge.
+
+``make views-lef`` holds the LEF to these sides, layers and spans, and checks that its signal pins
+are those of the Liberty. In r20 every pin is where it is planned.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its M8 straps run east-west and its M9 straps
-north-south, and the SoC continues them at the block's edges. The block's own static drop is
-taken from the ends of its M9 straps on the north and south edges and of its M8 straps on the
-east and west edges. The 3% drop limit is shared between the SoC's grid and the block's, since
-the two add, so the SoC budgets its own share down to the block's edges. The block's figure is
-in the run records.
+The block has one supply pair, VDD and VSS. Its grid has 48 straps of each net on M9, 2.0 um wide
+and 1.0 um apart, VDD and VSS in turn, so that each net repeats every 6.0 um. The VSS straps are
+centred at x = 1.329 + 6k um and the VDD straps at x = 4.329 + 6k um (k = 0 to 47). Every strap runs
+north-south across the whole block, and an M8 strap of the same net and outline lies under each
+M9 strap. The straps end on the north and south edges, and no strap ends on the east or west
+edge.
 
-Routing
--------
+The SoC connects its own straps to the block's strap ends on the north and south edges, at the
+same positions and widths, on M9 and M8. Both straps of each net are pins in the LEF, 96 strap
+ends of each net on each layer. The outermost straps stand 0.33 um inside the east and west edges,
+so the SoC must keep its own M8 and M9 shapes 1 um clear of those edges (the kit's rules M8.S.8
+and M9.S.8 ask 1 um from any edge of a shape over 1 um wide). The LEF obstructs M1 to M9 over the
+whole block, so the SoC can't route signals over the block on any layer.
 
-Signals use M1 to M7 inside the block, and M8 and M9 carry only the power straps. The SoC may
-route over the block on M8 and M9 between the straps.
+The specification's limit of 3% of the supply (21 mV at TT) holds from the SoC's supply to every
+cell inside the block, with the drop of both levels added. The SoC may therefore add, up to the
+block's strap ends, 21 mV less the block's own worst drop measured from those ends. In r20 the
+block drops 15.0 mV on VDD and 14.4 mV on VSS from the strap ends on the north and south edges,
+so the SoC may add 6.0 mV on VDD and 6.6 mV on VSS. These figures are estimates, since they take
+3 mW for each sample SRAM and 1 mW for each histogram SRAM.
+
+Clocks
+------
+
+============  ==============  ================================================================
+Clock         Frequency       Source
+============  ==============  ================================================================
+core_clk      1.35 GHz        the SoC's clock generator at the southwest corner
+fab_clk       400 MHz         the fabric clock, asynchronous to core_clk
+============  ==============  ================================================================
+
+Each clock has a tree of its own inside the block, which starts at its pin. The Liberty models
+carry each tree as a clock tree path from the pin, which the SoC's tree balances against. The
+block's port budgets count from the register of the tree nearest its mean arrival, the reference
+register. So the SoC's registers that talk to the block should see the clock at the block's pin
+plus the reference register's latency.
+
+The latencies below are read from the models of r20 at a clock slew of about 47 ps (a BUFx4
+driver), without derates, and the reference register's from the flat block, with the 5% derates
+(early to late).
+
+======  =================  =================  ===============  ===============  =============
+Corner  core_clk tree      core_clk           fab_clk tree     fab_clk          minimum period
+        (ps)               reference (ps)     (ps)             reference (ps)   in the model
+======  =================  =================  ===============  ===============  =============
+SS      269.9 to 325.2     264.2 to 307.0     192.6 to 205.7   180.0 to 206.1   740.7 ps
+TT      212.6 to 265.6     209.7 to 241.6     155.4 to 165.9   144.4 to 165.6   n/a
+FF      182.4 to 237.4     180.6 to 207.9     135.8 to 146.1   125.5 to 144.4   n/a
+======  =================  =================  ===============  ===============  =============
+
+The core tree meets the specification's 380 ps of insertion delay and 60 ps of skew (355.6 and
+47.8 ps at SS by the project's clock report on the sign-off extraction). The block's worst setup
+slack at SS is +17.8 ps, so the model's minimum period at SS lies within the 740.7 ps period. The
+minimum period at TT and FF was not read for r20.
+
+``make views-timing`` reads each model in a test top that instantiates the block once, and
+compares the model's tree with the earliest and latest register sinks of the flat block, both
+from the clock source. In r20 they agree within 10 ps at every corner, and the top's port slacks
+lie between 21.4 ps below (pessimistic, ahb_hrdata[3]) and 2.0 ps above the flat block's.
+
+Port timing
+-----------
+
+The SoC's logic outside the block may take the following share of each period, counted from the
+block's reference register. The block takes the rest, less the clock uncertainty.
+
+=================  ==========================================  ===============================
+Interface          Outside the block                           Worst slack inside in r20
+=================  ==========================================  ===============================
+sample stream      40% of the core period (296.3 ps)           33.0 ps setup at SS (smp_valid)
+result stream      45% of the core period (333.3 ps)           101.7 ps setup at SS (res_ready)
+AHB-Lite, irq      50% of the fabric period (1.25 ns)          578.8 ps setup at SS
+scan               50% of the period of the chain's clock      85.8 ps setup at SS
+=================  ==========================================  ===============================
+
+Each input is characterized with a BUFx4_ASAP7_75t_R driver and each output with a 5 fF load. The
+worst hold slacks of r20 are at FF, 18.6 ps on the AHB inputs, 17.7 ps on the sample inputs and
+25.2 ps on the scan inputs, with at least 43 ps on res_ready and every output. The reset inputs
+have no budget. Inside the block each reaches its synchronizer within one period of its own clock,
+with 675.6 ps of slack on core_rst_n at SS.
+
+``make views-timing`` times every port of the test top against the model and compares the slack
+with the flat block's at the same corner. A model may be at most 5 ps optimistic, which covers the
+top's clock driver seeing the model's pin capacitance alone, and at most 5% of the port's budget
+pessimistic. The model of the AHB read data is pessimistic by up to 21.4 ps at SS
+(ahb_hrdata[3]), which costs the SoC margin but no failure, and no port is more than 2.0 ps
+optimistic.
+
+The AHB slave needs ahb_hready high while HRESETn is low, which an interconnect's default slave
+gives. It decodes ahb_haddr[15:0], so the SoC maps it into a 64 KiB window.
+
+Resets
+------
+
+core_rst_n and fab_rst_n are asynchronous and active low, and may be asserted at any time, either
+alone. Each enters the reset synchronizer of its own domain, which asserts the reset at once and
+releases it on the clock. fab_rst_n is the AHB's HRESETn. Software sees a core reset in STATUS[1]
+and waits for it to clear before it accesses a core register. What each reset does at the ports is
+specified in :doc:`interface`.
+
+Scan
+----
+
+There are 16 chains, 14 on core_clk and 2 on fab_clk, so no chain crosses domains. Every flop of
+the chains is an SDFHx1, whose QN output feeds the next flop, so a chain inverts its data once for
+each flop. The scan shift simulation of the r20 netlist gives:
+
+=============  =====  ======  ==============
+Chains         Clock  Flops   Data at the output
+=============  =====  ======  ==============
+0 to 12        core   831     inverted
+13             core   828     not inverted
+14             fab    200     not inverted
+15             fab    199     inverted
+=============  =====  ======  ==============
+
+scan_en is high during shift and low in functional use, where it is held at 0. In shift mode both
+clocks run at up to 100 MHz and both resets are held inactive. The four asynchronous flops of the
+two reset synchronizers are on no chain. The clock gates take scan_en on their test enable, so every
+bank is clocked during shift. The Liberty models are of the functional mode only, and the SoC
+times shift with the netlist, its SPEF and shift.sdc.
+
+SRAM models
+-----------
+
+The kit's SRAMs (fakeram_256x128 and fakeram7_256x32) have a typical view only. The models at SS
+and FF therefore take the SRAMs' typical timing, with 10% derates on their own delays, and every
+figure that rests on a path to or from an SRAM is an estimate. No port path of t2, the layout on which this was read, starts or ends
+at an SRAM (checked on the 20 worst paths of each port at SS), so the port arcs and clock trees
+above don't rest on that view. The models' minimum period may, and so does the block's power,
+which takes 3 mW for each sample SRAM and 1 mW for each histogram SRAM, and the drop computed from
+it.
+
+What the SoC provides
+---------------------
+
+- core_clk at 1.35 GHz and fab_clk at 400 MHz, with its tree balanced to the latencies above.
+- The outside share of every port budget, with drivers and loads no worse than BUFx4 and 5 fF.
+- Both resets, and ahb_hready high while HRESETn is low.
+- The grid's straps continued at the north and south edges on M8 and M9, with a drop that leaves
+  the block its share of the 3%.
+- Routing around the block, since every layer over it is obstructed.
+- The test controller, which drives scan_en, the chains and both clocks at up to 100 MHz in shift.
+- The interrupt's routing and the AHB address decode.
