@@ -12,7 +12,7 @@ from pathlib import Path
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
-PENDING_PREFIX = "vber:route_gate:"
+PENDING_PREFIX = "route-gate-"
 
 # items that signoff/pending may list; every other failure stops CI
 PENDABLE = ["drc"] + [f"{side}-{corner}-{mode}" for side in ("setup", "hold") for corner in CORNERS for mode in MODES]
