@@ -22,9 +22,9 @@ The LEF and the three Liberty files are also committed in ``views/``, and sign-o
 with a fresh build. The ports and registers are specified in :doc:`interface`, and the floorplan,
 clocking and power grid are derived in :doc:`plan`.
 
-The figures on this page come from the final layout of the whole sign-off run r20 (release 1.0).
-``make views-lef`` and ``make views-timing`` check the views as described below, and passed in
-that run.
+The figures on this page come from the final layout (r20), which the whole sign-off run built and
+signed off. ``make views-lef`` and ``make views-timing`` check the views as described below, and
+both passed in that run.
 
 Pins
 ----
@@ -45,10 +45,9 @@ east        M4     scan_en, scan_in, scan_out                     2.08 to 142.91
 No pin is on the south edge, along the sample SRAM row. The clock pins are the lowest three of
 the west edge, at the southwest corner beside the SoC's clock generator. The sample port is above
 the SRAM row, the result port over the middle of the lanes and the AHB port east of the SRAM
-row's end. The AHB pins in use lie between 249.56 and
-271.16 um. The unread inputs (ahb_hburst, ahb_hprot and ahb_htrans[0]) are spread over the rest of
-the span. The scan outputs are grouped at 85.98 to 87.61 um, and the scan inputs spread over the
-east edge.
+row's end. The AHB pins in use lie between 249.56 and 271.16 um. The unread inputs (ahb_hburst,
+ahb_hprot and ahb_htrans[0]) are spread over the rest of the span. The scan outputs are grouped at
+85.98 to 87.61 um, and the scan inputs spread over the east edge.
 
 ``make views-lef`` holds the LEF to these sides, layers and spans, and checks that its signal pins
 are those of the Liberty. In r20 every pin is where it is planned.
@@ -73,8 +72,9 @@ whole block, so the SoC can't route signals over the block on any layer.
 The specification's limit of 3% of the supply (21 mV at TT) holds from the SoC's supply to every
 cell inside the block, with the drop of both levels added. The SoC may therefore add, up to the
 block's strap ends, 21 mV less the block's own worst drop measured from those ends. In r20 the
-block drops 15.0 mV on VDD and 14.4 mV on VSS from the strap ends on the north and south edges,
-so the SoC may add 6.0 mV on VDD and 6.6 mV on VSS. These figures are estimates, since they take
+block drops 15.0 mV (2.146%) on VDD and 14.4 mV (2.058%) on VSS from the strap ends on the north
+and south edges, so the SoC may add 6.0 mV on VDD and 6.6 mV on VSS. The worst points of both nets
+lie in the lanes, among the core_clk leaf buffers. These figures are estimates, since they take
 3 mW for each sample SRAM and 1 mW for each histogram SRAM.
 
 Clocks
@@ -93,28 +93,30 @@ block's port budgets count from the register of the tree nearest its mean arriva
 register. So the SoC's registers that talk to the block should see the clock at the block's pin
 plus the reference register's latency.
 
-The latencies below are read from the models of r20 at a clock slew of about 47 ps (a BUFx4
-driver), without derates, and the reference register's from the flat block, with the 5% derates
-(early to late).
+All latencies below are measured from the clock pin. The trees are read from the models of r20
+with a BUFx4 driving each clock pin, without derates, and the reference register's latency from
+the flat block, with the 5% derates (early to late).
 
-======  =================  =================  ===============  ===============  =============
-Corner  core_clk tree      core_clk           fab_clk tree     fab_clk          minimum period
-        (ps)               reference (ps)     (ps)             reference (ps)   in the model
-======  =================  =================  ===============  ===============  =============
-SS      269.9 to 325.2     264.2 to 307.0     192.6 to 205.7   180.0 to 206.1   740.7 ps
-TT      212.6 to 265.6     209.7 to 241.6     155.4 to 165.9   144.4 to 165.6   n/a
-FF      182.4 to 237.4     180.6 to 207.9     135.8 to 146.1   125.5 to 144.4   n/a
-======  =================  =================  ===============  ===============  =============
+======  =================  =================  ===============  ===============  ================
+Corner  core_clk tree      core_clk           fab_clk tree     fab_clk          core_clk minimum
+        (ps)               reference (ps)     (ps)             reference (ps)   period (model)
+======  =================  =================  ===============  ===============  ================
+SS      269.9 to 325.2     264.2 to 307.0     192.6 to 205.7   180.0 to 206.1   731.2 ps
+TT      212.6 to 265.6     209.7 to 241.6     155.4 to 165.9   144.4 to 165.6   541.4 ps
+FF      182.4 to 237.4     180.6 to 207.9     135.8 to 146.1   125.5 to 144.4   463.7 ps
+======  =================  =================  ===============  ===============  ================
 
-The core tree meets the specification's 380 ps of insertion delay and 60 ps of skew (355.6 and
-47.8 ps at SS by the project's clock report on the sign-off extraction). The block's worst setup
-slack at SS is +17.8 ps, so the model's minimum period at SS lies within the 740.7 ps period. The
-minimum period at TT and FF was not read for r20.
+The core tree meets the specification's 380 ps of insertion delay and 60 ps of skew. The
+project's clock report takes each sink at SS from the clock source, midway between its early and
+late arrival, and gives 355.6 ps of insertion delay and 47.8 ps of skew on the sign-off
+extraction, and 345.3 ps and 44.3 ps on the router's, where the latest sinks are the broadcast
+registers. The models were written with the router's extraction, on which the worst setup slack
+at SS is 9.5 ps, so the model's minimum period at SS is 731.2 ps against the 740.7 ps period. The
+sign-off extraction gives 17.8 ps of setup slack.
 
 ``make views-timing`` reads each model in a test top that instantiates the block once, and
 compares the model's tree with the earliest and latest register sinks of the flat block, both
-from the clock source. In r20 they agree within 10 ps at every corner, and the top's port slacks
-lie between 21.4 ps below (pessimistic, ahb_hrdata[3]) and 2.0 ps above the flat block's.
+from the clock source. In r20 they agree within 2.5 ps at every corner, against 10 ps allowed.
 
 Port timing
 -----------
@@ -132,17 +134,17 @@ scan               50% of the period of the chain's clock      85.8 ps setup at 
 =================  ==========================================  ===============================
 
 Each input is characterized with a BUFx4_ASAP7_75t_R driver and each output with a 5 fF load. The
-worst hold slacks of r20 are at FF, 18.6 ps on the AHB inputs, 17.7 ps on the sample inputs and
-25.2 ps on the scan inputs, with at least 43 ps on res_ready and every output. The reset inputs
-have no budget. Inside the block each reaches its synchronizer within one period of its own clock,
-with 675.6 ps of slack on core_rst_n at SS.
+worst hold slacks of r20 are at FF, 17.7 ps on the sample inputs (smp_data[59]), 18.6 ps on the
+AHB inputs (ahb_hwdata[21]) and 25.2 ps on the scan inputs (scan_in[5]), with at least 43.5 ps on
+res_ready and every output. The reset inputs have no budget. Inside the block each reaches its
+synchronizer within one period of its own clock, with 675.6 ps of slack on core_rst_n at SS.
 
 ``make views-timing`` times every port of the test top against the model and compares the slack
 with the flat block's at the same corner. A model may be at most 5 ps optimistic, which covers the
 top's clock driver seeing the model's pin capacitance alone, and at most 5% of the port's budget
 pessimistic. The model of the AHB read data is pessimistic by up to 21.4 ps at SS
-(ahb_hrdata[3]), which costs the SoC margin but no failure, and no port is more than 2.0 ps
-optimistic.
+(ahb_hrdata[3]), which costs the SoC margin but no failure. Every other port agrees within 3.3 ps
+at every corner, and none is more than 2.0 ps optimistic.
 
 The AHB slave needs ahb_hready high while HRESETn is low, which an interconnect's default slave
 gives. It decodes ahb_haddr[15:0], so the SoC maps it into a 64 KiB window.
@@ -160,8 +162,8 @@ Scan
 ----
 
 There are 16 chains, 14 on core_clk and 2 on fab_clk, so no chain crosses domains. Every flop of
-the chains is an SDFHx1, whose QN output feeds the next flop, so a chain inverts its data once for
-each flop. The scan shift simulation of the r20 netlist gives:
+the chains is an SDFH cell, whose QN output feeds the next flop, so a chain inverts its data once
+for each flop. The scan trace of the r20 netlist gives:
 
 =============  =====  ======  ==============
 Chains         Clock  Flops   Data at the output
@@ -183,11 +185,11 @@ SRAM models
 
 The kit's SRAMs (fakeram_256x128 and fakeram7_256x32) have a typical view only. The models at SS
 and FF therefore take the SRAMs' typical timing, with 10% derates on their own delays, and every
-figure that rests on a path to or from an SRAM is an estimate. No port path of t2, the layout on which this was read, starts or ends
-at an SRAM (checked on the 20 worst paths of each port at SS), so the port arcs and clock trees
-above don't rest on that view. The models' minimum period may, and so does the block's power,
-which takes 3 mW for each sample SRAM and 1 mW for each histogram SRAM, and the drop computed from
-it.
+figure that rests on a path to or from an SRAM is an estimate. No timed path of r20 from an input
+or to an output passes an SRAM pin (every setup and hold path of the ports was searched at SS),
+so the port arcs and clock trees above don't rest on that view. The models' minimum period may,
+and so does the block's power, which takes 3 mW for each sample SRAM and 1 mW for each histogram
+SRAM, and the drop computed from it.
 
 What the SoC provides
 ---------------------
@@ -195,8 +197,9 @@ What the SoC provides
 - core_clk at 1.35 GHz and fab_clk at 400 MHz, with its tree balanced to the latencies above.
 - The outside share of every port budget, with drivers and loads no worse than BUFx4 and 5 fF.
 - Both resets, and ahb_hready high while HRESETn is low.
-- The grid's straps continued at the north and south edges on M8 and M9, with a drop that leaves
-  the block its share of the 3%.
+- The grid's straps continued at the north and south edges on M8 and M9, with at most 6.0 mV of
+  drop on VDD and 6.6 mV on VSS up to the block's strap ends.
+- Its own M8 and M9 shapes kept 1 um clear of the block's east and west edges.
 - Routing around the block, since every layer over it is obstructed.
 - The test controller, which drives scan_en, the chains and both clocks at up to 100 MHz in shift.
 - The interrupt's routing and the AHB address decode.
