@@ -162,3 +162,4 @@ clean:
 include scripts/checks.mk
 include tools/equiv.mk
 include scripts/ci.mk
+include eco/eco.mk

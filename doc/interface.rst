@@ -84,7 +84,7 @@ Only single 32-bit transfers (HSIZE 2) on word-aligned addresses are accepted. A
 an unaligned address gets an ERROR response. ahb_hburst and ahb_hprot are ignored. An ERROR
 response takes two cycles, the first with ahb_hreadyout low, as AHB-Lite requires. A transfer on a
 fabric register completes with no wait state, except a COMMAND write, which takes one because its
-checks depend on the write data. A read of a core register inserts four to five wait states, and a
+checks depend on the write data, and up to 15 while the settings check runs (see Settings check). A read of a core register inserts four to five wait states, and a
 histogram read six, while the value crosses. A transfer sampled in the first cycles after a
 fabric reset waits until the internal reset has ended and the crossing has settled, which takes at
 most 21 wait states. The internal reset ends four cycles after fab_rst_n rises, the reset flag
@@ -103,10 +103,11 @@ The fabric registers are in the fab_clk domain. Reset values apply after a fabri
 =======  ================  ======  ===========  ===========================================
 Offset   Name              Access  Reset        Fields
 =======  ================  ======  ===========  ===========================================
-0x000    ID                RO      0x564201LL   [31:16] 0x5642, [15:8] version 1, [7:0] NUM_LANES
+0x000    ID                RO      0x564202LL   [31:16] 0x5642, [15:8] version 2, [7:0] NUM_LANES
 0x004    COMMAND           WO                   [0] capture, [1] campaign, [2] abort
 0x008    STATUS            RO      0            [0] busy, [1] core in reset, [3:2] command
-                                                outstanding (1 capture, 2 campaign)
+                                                outstanding (1 capture, 2 campaign),
+                                                [4] settings refused
 0x00C    IRQ_STATUS        W1C     0            [0] campaign done, [1] capture done
 0x010    IRQ_ENABLE        RW      0            [1:0] enables of IRQ_STATUS
 0x014    SECTOR_WORDS      RW      2560         [11:0] words of 16 samples
@@ -159,6 +160,7 @@ An access gets ERROR, and has no effect, in these cases:
 - a write to a configuration register (0x014 to 0x07C) while busy;
 - a COMMAND write with capture or campaign while busy, with both set, or with any bit while the
   core is in reset;
+- a COMMAND write with capture or campaign whose settings are not supported (see Settings check);
 - a read of a core register or the histogram window while the core is in reset;
 - a read of the histogram window while busy.
 
@@ -194,6 +196,8 @@ Lane update, clear and extrapolator read           Cannot meet: control runs the
 Configuration write while busy                     ERROR, the register keeps its value, the campaign
                                                    runs on its shadow copy.
 Configuration write while not busy                 Takes effect for the next command.
+COMMAND write while the settings check runs        Waits for the check's result, which covers the
+                                                   settings as they stand when the data phase ends.
 Command while busy                                 ERROR, except abort alone.
 Command while the core is in reset                 ERROR.
 Abort and the natural end of the work together     The order is free. The work ends once, busy clears
@@ -207,10 +211,30 @@ Access in the first cycle after a reset ends       Completes normally, after wai
 Result beat refused                                Replay is held from the next cycle, the beat stays.
 =================================================  ========================================================
 
-Settings outside their range
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Settings check
+~~~~~~~~~~~~~~
 
-SECTOR_WORDS must be a multiple of 5 between 5 and 2,560, and CW_SYMBOLS at least 16 and a
-divisor of N/10. The block does not check these. With other values the tallies, histograms and
-fit are not specified, but the block never hangs, every command ends, and the registers keep
-working.
+A capture needs SECTOR_WORDS to be a multiple of 5 between 5 and 2,560. A campaign needs that and
+CW_SYMBOLS at least 16 and a divisor of N/10, where N = 16 x SECTOR_WORDS is the number of samples.
+A COMMAND write with capture whose SECTOR_WORDS is not supported, or with campaign whose
+SECTOR_WORDS or CW_SYMBOLS is not, gets ERROR and has no effect: busy, IRQ_STATUS and the core
+stay as they were. A COMMAND write with only abort, or with no bit set, is not checked.
+
+Every write to SECTOR_WORDS or CODEWORD that completes OKAY starts the check again. It takes 15
+cycles, from the cycle after that write. A COMMAND write waits with ahb_hreadyout low until the
+check has ended, so its result always covers the settings as they stand at the end of the
+command's data phase, a configuration write in the transfer just before included. A COMMAND write
+straight after such a write has 15 wait states, in place of the usual one, and one that comes k
+cycles later has 15 - k, at least one. An ERROR response then takes its second cycle as usual.
+The reset values (2,560 and 256) are supported, and the check's result after a fabric reset says
+so.
+
+STATUS[4] tells a command refused for its settings from one refused for any other reason. Each
+COMMAND write with capture or campaign sets it when its settings alone refuse it, and clears it
+when it is accepted or refused for another reason (busy, both bits set, core in reset), which
+takes precedence. A COMMAND write with only abort or with no bit set leaves it as it is, and a
+fabric reset clears it. A core reset does not change it.
+
+Release 1.0 (ID version 1) did not check these settings. With other values its tallies,
+histograms and fit are not specified, but it never hangs, every command ends, and the registers
+keep working. It has no STATUS[4], and a COMMAND write there always takes one wait state.

@@ -500,3 +500,46 @@ the chain). There are 16 chains of at most 1,500 flops, stitched by location aft
 global placement, with fab_clk flops on chains of their own, so no chain crosses domains. No chain
 ends on a synchronizer's first stage. Clock gates are ICGx1 or stronger with their test enable on
 scan_en, which has a buffer tree.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the settings check of :doc:`interface` to the fabric register block
+(vber_regs). Release 1.0 did not check SECTOR_WORDS or CW_SYMBOLS, and its ID version is 1. The
+1.0 RTL, scripts and layout stay as they are. The change is made as an ECO on the 1.0 final
+database, from patches under ``eco/`` that the Makefile applies to a copy of the sources.
+
+The check divides 8 x SECTOR_WORDS by 5 x CW_SYMBOLS with a 16-bit remainder, one dividend bit a
+cycle for 15 cycles, and finds SECTOR_WORDS a multiple of 5 from the sum of its three base-16
+digits. It adds 24 flops (remainder, count, running flag, the two results and STATUS[4]) and three
+clock gates, all on fab_clk. A COMMAND write waits for the check with wait states, so no path
+needs more than one fab_clk cycle and there is no multicycle path.
+
+ECO method
+~~~~~~~~~~
+
+The patched RTL is synthesized with the 1.0 settings. The synthesized netlist is brought into the
+1.0 layout's terms: its flops and clock gates take the cells that the 1.0 layout gives them, and
+the 1.0 scan chains and scan enable. The router then changes the 1.0 final database until every
+register, SRAM and output port gets the signal of that netlist, and keeps every cell that still
+serves. Only the fan-in cones of the changed registers and outputs change, and gates left without
+load are swept. The new cells are legalized in free sites beside the register block with every
+1.0 cell locked, and fill is taken out only under them. The new flops join a fab_clk scan chain
+between two of its flops beside them, and their clock gates hang on the fab_clk tree net of the
+nearest 1.0 gate of the block. The changed nets are routed incrementally, and a timing ECO round,
+fill, GDS and views follow, each a stage of its own.
+
+Targets of the ECO, set from the patch before the first layout run: synthesis of the patch gives
+303 new gates and 7 swept, and 404 nets with other pins.
+
+====================  ========  ===================================================
+Figure                Target    Derivation
+====================  ========  ===================================================
+cells_moved           0         no 1.0 cell moves
+cells_added           at most   303 gates of the patch, up to 100 hold and repair
+                      450       buffers, and fill in the gaps that the new cells leave
+cells_removed         at most   7 swept gates and the fill under about 300 new cells
+                      400
+nets_rerouted         at most   404 nets with other pins, their neighbours' repairs,
+                      600       and the nets of the scan chain and clock tree joins
+====================  ========  ===================================================

@@ -1,0 +1,77 @@
+# release 1.1: the settings check, patched into a copy of the sources and laid into the 1.0 layout
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-src eco-synth
+
+# patched copy of the RTL, model and testbench
+$(ECO)/stamps/src.sum: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(wildcard model/*.py tb/*.sv tb/*.svh tb/*.sh tb/models/*) $(ECO_PATCHES) design.json eco/design.py)
+
+$(ECO_SRC)/design.json: $(ECO)/stamps/src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design.py design.json $(ECO_SRC) > $@
+
+eco-src: $(ECO_SRC)/design.json
+
+# synthesis of the patched RTL, with the 1.0 settings
+$(ECO)/stamps/synth.sum: FORCE | $(ECO_SRC)/design.json
+	$(call stamp,$@,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(ECO)/synth.v: $(ECO)/stamps/synth.sum
+	env TOP=vber RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_REPORT=$(ECO)/synth_cells.rpt SYNTH_NETLIST=$@ \
+	  $(subst $(FLOW)/,$(ECO)/,$(synth_command)) > $(ECO)/synth.log 2>&1 || { tail -20 $(ECO)/synth.log; exit 1; }
+
+eco-synth: $(ECO)/synth.v
+
+# the patched netlist in the 1.0 layout's terms: its chains, scan enable and register cells
+ECO_FLOW := $(ECO)/flow
+eco_pnr = env FLOW_RESULTS=$(1) ECO_RESULTS=$(ECO_FLOW) ECO_THREADS=$(PNR_THREADS) ECO_CHAINS=$(ECO)/chains.txt \
+  ECO_NETLIST=$(ECO)/netlist.v SYNTH_NETLIST=$(ECO)/synth.v $(pnr_command)
+
+.PHONY: eco-netlist eco-patch eco-final eco-gds eco-views
+
+$(ECO)/stamps/chains.sum: FORCE | $(FLOW)/final.odb
+	$(call stamp,$@,flow/eco1_chains.tcl $(FLOW)/final.odb $(FLOW_COMMON))
+
+$(ECO)/chains.txt: $(ECO)/stamps/chains.sum
+	$(call eco_pnr,$(FLOW)) -log $(ECO)/chains.log flow/eco1_chains.tcl > /dev/null || { tail -20 $(ECO)/chains.log; exit 1; }
+
+$(ECO)/stamps/netlist.sum: FORCE | $(ECO)/synth.v $(ECO)/chains.txt
+	$(call stamp,$@,flow/eco1_netlist.tcl flow/scan.tcl $(ECO)/synth.v $(ECO)/chains.txt $(FLOW_COMMON))
+
+$(ECO)/netlist.v: $(ECO)/stamps/netlist.sum
+	$(call eco_pnr,$(FLOW)) -log $(ECO)/netlist.log flow/eco1_netlist.tcl > /dev/null || { tail -20 $(ECO)/netlist.log; exit 1; }
+
+eco-netlist: $(ECO)/netlist.v
+
+# the patch laid into the 1.0 final database and routed
+$(ECO)/stamps/patch.sum: FORCE | $(ECO)/netlist.v
+	@mkdir -p $(ECO_FLOW)
+	$(call stamp,$@,flow/eco1_patch.tcl flow/eco1_place.tcl flow/scan.tcl flow/grid_v1.tcl $(ECO)/netlist.v $(ECO)/chains.txt $(FLOW)/final.odb $(PNR_OPTIONS) $(FLOW_COMMON))
+
+$(ECO_FLOW)/eco_route.odb: $(ECO)/stamps/patch.sum
+	$(call eco_pnr,$(FLOW)) -log $(ECO_FLOW)/patch.log flow/eco1_patch.tcl > /dev/null || { tail -20 $(ECO_FLOW)/patch.log; exit 1; }
+
+eco-patch: $(ECO_FLOW)/eco_route.odb
+
+# timing ECO round, fill and the final database of 1.1
+$(ECO)/stamps/final.sum: FORCE | $(ECO_FLOW)/eco_route.odb
+	$(call stamp,$@,flow/eco1_final.tcl flow/eco1_place.tcl flow/report.tcl $(ECO_FLOW)/eco_route.odb $(PNR_OPTIONS) $(FLOW_COMMON))
+
+$(ECO_FLOW)/final.odb: $(ECO)/stamps/final.sum
+	$(call eco_pnr,$(ECO_FLOW)) -log $(ECO_FLOW)/final.log flow/eco1_final.tcl > /dev/null || { tail -20 $(ECO_FLOW)/final.log; exit 1; }
+
+eco-final: $(ECO_FLOW)/final.odb
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/gds.py
+	env PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/gds.py -rd def_file=$(ECO_FLOW)/final.def -rd gds=$@ \
+	  > $(ECO_FLOW)/gds.log 2>&1 || { tail -20 $(ECO_FLOW)/gds.log; exit 1; }
+
+eco-gds: $(ECO_FLOW)/final.gds
