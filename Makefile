@@ -144,12 +144,17 @@ OWN_CHECKS ?= own-checks
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
+# Release 1.1 follows: its ECO on the 1.0 final database, its own configuration and the own checks
+# on its layout.
 signoff:
-	rm -rf $(FLOW) $(VIEWS) build/signoff/vber
+	rm -rf $(FLOW) $(VIEWS) build/signoff/vber build/eco build/signoff/vber_eco1
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco-views || status=1; \
+	signoff run signoff/vber_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # the testbench on the RTL

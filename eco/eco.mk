@@ -35,7 +35,7 @@ ECO_FLOW := $(ECO)/flow
 eco_pnr = env FLOW_RESULTS=$(1) ECO_RESULTS=$(ECO_FLOW) ECO_THREADS=$(PNR_THREADS) ECO_CHAINS=$(ECO)/chains.txt \
   ECO_NETLIST=$(ECO)/netlist.v SYNTH_NETLIST=$(ECO)/synth.v $(pnr_command)
 
-.PHONY: eco-netlist eco-patch eco-final eco-gds eco-views
+.PHONY: eco-netlist eco-patch eco-final eco-gds eco-views eco-checks eco-checks-bad
 
 $(ECO)/stamps/chains.sum: FORCE | $(FLOW)/final.odb
 	$(call stamp,$@,flow/eco1_chains.tcl $(FLOW)/final.odb $(FLOW_COMMON))
@@ -75,3 +75,35 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/gds.py
 	  > $(ECO_FLOW)/gds.log 2>&1 || { tail -20 $(ECO_FLOW)/gds.log; exit 1; }
 
 eco-gds: $(ECO_FLOW)/final.gds
+
+# hand-off views of 1.1, one session for each corner, as for 1.0
+ECO_VIEWS := $(ECO)/views
+$(ECO_VIEWS)/vber_ss.lib: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds flow/views.tcl constraints/func.sdc
+	@mkdir -p $(ECO_VIEWS)
+	grep -v "^set_driving_cell" constraints/func.sdc > $(ECO_VIEWS)/vber_views.sdc
+	@for corner in fast typical slow; do \
+	  env FLOW_RESULTS=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) VIEW_CORNER=$$corner \
+	    $(pnr_command) -log $(ECO_VIEWS)/views_$$corner.log flow/views.tcl > /dev/null || \
+	    { tail -20 $(ECO_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	sed -i -e '1{/^#/d;/^\/\*.*\*\/$$/d}' $(ECO_VIEWS)/vber.lef $(ECO_VIEWS)/vber_ss.lib $(ECO_VIEWS)/vber_tt.lib $(ECO_VIEWS)/vber_ff.lib $(ECO_VIEWS)/vber.sdc
+	cp $(ECO_FLOW)/final.gds $(ECO_VIEWS)/vber.gds
+	cp $(ECO_FLOW)/final.v $(ECO_VIEWS)/vber.v
+	cp $(ECO_FLOW)/final.def $(ECO_VIEWS)/vber.def
+	cp $(ECO_FLOW)/final_slow.spef $(ECO_VIEWS)/vber_ss.spef
+	cp $(ECO_FLOW)/final_typical.spef $(ECO_VIEWS)/vber_tt.spef
+	cp $(ECO_FLOW)/final_fast.spef $(ECO_VIEWS)/vber_ff.spef
+	cp constraints/func.sdc constraints/shift.sdc $(ECO_VIEWS)/
+
+eco-views: $(ECO_VIEWS)/vber_ss.lib
+
+# the project's own checks on the 1.1 layout, its views and its patched RTL
+ECO_CHECK_VARS = CHECK_FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks VIEWS=$(ECO_VIEWS) \
+  SIGNOFF_PARASITICS=build/signoff/vber_eco1/parasitics SIGNOFF_SPEF=$(firstword $(wildcard build/signoff/vber_eco1/parasitics/SS.spef) \
+  $(ECO_FLOW)/final_slow.spef) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-checks: $(ECO_VIEWS)/vber_ss.lib
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) own-checks
+
+eco-checks-bad: $(ECO_VIEWS)/vber_ss.lib
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) own-checks-bad
