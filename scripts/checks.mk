@@ -140,17 +140,21 @@ path_signoff = $(if $(filter final.odb,$(notdir $(1))),$(shell \
 path_spef = $(if $(call path_signoff,$(1)),$(SIGNOFF_PARASITICS)/$(2).spef,$(wildcard $(basename $(1))_$(3).spef))
 path_origin = $(if $(call path_signoff,$(1)),the sign-off run's extraction,the flow's extraction)
 
+# the router's timer settings that make its delays those of the sign-off timer, $(4) in place of them
+PATH_TIMER_SETTINGS ?= tools/check_timer.tcl
 path_report_run = env CHECK_DB=$(1) CHECK_SPEF=$(call path_spef,$(1),SS,slow) CHECK_SPEF_FF=$(call path_spef,$(1),FF,fast) \
   PATH_PARASITICS_ORIGIN="$(call path_origin,$(1))" CHECK_CASE=$(3) PATH_REPORT=$(2).rpt \
+  CHECK_TIMER_SETTINGS=$(or $(4),$(PATH_TIMER_SETTINGS)) \
   tclsh scripts/run_check.tcl path_report $(2).log "$(check_router) scripts/path_report.tcl"
 
 path-report:
-	@mkdir -p $(CHECKS)/path_report
+	@mkdir -p $(CHECKS)/path_report && rm -f $(CHECKS)/path_report/path_report.rpt
 	@$(call path_report_run,$(PATH_DB),$(CHECKS)/path_report/path_report,) > $(CHECKS)/path_report/verdict.txt; \
 	  status=$$?; cat $(CHECKS)/path_report/path_report.rpt 2>/dev/null; cat $(CHECKS)/path_report/verdict.txt; exit $$status
 
 # the stall register taken out of timing, the core clock shortened, hold checks taken off the stall
-# and broadcast registers, lane 3 cut off from the broadcast root, and a path report that comes out empty
+# and broadcast registers, lane 3 cut off from the broadcast root, a path report that comes out empty,
+# and timer settings that are missing
 PATH_BAD := $(CHECKS)/path_bad
 path_bad_run = $(call path_report_run,$(PATH_DB),$(PATH_BAD)/$(1),tests/cases/path_report/$(1).tcl) > $(PATH_BAD)/$(1).out 2>&1 || true
 
@@ -166,6 +170,8 @@ path-report-bad:
 	$(call expect_failure,$(PATH_BAD)/no_lane_broadcast.out,no setup path in: root into lane 3,path_report without broadcast into lane 3)
 	@$(call path_bad_run,empty_report)
 	$(call expect_failure,$(PATH_BAD)/empty_report.out,unparsed report section,path_report on an empty path report)
+	@rm -f $(PATH_BAD)/missing_settings.tcl; $(call path_report_run,$(PATH_DB),$(PATH_BAD)/no_settings,,$(PATH_BAD)/missing_settings.tcl) > $(PATH_BAD)/no_settings.out 2>&1 || true
+	$(call expect_failure,$(PATH_BAD)/no_settings.out,timer settings .* are missing,path_report without its timer settings)
 
 # hand-off views: the LEF against the planned pins, supply pins and obstructions, and the Liberty
 # of each corner in a test top against the flat block of the same layout

@@ -1,5 +1,18 @@
 # stall and broadcast paths, reported apart from the rest, in the func mode with setup at SS and hold at FF
 set ::env(CHECK_CORNERS) "SS FF"
+
+# The router's timer by default has the inputs of a gate that share one net switch together, and the
+# sign-off timer takes them one at a time. On the 1.0 layout that put 5.4 ps on one gate and read the
+# worst setup slack at SS 2.2 ps low, so the router's setting for it comes from a file of the tools.
+set timer_settings [expr {[info exists ::env(CHECK_TIMER_SETTINGS)] ? $::env(CHECK_TIMER_SETTINGS) : ""}]
+if {$timer_settings ne ""} {
+  if {![file readable $timer_settings]} {
+    puts "FAIL path_report: timer settings $timer_settings are missing"
+    exit 1
+  }
+  source $timer_settings
+}
+
 source [file dirname [info script]]/timing_setup.tcl
 
 set report_file $::env(PATH_REPORT)
@@ -176,6 +189,7 @@ foreach corner {SS FF} {
     out [format "  %-15s %s" "$corner parasitics" $parasitics]
   }
 }
+out [format "  %-15s %s" timer [expr {$timer_settings eq "" ? "its own defaults" : "settings of $timer_settings"}]]
 out [format "  %-15s %s drivers without parasitics, %d of them on routed or unknown nets" annotation $unannotated [llength $routed]]
 out [format "  %-15s %d stall, %d broadcast root, %d lane input, %d lanes" registers \
   [llength $stall] [llength $roots] [llength $lane_inputs] $lanes]
