@@ -41,13 +41,13 @@ $(ECO)/stamps/chains.sum: FORCE | $(FLOW)/final.odb
 	$(call stamp,$@,flow/eco1_chains.tcl $(FLOW)/final.odb $(FLOW_COMMON))
 
 $(ECO)/chains.txt: $(ECO)/stamps/chains.sum
-	$(call eco_pnr,$(FLOW)) -log $(ECO)/chains.log flow/eco1_chains.tcl > /dev/null || { tail -20 $(ECO)/chains.log; exit 1; }
+	$(call eco_pnr,$(FLOW)) -log $(ECO)/chains.log flow/eco1_chains.tcl > /dev/null || { rm -f $@; tail -20 $(ECO)/chains.log; exit 1; }
 
 $(ECO)/stamps/netlist.sum: FORCE | $(ECO)/synth.v $(ECO)/chains.txt
 	$(call stamp,$@,flow/eco1_netlist.tcl flow/scan.tcl $(ECO)/synth.v $(ECO)/chains.txt $(FLOW_COMMON))
 
 $(ECO)/netlist.v: $(ECO)/stamps/netlist.sum
-	$(call eco_pnr,$(FLOW)) -log $(ECO)/netlist.log flow/eco1_netlist.tcl > /dev/null || { tail -20 $(ECO)/netlist.log; exit 1; }
+	$(call eco_pnr,$(FLOW)) -log $(ECO)/netlist.log flow/eco1_netlist.tcl > /dev/null || { rm -f $@; tail -20 $(ECO)/netlist.log; exit 1; }
 
 eco-netlist: $(ECO)/netlist.v
 

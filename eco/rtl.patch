@@ -122,7 +122,7 @@
 +  always_ff @(posedge clk) begin
 +    if (rst | settings_write)
 +      check_count <= 4'd0;
-+    else if (check_running)
++    else if (check_running & (check_count != 4'd14))
 +      check_count <= check_count + 4'd1;
 +  end
 +

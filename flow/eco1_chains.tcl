@@ -37,13 +37,35 @@ proc chain_source {net} {
   return {}
 }
 
+# the registers and SRAMs that a clock gate clocks, through the tree's buffers and inverters
+proc gated_registers {inst} {
+  set registers {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDFH* $master] || [[$load getMaster] isBlock]} {
+        lappend registers [$load getName]
+      } elseif {[regexp {^(BUF|CKBUF|INV|CKINV|HB)} $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return [lsort $registers]
+}
+
 set out [open $::env(ECO_CHAINS) w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     puts $out [list flop [$inst getName] $master [chain_source [[$inst findITerm SI] getNet]] [chain_source [[$inst findITerm SE] getNet]]]
   } elseif {[string match ICG* $master]} {
-    puts $out [list gate [$inst getName] $master [chain_source [[$inst findITerm SE] getNet]]]
+    puts $out [list gate [$inst getName] $master [chain_source [[$inst findITerm SE] getNet]] [gated_registers $inst]]
   }
 }
 foreach bterm [$block getBTerms] {

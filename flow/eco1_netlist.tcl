@@ -32,6 +32,49 @@ proc unhook {iterm} {
   }
 }
 
+# Synthesis numbers the clock gates anew, so a gate takes the name of the 1.0 gate that clocks the
+# same registers. A gate that clocks only new registers keeps a name of its own.
+set gate_of {}
+set chains [open $::env(ECO_CHAINS)]
+while {[gets $chains line] >= 0} {
+  if {[lindex $line 0] eq "gate"} {
+    foreach register [lindex $line 4] {
+      dict set gate_of $register [lindex $line 1]
+    }
+  }
+}
+close $chains
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    $inst rename "eco_gate_[llength $gates]"
+  }
+}
+set new_count 0
+foreach inst $gates {
+  set votes {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set register [[$iterm getInst] getName]
+    if {[dict exists $gate_of $register]} {
+      dict incr votes [dict get $gate_of $register]
+    }
+  }
+  set name ""
+  set best 0
+  dict for {candidate count} $votes {
+    if {$count > $best} {
+      set name $candidate
+      set best $count
+    }
+  }
+  if {$name eq "" || [$block findInst $name] ne "NULL"} {
+    set name "u_regs.eco_clockgate_[incr new_count]"
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  }
+  $inst rename $name
+}
+
 set known {}
 set chains [open $::env(ECO_CHAINS)]
 while {[gets $chains line] >= 0} {
@@ -50,7 +93,7 @@ while {[gets $chains line] >= 0} {
       dict set known $name 1
     }
     gate {
-      lassign $line kind name master se
+      lassign $line kind name master se registers
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         error "eco: clock gate $name of the 1.0 layout is not in the patched netlist"

@@ -22,8 +22,30 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# clock nets of the 1.0 registers and SRAMs, which the patch must leave as they are
+set clock_nets {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    dict set clock_nets [$inst getName] [[$clock getNet] getName]
+  }
+}
+
 global_route -start_incremental
 puts "eco: [change_netlist $::env(ECO_NETLIST)] nets with other pins"
+
+set moved_clocks {}
+dict for {name net} $clock_nets {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL" || [$clock getName] ne $net} {
+    lappend moved_clocks $name
+  }
+}
+if {[llength $moved_clocks]} {
+  error "eco: the patch moves the clock of [llength $moved_clocks] 1.0 cells, such as [lrange $moved_clocks 0 4]"
+}
 
 set new_cells {}
 set kept 0

@@ -2,7 +2,7 @@
 include tools/unit.mk
 
 CI := build/ci
-CI_STEPS := ci-model ci-extrap ci-extrap-bad ci-signoff ci-flow ci-floorplan route-gate equiv
+CI_STEPS := ci-model ci-extrap ci-extrap-bad ci-signoff ci-signoff-eco1 ci-flow ci-floorplan route-gate route-gate-eco1 equiv
 
 # Every step runs, each in a make of its own so that it sees the files of the steps before it,
 # and CI fails if any step failed. Step times go to build/ci/times.txt.
@@ -19,9 +19,10 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 
-# reference model
-ci-model:
+# reference model of 1.0 and of the patched 1.1
+ci-model: eco-src
 	python3 -m unittest discover -s model
+	python3 -m unittest discover -s $(ECO_SRC)/model
 
 # extrapolator unit testbench: all 24 vectors pass, and the vector with a wrong expectation fails
 EXTRAP_FILES := rtl/vber_pkg.sv rtl/vber_lf16_norm.sv rtl/vber_lf16_add.sv rtl/vber_lf16_scale.sv rtl/vber_extrap.sv \
@@ -44,29 +45,37 @@ ci-extrap-bad:
 	@grep -q "^FAIL vector 0" $(CI)/unit/extrap_bad.log && grep -q "EXTRAP FAIL" $(CI)/unit/extrap_bad.log
 	@echo "ci-extrap-bad: the wrong expectation was caught"
 
-# sign-off groups that need no layout
+# sign-off groups that need no layout, for each release
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# the flow at full size, through detailed routing once the Makefile has that stage
-CI_FLOW_TARGET = $(if $(shell $(MAKE) --no-print-directory -n route > /dev/null 2>&1 && echo yes),route,place)
+ci-signoff-eco1: eco-src
+	signoff run signoff/vber_eco1.toml --only lock,design,bench,coverage,mutants
 
+# the flow at full size through the timing ECO round, and the release 1.1 ECO on its result
 ci-flow:
-	$(MAKE) --no-print-directory $(CI_FLOW_TARGET)
+	$(MAKE) --no-print-directory eco eco-final
 
 ci-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-bad early
 
-# layout gate on the routed design
-ROUTE_GATE_DEF ?= $(FLOW)/route.def
-ROUTE_GATE_SPEF ?= $(FLOW)/route
-ROUTE_GATE_DRC ?= $(FLOW)/reports/route_drc.rpt
+# layout gate on the final databases of both releases
+ROUTE_GATE_DEF ?= $(FLOW)/final.def
+ROUTE_GATE_SPEF ?= $(FLOW)/final
+ROUTE_GATE_DRC ?= $(FLOW)/reports/eco_drc.rpt
+# the ECO's last detailed route: the timing round's if it added cells, else the patch's
+ECO_GATE_DRC = $(firstword $(wildcard $(ECO_FLOW)/reports/eco1_final_drc.rpt) $(ECO_FLOW)/reports/eco1_route_drc.rpt)
 ROUTE_GATE_THREADS := 2
 route_gate = python3 scripts/route_gate.py --def $(1) --spef-slow $(ROUTE_GATE_SPEF)_slow.spef --spef-fast $(ROUTE_GATE_SPEF)_fast.spef \
   --drc $(ROUTE_GATE_DRC) --pending signoff/pending --threads $(ROUTE_GATE_THREADS) --out $(2)
 
 route-gate:
 	$(call route_gate,$(ROUTE_GATE_DEF),$(CI)/route_gate)
+
+route-gate-eco1:
+	python3 scripts/route_gate.py --def $(ECO_FLOW)/final.def --spef-slow $(ECO_FLOW)/final_slow.spef \
+	  --spef-fast $(ECO_FLOW)/final_fast.spef --drc $(ECO_GATE_DRC) --pending signoff/pending \
+	  --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_eco1
 
 # the routed DEF with the irq net's wiring taken out must fail on that net
 route-gate-bad:

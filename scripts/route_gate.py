@@ -148,7 +148,7 @@ def main():
     if len(facts) < len(MODES):
         return report(gate, pending, args.out)
 
-    known = {"sdc_unmatched", "unconstrained", "endpoints", "clocks", "unannotated", "dangling", "slack", "macro", "macros", "placement",
+    known = {"sdc_unmatched", "unconstrained", "blocked", "endpoints", "clocks", "unannotated", "dangling", "slack", "macro", "macros", "placement",
              "supply", "supply_pins", "supply_net_unrouted", "unrouted", "signal_nets"}
     for mode, records in facts.items():
         unknown = sorted({record[0] for record in records} - known)
@@ -158,6 +158,9 @@ def main():
         gate.check(f"unconstrained-{mode}", endpoints != "0" and not untimed,
                    f"{len(untimed)} of {endpoints} endpoints untimed, such as {untimed[:3]}" if untimed
                    else f"{endpoints} endpoints timed")
+        blocked = sorted(record[1] for record in records if record[0] == "blocked")
+        if blocked:
+            gate.notes.append(f"{mode}: {len(blocked)} gate inputs end no path, since a tied input decides the gate: {blocked[:3]}")
         unmatched = [" ".join(record[1:]) for record in records if record[0] == "sdc_unmatched"]
         gate.check(f"sdc-{mode}", not unmatched, "; ".join(unmatched) or "every query matches")
         annotation = next((record for record in records if record[0] == "unannotated"), None)

@@ -82,6 +82,28 @@ foreach query $queries {
 }
 record clocks [llength [all_clocks]] [lmap clock [all_clocks] { expr {[$clock is_propagated] ? "propagated" : "ideal"} }]
 
+# An input of a gate whose other input is tied to a constant that decides its output has no path
+# onward. The ECO of release 1.1 leaves one such gate, which the timer sees as an end.
+proc tied_off {pin} {
+  if {[get_property $pin direction] ne "input"} {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} [get_property $cell ref_name]]} {
+    return 0
+  }
+  foreach other [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $other]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # endpoints without a check in this mode
 set endpoint_count 0
 foreach pin [sta::endpoints] {
@@ -90,7 +112,11 @@ foreach pin [sta::endpoints] {
   set hold [get_property $pin slack_min]
   if {$setup eq "INF" || $setup > 1e20} {
     if {$hold eq "INF" || $hold > 1e20} {
-      record unconstrained [get_full_name $pin]
+      if {[tied_off $pin]} {
+        record blocked [get_full_name $pin]
+      } else {
+        record unconstrained [get_full_name $pin]
+      }
     }
   }
 }

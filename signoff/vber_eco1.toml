@@ -93,8 +93,8 @@ sources.VSS = [["M9", 1.329, 0.100], ["M9", 1.329, 144.890], ["M9", 103.329, 0.1
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # the gates of the replaced cones that the new netlist leaves without load, swept by the ECO
-except = ["_2522_", "_2524_", "_2525_", "_2589_", "_2590_", "u_regs._0340_", "u_regs._0344_"]
-reason = "release 1.1 is a functional ECO on the released 1.0 database: the settings check replaces the fan-in cones of the fabric register block's command, status and response logic, whose seven gates that no load keeps are swept"
+except = ["_2519_", "_2522_", "_2589_", "_2590_", "u_regs._0341_"]
+reason = "release 1.1 is a functional ECO on the released 1.0 database: the settings check replaces the fan-in cones of the fabric register block's command, status and response logic, whose five gates that no load keeps are swept"
 
 [[goal]]
 figure = "cells_moved"
