@@ -47,14 +47,20 @@ if {[llength $moved_clocks]} {
   error "eco: the patch moves the clock of [llength $moved_clocks] 1.0 cells, such as [lrange $moved_clocks 0 4]"
 }
 
+# A new gate may take the name of a swept one. It is renamed, so that every cell of the 1.0 name
+# has the 1.0 cell and place.
 set new_cells {}
 set kept 0
 foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]]} {
-    incr kept
-  } else {
-    lappend new_cells $inst
+  set name [$inst getName]
+  if {[dict exists $start $name]} {
+    if {[dict get $start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      incr kept
+      continue
+    }
+    $inst rename "${name}_eco"
   }
+  lappend new_cells $inst
 }
 set swept [expr {[dict size $start] - $kept}]
 puts "eco: [llength $new_cells] cells come, $swept go"
@@ -200,7 +206,7 @@ foreach net [lsort -unique $touched_nets] {
 puts "eco: wires of $rerouted more nets removed"
 global_route -end_incremental
 global_connect
-check_placement
+check_placement -verbose
 
 write_db $eco/eco_patch.odb
 

@@ -91,10 +91,13 @@ sources.VSS = [["M9", 1.329, 0.100], ["M9", 1.329, 144.890], ["M9", 103.329, 0.1
 # the ECO starts from the 1.0 final layout, whose ports, pins, outline and placement it keeps
 [frozen]
 start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# the gates of the replaced cones that the new netlist leaves without load, swept by the ECO
-except = ["_2519_", "_2522_", "_2589_", "_2590_", "u_regs._0341_"]
-reason = "release 1.1 is a functional ECO on the released 1.0 database: the settings check replaces the fan-in cones of the fabric register block's command, status and response logic, whose five gates that no load keeps are swept"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# the gates of the replaced cones that the new netlist leaves without load, swept by the ECO, and
+# the check's 24 flops and 4 clock gates, which join the fab_clk tree
+except = ["_2519_", "_2522_", "_2524_", "_2525_", "_2589_", "_2590_", "u_regs._0341_",
+  "u_regs.check_count*", "u_regs.check_remainder*", "u_regs.check_running*", "u_regs.capture_supported*",
+  "u_regs.campaign_supported*", "u_regs.settings_refused*", "u_regs.eco_clockgate_*"]
+reason = "release 1.1 is a functional ECO on the released 1.0 database: the settings check replaces the fan-in cones of the fabric register block's command, status and response logic, whose seven gates that no load keeps are swept, and adds the registers of the check on fab_clk; the fill taken out under the new cells is not among the cells that placement compares"
 
 [[goal]]
 figure = "cells_moved"
