@@ -68,9 +68,9 @@ after core_rst_n falls until three to eight fab_clk cycles after it rises, and c
 and commands get ERROR while it is set. An access to a core register in the first fab_clk cycle
 after core_rst_n rises therefore gets ERROR, and software waits for STATUS[1] to clear.
 
-While fab_rst_n is low, and for up to five fab_clk cycles after it rises, the registers hold their
-defaults, irq is low, and ahb_hreadyout is high with ahb_hresp low, except as the next paragraph
-says.
+From the second fab_clk edge after fab_rst_n falls, while it is low, and for up to five fab_clk
+cycles after it rises, the registers hold their defaults, irq is low, and ahb_hreadyout is high
+with ahb_hresp low, except as the next paragraph says.
 
 The AHB slave's address-phase registers have no reset, because the bus drives IDLE transfers while
 HRESETn is low. A transfer whose address phase is sampled while the slave's internal reset is
@@ -113,7 +113,7 @@ Offset   Name              Access  Reset        Fields
 0x014    SECTOR_WORDS      RW      2560         [11:0] words of 16 samples
 0x018    CODEWORD          RW      256          [12:0] CW_SYMBOLS
 0x01C    POLICY            RW      0x00040010   [15:0] TARGET_FAILS, [23:16] MAX_PASSES
-0x020    STEPS             RW      0x08001F40  [3:0] START_STEP, [7:4] STEP_STRIDE,
+0x020    STEPS             RW      0x08001F40   [3:0] START_STEP, [7:4] STEP_STRIDE,
                                                 [11:8] LAST_STEP, [15:12] FAIL_BIN,
                                                 [19:16] BIN_SHIFT, [29:24] WEAK_THRESHOLD
 0x024    FIT               RW      0x00000040   [15:0] MIN_CODEWORDS, [19:16] TARGET_STEP
@@ -198,6 +198,12 @@ Configuration write while busy                     ERROR, the register keeps its
 Configuration write while not busy                 Takes effect for the next command.
 COMMAND write while the settings check runs        Waits for the check's result, which covers the
                                                    settings as they stand when the data phase ends.
+Fabric reset while a COMMAND write waits           The transfer completes OKAY two fab_clk edges
+                                                   after fab_rst_n falls, when the internal reset
+                                                   asserts, and the command has no effect. If the
+                                                   check ended within those two cycles, the command
+                                                   is accepted and the reset ends it as it ends a
+                                                   running command.
 Command while busy                                 ERROR, except abort alone.
 Command while the core is in reset                 ERROR.
 Abort and the natural end of the work together     The order is free. The work ends once, busy clears
@@ -218,16 +224,21 @@ A capture needs SECTOR_WORDS to be a multiple of 5 between 5 and 2,560. A campai
 CW_SYMBOLS at least 16 and a divisor of N/10, where N = 16 x SECTOR_WORDS is the number of samples.
 A COMMAND write with capture whose SECTOR_WORDS is not supported, or with campaign whose
 SECTOR_WORDS or CW_SYMBOLS is not, gets ERROR and has no effect: busy, IRQ_STATUS and the core
-stay as they were. A COMMAND write with only abort, or with no bit set, is not checked.
+stay as they were. A COMMAND write with only abort, or with no bit set, is not refused for its
+settings. Abort takes effect only when it is written alone; written with capture or campaign it is
+ignored.
 
-Every write to SECTOR_WORDS or CODEWORD that completes OKAY starts the check again. It takes 15
-cycles, from the cycle after that write. A COMMAND write waits with ahb_hreadyout low until the
-check has ended, so its result always covers the settings as they stand at the end of the
-command's data phase, a configuration write in the transfer just before included. A COMMAND write
-straight after such a write has 15 wait states, in place of the usual one, and one that comes k
-cycles later has 15 - k, at least one. An ERROR response then takes its second cycle as usual.
-The reset values (2,560 and 256) are supported, and the check's result after a fabric reset says
-so.
+Every write to SECTOR_WORDS or CODEWORD that completes OKAY starts the check again, and the last
+such write is the one that counts. The check takes 15 cycles, from the cycle after that write's
+data phase. Every COMMAND write, abort alone included, waits with ahb_hreadyout low until the check
+has ended, so its result always covers the settings as they stand at the end of the command's
+data phase, a configuration write in the transfer just before included. Let k be the number of
+cycles between the end of the configuration write's data phase and the start of the COMMAND
+write's (0 for back-to-back transfers). An accepted COMMAND write then has max(15 - k, 1) wait
+states, against one in release 1.0. A refused one has the same number of cycles with
+ahb_hreadyout and ahb_hresp low, then the two ERROR cycles, the first with ahb_hreadyout low and
+ahb_hresp high, so that for k = 0 ahb_hreadyout is low for 16 cycles. The reset values (2,560 and
+256) are supported, and the check's result after a fabric reset says so.
 
 STATUS[4] tells a command refused for its settings from one refused for any other reason. Each
 COMMAND write with capture or campaign sets it when its settings alone refuse it, and clears it

@@ -194,6 +194,40 @@ foreach gate $new_gates {
   lappend touched_nets $old $tree_net
 }
 
+# New flops that no gate clocks take the tree net of the nearest 1.0 flop that no gate clocks either,
+# so that they stand at the same depth of the tree.
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach flop $new_flops {
+  if {[gated $flop]} continue
+  lassign [$flop getLocation] fx fy
+  set nearest ""
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
+    if {[scan_clock_root [$inst findITerm CLK]] ne "fab_clk" || [gated $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  set clock_pin [$flop findITerm CLK]
+  set old [$clock_pin getNet]
+  set tree_net [[$nearest findITerm CLK] getNet]
+  puts "eco: flop [$flop getName] from [$old getName] to [$tree_net getName] of [$nearest getName]"
+  $clock_pin disconnect
+  $clock_pin connect $tree_net
+  lappend touched_nets $old $tree_net
+}
+
 # wires of the touched nets are routed again
 set rerouted 0
 foreach net [lsort -unique $touched_nets] {
