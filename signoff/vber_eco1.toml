@@ -114,3 +114,20 @@ max = 400
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# the released abstract and timing models of 1.1 in views/1.1/, against those of a fresh make eco-views
+[[rebuilt]]
+committed = "views/1.1/vber.lef"
+built = "build/eco/views/vber.lef"
+
+[[rebuilt]]
+committed = "views/1.1/vber_ss.lib"
+built = "build/eco/views/vber_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.1/vber_tt.lib"
+built = "build/eco/views/vber_tt.lib"
+
+[[rebuilt]]
+committed = "views/1.1/vber_ff.lib"
+built = "build/eco/views/vber_ff.lib"
