@@ -230,3 +230,134 @@ condition that the clock leaf buffers are spread. The plan was corrected for eac
      - minor
      - Reworded. The figures stand.
      - none needed
+
+Release 1.1 review
+------------------
+
+The release 1.1 change (the settings check in :doc:`interface`, Settings check, and the ECO method
+in :doc:`plan`, Release 1.1) was read before it was laid into the 1.0 layout, by a reader who had no
+part in it and had the requirements, the changed interface and the ECO method. The reader worked
+the cases through the interface, the patch and the synthesized netlist of the patch, and simulated
+the patched register block alone. COMMAND writes 0 to 16 cycles after a SECTOR_WORDS write, with
+and without a POLICY write between, refusals and STATUS[4] sequences, abort alone while busy and
+while idle, and a fabric and a core reset during a COMMAND wait all behaved as the interface
+states. The check agreed with the rule of the interface for every SECTOR_WORDS value and, at every
+multiple of 5 up to 2,565, for every CW_SYMBOLS value. Its longest path takes 1.16 ns of the
+2.44 ns at SS in the synthesized netlist with ideal clocks, it needs no multicycle path, and its
+registers stay in the fab_clk domain. The rows below are the faults that were found, with what
+was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO pairs the clock gates of the patched netlist with those of the 1.0 layout by
+       instance name. Synthesis of the patch numbers the gates of the new check flops
+       ``clockgate$_61`` to ``clockgate$_63`` in vber_regs, so every later gate of the block
+       takes a number three higher. The 1.0 gates 61 and 64 to 66 (ICGx4_SL and ICGx3_L, placed
+       beside read_data and command_data) then clock check_count, check_remainder and
+       read_data[6:0], while read_data[31:20] and command_data, which are 1.0 registers on the
+       ahb_hrdata and ahb_hresp paths, move to the three new ICGx1_L gates. 1.0 sinks change
+       gate, and gated nets run across the block.
+     - serious
+     - Fixed. Before the netlist change, each clock gate of the patched netlist takes the name of
+       the 1.0 gate that clocks the same registers and SRAMs, and a gate that clocks only new
+       registers a name of its own (four such gates). The patch stage fails if the clock net of
+       any 1.0 register or SRAM changes.
+     - ECO run: the patch stage's clock comparison, and frozen clock_tree with only the new
+       flops and gates excepted
+   * - E2
+     - The [frozen] table of the ECO's sign-off configuration keeps placement but not the clock
+       tree, so a 1.0 register that changes gate, as in E1, passes unseen. Its exceptions list
+       the seven swept gates but not the fill taken out under the new cells, which are start
+       cells removed.
+     - serious
+     - Fixed in part. The table keeps the clock tree, with exceptions for exactly the 24 new
+       flops and the four new gates. The fill taken out is not listed: the frozen placement
+       item does not compare fill cells, and an exception that matches nothing fails the check.
+       The patch stage writes the fill taken out to a report, which the ECO record counts.
+     - ECO run (frozen check and its figures, fill report of the patch stage)
+   * - E3
+     - The patch changes vber_regs alone. The patched copy of the testbench still expects
+       ID 0x5642_01LL, so the ``registers``, ``core_reset`` and ``fab_reset`` runs fail on the ID
+       read. No run writes an unsupported setting, so the check, STATUS[4] and the longer COMMAND
+       wait are never exercised, and every mutant of the check survives.
+     - serious
+     - A testbench patch in the ECO with the new ID and a ``settings`` run written from the
+       interface. It covers every SECTOR_WORDS value and CW_SYMBOLS values around 16 and around
+       the divisors of N/10 against the reference model's settings check, COMMAND writes 0 to 16
+       cycles after a SECTOR_WORDS or CODEWORD write (also with another configuration write
+       between), the wait states and both ERROR cycles, STATUS[4] through refusals, abort and
+       zero writes, abort alone while busy and idle, and each reset during a COMMAND wait.
+     - bench ``registers`` (refused settings, wait states, STATUS[4], fabric reset), the
+       extra runs ``settings`` (seeds 17 and 27), the other main runs with ID version 2, and the
+       mutants of the ECO sign-off
+   * - E4
+     - On the r20 final layout with its slow extraction (late arrivals with derates) the
+       fab_clk sinks lie between 233.5 and 237.4 ps. The 1.0 gates of vber_regs hang on nets at
+       211 to 213 ps and take 22 to 24 ps. The new gates are ICGx1_L, which with six or seven
+       SDFH clock pins take about 40 ps at SS by the library table, and the timing round
+       resizes no cell. On the net of a 1.0 gate their flops arrive about 15 ps after the
+       latest 1.0 sink, on a leaf net of flops (234 ps) about 37 ps after it. The fab_clk tree
+       of the models and of the integration notes widens, and a scan hop from a 1.0 flop into a
+       late flop loses that much hold.
+     - minor
+     - Fixed. A new gate is ICGx4_SL, the cell of most 1.0 gates of the block, and new flops
+       that no gate clocks hang on the tree net of the nearest such 1.0 flop. With the router's
+       extraction the fab_clk sinks lie between 234.7 and 245.3 ps (1.0: 233.5 to 237.4 ps).
+       The latest are 1.0 configuration flops (cfg[197] to cfg[203]) behind the 1.0 gates
+       whose tree nets took the new gates. No hold repair was needed.
+     - ECO run (fab_clk span in the final report, hold at FF in both modes, timing check of
+       the views)
+   * - E5
+     - check_count goes on to 15 when a check ends and stays there, so the RTL reads
+       check_dividend[14 - 15], bit 15 of a 15-bit vector. Simulation gives X on check_next
+       whenever no check runs, and synthesis warns that the netlist may take any value there
+       (SV-276). No output takes it today, but such an X can hide a fault from the four-state
+       check and from the RTL equivalence check, in which an X matches either value.
+     - minor
+     - Fixed. check_count stops at 14.
+     - four-state check on the patched RTL, bench ``registers``
+   * - E6
+     - "One that comes k cycles later has 15 - k" does not say where k is counted from, and
+       "An ERROR response then takes its second cycle" leaves open whether the first ERROR cycle
+       is one of the 15. The RTL gives 15 - k cycles (at least one) with ahb_hreadyout low and
+       ahb_hresp low, with k the idle cycles between the end of the configuration write's data
+       phase and the start of the COMMAND's. A refused COMMAND then holds ahb_hreadyout low one
+       more cycle with ahb_hresp high, which makes 16 low cycles for k = 0.
+     - minor
+     - Fixed in the interface as proposed.
+     - bench ``registers`` (k = 0 to 16, OKAY and ERROR)
+   * - E7
+     - The Settings check section says that a COMMAND write with only abort or with no bit set
+       is not checked, yet it waits for a running check like every COMMAND write. The interface
+       also does not say what becomes of the abort bit written together with capture or campaign.
+       The RTL starts the work and ignores abort while idle, and refuses the write while busy.
+     - minor
+     - Fixed in the interface as proposed.
+     - bench ``registers`` (abort alone at k = 0 to 16)
+   * - E8
+     - Where requests meet has no row for a fabric reset while a COMMAND waits for the check,
+       which release 1.1 makes up to 15 cycles long. The slave completes the transfer OKAY once
+       its internal reset asserts, two fab_clk edges after fab_rst_n falls. The command has no
+       effect, unless the check ended within those two cycles, in which case it is accepted and
+       then ended by the reset as a running command is. The Reset section also says that
+       ahb_hreadyout is high while fab_rst_n is low, which does not hold in those two cycles.
+     - minor
+     - Fixed in the interface as proposed.
+     - bench ``registers`` (a command in the first cycle after a fabric reset, also a reset
+       during the check). A reset in each cycle of a COMMAND wait is not run.
+   * - E9
+     - The change moves figures that the integration notes hand to the SoC. The fab_clk chains
+       14 and 15 (200 and 199 flops, output not inverted and inverted) gain the 24 new flops,
+       and their lengths and polarities set the SoC's test patterns. The ID version, the COMMAND
+       wait bound and the fab_clk tree latency change too, and the notes give the 1.0 figures.
+     - minor
+     - The integration notes give the 1.1 figures beside the 1.0 ones.
+     - ECO run (scan trace, views), integration notes at release 1.1
