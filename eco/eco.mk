@@ -107,3 +107,16 @@ eco-checks: $(ECO_VIEWS)/vber_ss.lib
 
 eco-checks-bad: $(ECO_VIEWS)/vber_ss.lib
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) own-checks-bad
+
+# the register block before and after the ECO, around the new cells, for the run records
+.PHONY: eco-images
+eco_image_area = $(shell awk 'NR == 1 { x1 = x2 = $$3; y1 = y2 = $$4 } { if ($$3 < x1) x1 = $$3; if ($$3 > x2) x2 = $$3; \
+  if ($$4 < y1) y1 = $$4; if ($$4 > y2) y2 = $$4 } END { print x1 - 4, y1 - 4, x2 + 6, y2 + 4 }' $(ECO_FLOW)/reports/eco1_new_cells.txt)
+eco_image = env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_AREA="$(eco_image_area)" $(3) \
+  openroad -gui -no_init -no_splash -exit flow/eco1_image.tcl > $(2).log 2>&1
+
+eco-images: $(ECO_FLOW)/final.odb
+	$(call eco_image,$(FLOW)/final.def,$(ECO)/regs_before.png,)
+	$(call eco_image,$(ECO_FLOW)/final.def,$(ECO)/regs_after.png,IMAGE_NEW_CELLS=$(ECO_FLOW)/reports/eco1_new_cells.txt)
+	convert $(ECO)/regs_before.png -resize 700x -colors 64 PNG8:runs/eco1_regs_before.png
+	convert $(ECO)/regs_after.png -resize 700x -colors 64 PNG8:runs/eco1_regs_after.png

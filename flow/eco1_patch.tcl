@@ -74,6 +74,12 @@ close $out
 
 source flow/eco1_place.tcl
 place_new_cells $new_cells $reports/eco1_fill_removed.txt
+set out [open $reports/eco1_new_cells.txt w]
+foreach cell $new_cells {
+  lassign [$cell getLocation] x y
+  puts $out [format "%s %s %.3f %.3f" [$cell getName] [[$cell getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $out
 
 # new flops on the fab_clk chain: they go in between the 1.0 chain flop nearest to them and its
 # successor, in order of nearness, and take that flop's scan enable, as do the new clock gates
