@@ -203,3 +203,33 @@ What the SoC provides
 - Routing around the block, since every layer over it is obstructed.
 - The test controller, which drives scan_en, the chains and both clocks at up to 100 MHz in shift.
 - The interrupt's routing and the AHB address decode.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the settings check (:doc:`interface`, Settings check) as an ECO on the 1.0
+layout. Its views are in ``views/1.1``. Outline, pins, supply pins and obstructions are those of
+1.0, and the LEF is the same file. For the SoC the following change, measured on the ECO's layout
+with the router's extraction, as the 1.0 figures above:
+
+- The ID register reads version 2, and STATUS[4] tells a command refused for its settings.
+- A COMMAND write takes up to 15 wait states after a write to SECTOR_WORDS or CODEWORD, and a
+  refused one holds ahb_hreadyout low for up to 16 cycles before its second ERROR cycle. Software
+  that polls with a bus time-out allows for that.
+- Scan chain 15 on fab_clk holds 223 flops (199 in 1.0), still inverting. The other chains are
+  unchanged.
+- The fab_clk tree of the models is longer by up to 7.6 ps, because the new clock gates hang on
+  two of the block's leaf nets. The core_clk figures are unchanged.
+
+======  ===============  ===============  ===============  ===============
+Corner  fab_clk tree     fab_clk tree     fab_clk          fab_clk
+        1.0 (ps)         1.1 (ps)         reference 1.0    reference 1.1
+======  ===============  ===============  ===============  ===============
+SS      192.6 to 205.7   193.7 to 213.3   180.0 to 206.1   180.3 to 208.8
+TT      155.4 to 165.9   156.8 to 170.9   144.4 to 165.6   145.1 to 167.0
+FF      135.8 to 146.1   137.6 to 149.7   125.5 to 144.4   126.5 to 145.1
+======  ===============  ===============  ===============  ===============
+
+In the test top the 1.1 models are pessimistic on the AHB read data by up to 22.0 ps at SS
+(ahb_hrdata[3]), agree within 3.3 ps on every other port, are at most 2.0 ps optimistic, and
+agree with the flat block's clock trees within 2.5 ps at every corner, as for 1.0.
