@@ -155,6 +155,7 @@ signoff:
 	$(MAKE) eco-views || status=1; \
 	signoff run signoff/vber_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	exit $$status
 
 # the testbench on the RTL

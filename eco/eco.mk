@@ -120,3 +120,15 @@ eco-images: $(ECO_FLOW)/final.odb
 	$(call eco_image,$(ECO_FLOW)/final.def,$(ECO)/regs_after.png,IMAGE_NEW_CELLS=$(ECO_FLOW)/reports/eco1_new_cells.txt)
 	convert $(ECO)/regs_before.png -resize 700x -colors 64 PNG8:runs/eco1_regs_before.png
 	convert $(ECO)/regs_after.png -resize 700x -colors 64 PNG8:runs/eco1_regs_after.png
+
+# worst paths through the ECO's cells, on the sign-off extraction after a whole run, else the flow's
+.PHONY: eco-paths
+ECO_PARASITICS = $(if $(wildcard build/signoff/vber_eco1/parasitics/SS.spef),build/signoff/vber_eco1/parasitics/SS.spef,$(ECO_FLOW)/final_slow.spef)
+ECO_PARASITICS_FF = $(if $(wildcard build/signoff/vber_eco1/parasitics/FF.spef),build/signoff/vber_eco1/parasitics/FF.spef,$(ECO_FLOW)/final_fast.spef)
+
+eco-paths: $(ECO_FLOW)/final.odb
+	@mkdir -p $(ECO)/checks
+	env CHECK_DB=$(ECO_FLOW)/final.odb CHECK_SPEF=$(ECO_PARASITICS) CHECK_SPEF_FF=$(ECO_PARASITICS_FF) \
+	  CHECK_TIMER_SETTINGS=$(PATH_TIMER_SETTINGS) ECO_NEW_CELLS=$(ECO_FLOW)/reports/eco1_new_cells.txt \
+	  ECO_PATHS_REPORT=$(ECO)/checks/eco_paths.rpt $(check_router) scripts/eco_paths.tcl
+	cat $(ECO)/checks/eco_paths.rpt
