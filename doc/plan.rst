@@ -511,8 +511,8 @@ database, from patches under ``eco/`` that the Makefile applies to a copy of the
 
 The check divides 8 x SECTOR_WORDS by 5 x CW_SYMBOLS with a 16-bit remainder, one dividend bit a
 cycle for 15 cycles, and finds SECTOR_WORDS a multiple of 5 from the sum of its three base-16
-digits. It adds 24 flops (remainder, count, running flag, the two results and STATUS[4]) and three
-clock gates, all on fab_clk. A COMMAND write waits for the check with wait states, so no path
+digits. It adds 24 flops (remainder, count, running flag, the two results and STATUS[4]) and four
+clock gates for the count and the remainder, all on fab_clk. A COMMAND write waits for the check with wait states, so no path
 needs more than one fab_clk cycle and there is no multicycle path.
 
 ECO method
@@ -520,13 +520,17 @@ ECO method
 
 The patched RTL is synthesized with the 1.0 settings. The synthesized netlist is brought into the
 1.0 layout's terms: its flops and clock gates take the cells that the 1.0 layout gives them, and
-the 1.0 scan chains and scan enable. The router then changes the 1.0 final database until every
+the 1.0 scan chains and scan enable. Synthesis numbers the clock gates anew, so each gate takes
+the name of the 1.0 gate that clocks the same registers, and the ECO fails if a 1.0 register or
+SRAM changes its clock net. The router then changes the 1.0 final database until every
 register, SRAM and output port gets the signal of that netlist, and keeps every cell that still
 serves. Only the fan-in cones of the changed registers and outputs change, and gates left without
 load are swept. The new cells are legalized in free sites beside the register block with every
 1.0 cell locked, and fill is taken out only under them. The new flops join a fab_clk scan chain
-between two of its flops beside them, and their clock gates hang on the fab_clk tree net of the
-nearest 1.0 gate of the block. The changed nets are routed incrementally, and a timing ECO round,
+between two of its flops beside them. The new clock gates (ICGx4, SLVT, as most of the block's)
+hang on the fab_clk tree net of the nearest 1.0 gate of the block, and new flops that no gate
+clocks on the net of the nearest such 1.0 flop, so that both stand at the depth of their 1.0
+peers. The changed nets are routed incrementally, and a timing ECO round,
 fill, GDS and views follow, each a stage of its own.
 
 Targets of the ECO, set from the patch before the first layout run: synthesis of the patch gives
