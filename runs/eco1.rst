@@ -93,6 +93,20 @@ DRC windows
 -----------
 
 The deck judges 87 of the die's 435 windows in a run, drawn by a seed. On the 1.1 layout,
-``signoff run signoff/vber_eco1.toml --only drc --seed N`` ran for seeds 1 to 8 besides the
-default draw, each passing with no marker in a judged rule.
-``scripts/drc_windows.py`` tells the windows apart by the box of their shapes.
+``signoff run signoff/vber_eco1.toml --only drc --seed N --out build/drc_N`` ran for seeds 1 to 8,
+besides the default draw of the layout checks. Every run passed, with no marker in a rule that
+the deck judges (85,000 to 92,000 markers lie in the 14 to 16 rules that stock blocks break too,
+which it does not judge). ``scripts/drc_windows.py`` tells the windows apart by the straps and
+rails in their clips (``reports/drc_windows_eco1.txt``):
+
+=====================  ======================================
+Runs                   Windows judged
+=====================  ======================================
+one run                87 (20% of the die)
+nine runs together     224 different windows (51% of the die)
+in all nine runs       1
+=====================  ======================================
+
+The draws overlap more than independent draws of 87 would (about 377 expected), so about half
+of the die has still not been judged by the deck on this layout. The V1 spacing run over the
+whole die was made on the 1.0 layout only.

@@ -1,8 +1,9 @@
 """Counts the die's DRC windows that sign-off runs with different seeds judged, alone and together.
 
-Each run folder holds the clipped GDS of every window it judged. A window is known by the box of
-its shapes, without the layers whose shapes reach across the die (rails, straps, outline), which
-the clip keeps whole.
+Each run folder holds the clipped GDS of every window it judged. The clip keeps the M8 straps
+(80/0) that cross a window whole, in their height, and the M1 rails (19/0) in their width, so the
+straps give the window's column and the rails its row. Windows over an SRAM take their row from
+their other short shapes.
 """
 
 import sys
@@ -22,15 +23,22 @@ for run in runs:
     for path in files:
         layout = kdb.Layout()
         layout.read(str(path))
-        box = kdb.DBox()
-        for layer in layout.layer_indexes():
-            part = layout.top_cell().dbbox_per_layer(layer)
-            if not part.empty() and part.width() < 60 and part.height() < 60:
-                box += part
-        if box.empty():
-            sys.exit(f"{path}: no shape to place the window by")
-        boxes.add((round(box.center().x), round(box.center().y)))
+        # vertical supply straps give the window's column and horizontal rails its row; over an
+        # SRAM, which has no rails, the shapes that are no longer than a window give the row
+        top = layout.top_cell()
+        columns = top.dbbox_per_layer(layout.layer(80, 0))
+        rows = top.dbbox_per_layer(layout.layer(19, 0))
+        if rows.empty() or rows.width() < 100:
+            rows = kdb.DBox()
+            for layer in layout.layer_indexes():
+                part = top.dbbox_per_layer(layer)
+                if not part.empty() and part.height() < 30:
+                    rows += part
+        if columns.empty() or rows.empty() or columns.height() < 100:
+            sys.exit(f"{path}: no straps or shapes to place the window by")
+        boxes.add((round((columns.left + columns.right) / 2), round((rows.bottom + rows.top) / 2)))
     seen[run] = boxes
     print(f"{run}: {len(boxes)} windows")
 union = set().union(*seen.values())
-print(f"together: {len(union)} different windows")
+common = set.intersection(*seen.values())
+print(f"together: {len(union)} different windows, {len(common)} of them judged in every run")
