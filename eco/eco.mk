@@ -98,7 +98,7 @@ $(ECO_VIEWS)/vber_ss.lib: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds flow/views
 eco-views: $(ECO_VIEWS)/vber_ss.lib
 
 # the project's own checks on the 1.1 layout, its views and its patched RTL
-ECO_CHECK_VARS = CHECK_FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks VIEWS=$(ECO_VIEWS) \
+ECO_CHECK_VARS = CHECK_FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks CHECK_VIEWS=$(ECO_VIEWS) \
   SIGNOFF_PARASITICS=build/signoff/vber_eco1/parasitics SIGNOFF_SPEF=$(firstword $(wildcard build/signoff/vber_eco1/parasitics/SS.spef) \
   $(ECO_FLOW)/final_slow.spef) RTL_FILES="$(ECO_RTL_FILES)"
 

@@ -15,3 +15,19 @@ vber,setup_slack_ns,0.017753
 vber,synth_cells,59728
 vber,timed_endpoints,54988
 vber,wire_length_um,629132
+vber_eco1,bench_pass_cycles,41010
+vber_eco1,bench_turnaround_cycles,53
+vber_eco1,cell_area_um2,11296.7
+vber_eco1,core_area_um2,40777.7
+vber_eco1,die_area_um2,41707.5
+vber_eco1,die_aspect,1.98399
+vber_eco1,excepted_endpoints,1448
+vber_eco1,exceptions,15
+vber_eco1,hold_slack_ns,0.007388
+vber_eco1,max_delays_ns,13.2407
+vber_eco1,period_ns,0.7407
+vber_eco1,power_mw,90.4416
+vber_eco1,setup_slack_ns,0.017551
+vber_eco1,synth_cells,60258
+vber_eco1,timed_endpoints,55092
+vber_eco1,wire_length_um,632000
