@@ -3,8 +3,8 @@ Release 1.1 ECO (settings check)
 
 The settings check of release 1.1 was laid into the 1.0 final database of r20 by the ECO stages
 of ``eco/eco.mk``, as the specification describes (Release 1.1). The figures below are those of
-the ECO layout that the whole run r21 rebuilt from a clean checkout, the same DEF byte for byte as
-the trials before it. The SRAMs' typical-only views make every SRAM path, the power and the drop
+the ECO layout of the whole run r21 (commit ed6a9b5), the same DEF byte for byte as the trials
+before it. The SRAMs' typical-only views make every SRAM path, the power and the drop
 estimates.
 
 Cone
@@ -78,23 +78,80 @@ nets_rerouted          600       451
 The targets were set in the plan from the first patch (303 gates come, 7 swept, 404 nets) before
 its first run.
 
-Worst paths through the new logic, from ``make eco-paths`` on the sign-off extraction of r21::
+Worst paths through the new logic, from ``make eco-paths`` on the sign-off extraction of r21
+(slack in ps)::
 
   into the ECO's flops, setup at SS
-      955.7  u_regs.check_count[1]$_SDFFE_PP0P_/QN        u_regs.campaign_supported$_SDFFE_PP1P_/D
+      988.2  u_regs.check_count[1]$_SDFFE_PP0P_/QN        u_regs.campaign_supported$_SDFFE_PP1P_/D
   into the ECO's flops, hold at FF
-       12.7  u_regs.campaign_supported$_SDFFE_PP1P_/QN    u_regs.check_count[2]$_SDFFE_PP0P_/SI
+       11.7  u_regs.campaign_supported$_SDFFE_PP1P_/QN    u_regs.check_count[2]$_SDFFE_PP0P_/SI
   from the ECO's flops, setup at SS
-      792.2  u_regs.check_running$_SDFFE_PP0P_/QN         ahb_hreadyout
+      800.0  u_regs.capture_supported$_SDFFE_PP1P_/QN     ahb_hreadyout
   through the ECO's gates, setup at SS
-      660.0  u_ahb.bus_addr[3]$_DFFE_PP_/QN               ahb_hrdata[9]
+      666.2  u_ahb.bus_addr[2]$_DFFE_PP_/QN               ahb_hrdata[4]
+      761.3  u_regs.command_data[0]$_DFFE_PP_/QN          ahb_hreadyout
+
+The worst hold path of the ECO is a scan hop between two of its flops. The block's worst setup
+and hold slacks (+17.6 ps at SS, +7.4 ps at FF) lie on paths of the 1.0 logic.
+
+Whole run r21
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit ed6a9b5 with an empty
+build folder, in 45.3 minutes. It rebuilt 1.0, whose final DEF equals that of r20, signed it off,
+ran the own checks, then built the ECO and its views, signed them off with
+``signoff/vber_eco1.toml`` and ran the own checks on the 1.1 layout::
+
+  SIGNOFF PASS vber: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+  own-checks: 7 passed, 0 failed
+  SIGNOFF PASS vber_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+  own-checks: 7 passed, 0 failed
+
+The lock check had nothing to compare in the clean checkout's folder, and record wrote the
+figures of both configurations to ``signoff.csv``. Lines of the 1.1 report::
+
+  PASS  frozen       7 of 7 items passed
+        note: placement: frozen.except allows 7 changes
+        note: clock_tree: frozen.except allows 28 changes
+  PASS  goals        9 of 9 items passed
+  PASS  mutants      2 of 2 items passed
+        note: all: 90.0% by the design's own bench alone, which is what binds at a release
+  PASS  coverage     3 of 3 items passed
+  figures: synth_cells=60258 cell_area_um2=11297 power_mw=90.442 setup_slack_ns=0.017551
+           hold_slack_ns=0.007388
+
+The own checks of the 1.1 layout::
+
+  PASS scan_shift: 16 chains, 12054 flops, each pattern arrived with the traced length and polarity
+  PASS slvt_share: 9115 of 75929 logic cells are SLVT, 12.00% against at most 28%
+  PASS clock_report: final.odb: insertion 355.6 ps (at most 380), skew 47.8 ps (at most 60)
+  PASS views_timing: ss: 508 port slacks and both clocks' latency agree with the flat block
+
+Mutants on the patched RTL: 28 of 30 caught, one more proved equivalent, 18 of 20 in control. The
+two survivors of all and the two of control are in 1.0 logic (vber_lf16_scale, vber_hist_access,
+vber_symcount, vber_buffer) and are those of ``bench_survivors.rst``.
+
+Release run
+-----------
+
+``signoff run signoff/vber_eco1.toml --release`` ran at commit 09a4bc6, which holds the record of
+r21, on the build of r21 in a checkout beside the locked files, so that the lock check compared
+them. It took 14.2 minutes::
+
+  PASS  lock         1 of 1 items passed
+  PASS  rebuilt      4 of 4 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        9 of 9 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS vber_eco1: 31 passed; not applicable: antenna, levels, faults
 
 DRC windows
 -----------
 
 The deck judges 87 of the die's 435 windows in a run, drawn by a seed. On the 1.1 layout,
 ``signoff run signoff/vber_eco1.toml --only drc --seed N --out build/drc_N`` ran for seeds 1 to 8,
-besides the default draw of the layout checks. Every run passed, with no marker in a rule that
+besides the default draw of the release run. Every run passed, with no marker in a rule that
 the deck judges (85,000 to 92,000 markers lie in the 14 to 16 rules that stock blocks break too,
 which it does not judge). ``scripts/drc_windows.py`` tells the windows apart by the straps and
 rails in their clips (``reports/drc_windows_eco1.txt``):

@@ -40,6 +40,7 @@ t5    leaves among their loads     ECO         +10.2     0.0        +10.0  20   
 t6    stacks at rail piece ends    ECO         +10.3     0.0        +9.9   26       210   n/a               n/a
 t7    fill with the added stacks   ECO         +9.5      0.0        +9.9   28       0     n/a               n/a
 r20   whole sign-off, clean build  sign-off    +17.8 (s) 0.0        +7.4   28       0     75,635            11,259 / 26,708 (66%)
+r21   1.1 ECO, whole sign-off      sign-off    +17.6 (s) 0.0        +7.4   n/a      0     75,929            11,297 / 26,746 (66%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
@@ -52,11 +53,19 @@ within 47.8 ps of each other, the latest sink at 355.6 ps. Its global route left
 the capacity that the flow gives the router, with none short of tracks, most of them at the
 SRAM row's east end (234 to 240 um, 91 um).
 
+r21 is the whole run of both releases from a clean checkout of commit ed6a9b5. It rebuilt r20
+byte for byte in its DEF, with the same sign-off figures, and then the release 1.1 ECO on it
+(``eco1.rst``): SIGNOFF PASS on both configurations, with every own check passing on both
+layouts. The ECO routes incrementally, so no global route overflow figure applies.
+
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),
 ``place_lanes.rst`` (r08 to r10), ``cts_tree.rst`` (r11),
 ``route_first.rst`` (r12 to r14), ``clock_balance.rst`` (r15) and
 ``signoff_first.rst`` (r16 to r18), ``signoff_whole.rst`` (r19, the whole
-sign-off run), ``grid_trials.rst`` (t1 to t7) and ``signoff_final.rst`` (r20 and release 1.0).
+sign-off run), ``grid_trials.rst`` (t1 to t7), ``signoff_final.rst`` (r20 and
+release 1.0) and ``eco1.rst`` (r21, the release 1.1 ECO and its release run).
 ``pdn_ir.rst`` records the grid trial pdn_1, which was not adopted, and ``bench_survivors.rst``
-the tests for the mutants that survived at freeze. ``vber_routed.png`` is the layout of r20.
+the tests for the mutants that survived at freeze. ``vber_routed.png`` is the layout of r20, and
+``eco1_regs_before.png`` and ``eco1_regs_after.png`` show the register block around the ECO's
+cells.

@@ -7,7 +7,8 @@ detector, and counts 10-bit symbol errors per codeword against the written PRBS-
 histogram of noise step by error count. A tail extrapolator in a log format with L-Mul products
 fits log2 of the failure probability against the noise step. The block is a flat hard macro on
 ASAP7 with a 1.35 GHz core clock, a 400 MHz AHB-Lite register port, a 64-bit sample stream in and
-a 64-bit tally stream out.
+a 64-bit tally stream out. Release 1.1 adds a check of the sector and codeword settings, which
+refuses a command whose settings the block does not support.
 
 ![Routed layout](runs/vber_routed.png)
 
@@ -17,39 +18,43 @@ east end. The power grid on M8 and M9 is not drawn.
 
 ## Targets and results
 
-Figures are from the whole sign-off run r20 (`make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 231fcbb, record in `runs/signoff_final.rst`), whose layout is the one in the
-picture, unless another source is named. The SRAMs have only a typical timing view, so every
-figure on a path through an SRAM, the power and the drop are estimates.
+Release 1.0 is the layout of the whole sign-off run r20 (clean checkout of commit 231fcbb, record
+in `runs/signoff_final.rst`), the one in the picture. Release 1.1 adds the settings check as an
+ECO on that database (`runs/eco1.rst`); its figures are from the whole run r21 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit ed6a9b5), which rebuilt 1.0 first and gave
+the r20 figures again exactly. The SRAMs have only a typical timing view, so every figure on a
+path through an SRAM, the power and the drop are estimates.
 
-| Target | Limit | Result | Source | Met |
-|---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | setup slack +17.8 ps at SS, hold +7.4 ps at FF, both modes, every corner | sign-off slack | yes |
-| fab_clk | 2.5 ns | met in the same check | sign-off slack | yes |
-| scan shift | 10 ns | met in the shift mode | sign-off slack | yes |
-| setup / hold uncertainty | 22 and 60 / 8 ps | in the SDC | sign-off sdc | yes |
-| port budgets | 40%, 45%, 50% | in the SDC against the mean clock arrival, port registers within 17 ps of it | sign-off sdc, clocks | yes |
-| core_clk insertion at SS | 380 ps | 355.6 ps (latest sink) | own clock report | yes |
-| core_clk skew | 60 ps | 47.8 ps, and the sign-off clocks check passes | own clock report, sign-off clocks | yes |
-| SLVT share | 28% of cells | 12.05% | own SLVT count | yes |
-| outline | 2:1, 62% start, die at most 41,710 um2 | die 287.66 x 144.99 um (41,708 um2, aspect 1.98), 62.0% at the floorplan, 65.7% routed | sign-off goals, floorplan check | yes |
-| pins | clock SW, samples W, results and AHB N | as planned | floorplan check, own LEF check | yes |
-| routing layers | signals M1 to M7, power M8 and M9 | as planned | floorplan check, sign-off routing | yes |
-| static IR drop | 3% per rail | 2.15% on VDD, 2.06% on VSS (estimate) | sign-off ir | yes |
-| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | sign-off drc, full-die V1 run on t7 | yes |
-| LVS, routing | clean | clean, router violations 0 | sign-off lvs, routing | yes |
-| full scan | chains of at most 1,500 | 16 chains, the longest 831 flops, shift simulated through all | own scan shift | yes |
-| clock gating | throughout | 1,771 clock gates, 14 of them for the SRAMs | final area report | yes |
-| pass length | 41,032 cycles | 41,010 | bench workload | yes |
-| replay turnaround | 72 cycles | 53 | bench workload | yes |
-| backpressure | histograms equal the unstalled run | equal bit for bit, with the beat stream, on RTL and both netlists | bench and gate simulation, backpressure runs | yes |
-| stall and broadcast paths | reported apart | worst stall +71.3 ps, root to lane +230.8 ps, farthest lane 101 um | own path report (`runs/reports/path_report_r20.txt`) | yes |
-| size | about 80,000 placed cells and 14 SRAMs | 75,635 placed cells (59,706 synthesized) with 4 lanes and the 14 SRAMs; planned size corrected at freeze to about 72,000 for 4 lanes (`runs/rtl_freeze.rst`) | sign-off placement, size | yes, within 6% of the estimate |
-| power (workload, TT) | none | 90.4 mW (estimate) | sign-off power | |
-| gate simulation, equivalence | all runs, proof | 24 of 24 runs on both netlists, equivalence and RTL checks pass | sign-off gatesim, equiv, rtl | yes |
-| coverage, mutants | 90%, 85% and 70% | 98.4% lines, 98.5% branches, 27 of 30 mutants (26 of 30 at the release, which counts the main bench alone), 18 of 20 in control | sign-off coverage, mutants | yes |
-| hand-off views | checked as an integrator would | LEF pins, supply pins and obstructions as planned; the Liberty in a test top within 21.4 ps (pessimistic) and 2.0 ps (optimistic) of the flat block's port slacks | own view checks, sign-off rebuilt | yes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with all 7 own checks passing in the same run | `make signoff` | yes |
+| Target | Limit | 1.0 (r20, 231fcbb) | 1.1 (r21, ed6a9b5) | Source | Met |
+|---|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | setup +17.8 ps at SS, hold +7.4 ps at FF, both modes, every corner | setup +17.6 ps, hold +7.4 ps | sign-off slack | yes |
+| fab_clk | 2.5 ns | met in the same check | met; the check's own paths keep at least +666 ps of setup and +11.7 ps of hold | sign-off slack, ECO path report | yes |
+| scan shift | 10 ns | met in the shift mode | met | sign-off slack | yes |
+| setup / hold uncertainty | 22 and 60 / 8 ps | in the SDC | the same SDC | sign-off sdc | yes |
+| port budgets | 40%, 45%, 50% | in the SDC against the mean clock arrival, port registers within 17 ps of it | the same | sign-off sdc, clocks | yes |
+| core_clk insertion at SS | 380 ps | 355.6 ps (latest sink) | 355.6 ps | own clock report | yes |
+| core_clk skew | 60 ps | 47.8 ps, and the sign-off clocks check passes | 47.8 ps | own clock report, sign-off clocks | yes |
+| SLVT share | 28% of cells | 12.05% | 12.00% | own SLVT count | yes |
+| outline | 2:1, 62% start, die at most 41,710 um2 | die 287.66 x 144.99 um (41,708 um2, aspect 1.98), 62.0% at the floorplan, 65.7% routed | the same die, 65.8% | sign-off goals, floorplan check | yes |
+| pins | clock SW, samples W, results and AHB N | as planned | unchanged (frozen ports, pins, pin order) | floorplan check, own LEF check, sign-off frozen | yes |
+| routing layers | signals M1 to M7, power M8 and M9 | as planned | as planned | floorplan check, sign-off routing | yes |
+| static IR drop | 3% per rail | 2.15% on VDD, 2.06% on VSS (estimate) | 2.15% and 2.06% (estimate) | sign-off ir | yes |
+| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | clean in nine draws of the deck, which judged 224 of the 435 windows | sign-off drc, full-die V1 run on t7, seeds 1 to 8 | yes |
+| LVS, routing | clean | clean, router violations 0 | clean, router violations 0 | sign-off lvs, routing | yes |
+| full scan | chains of at most 1,500 | 16 chains, the longest 831 flops, shift simulated through all | the same; fab_clk chain 15 holds 223 flops with the 24 new ones | own scan shift | yes |
+| clock gating | throughout | 1,771 clock gates, 14 of them for the SRAMs | 1,775, with the check's 4 | final area report, ECO netlist | yes |
+| pass length | 41,032 cycles | 41,010 | 41,010 | bench workload | yes |
+| replay turnaround | 72 cycles | 53 | 53 | bench workload | yes |
+| backpressure | histograms equal the unstalled run | equal bit for bit, with the beat stream, on RTL and both netlists | the same | bench and gate simulation, backpressure runs | yes |
+| stall and broadcast paths | reported apart | worst stall +71.3 ps, root to lane +230.8 ps, farthest lane 101 um | unchanged cells | own path report | yes |
+| size | about 80,000 placed cells and 14 SRAMs | 75,635 placed cells (59,706 synthesized) with 4 lanes and the 14 SRAMs; planned size corrected at freeze to about 72,000 for 4 lanes (`runs/rtl_freeze.rst`) | 75,929 placed cells | sign-off placement, size | yes, within 6% of the estimate |
+| ECO (1.1) | no 1.0 cell moved; at most 450 added, 400 removed, 600 nets rerouted | | 0 moved, 0 resized, 301 added, 7 removed, 451 nets rerouted | sign-off frozen, goals | yes |
+| settings check (1.1) | refused commands, STATUS[4], wait bound | | every refused case of the interface, the wait states for k = 0 to 16, two odd codeword lengths compared with the model | bench `registers`, `settings` | yes |
+| power (workload, TT) | none | 90.4 mW (estimate) | 90.4 mW (estimate) | sign-off power | |
+| gate simulation, equivalence | all runs, proof | 24 of 24 runs on both netlists, equivalence and RTL checks pass | the same, on the patched RTL | sign-off gatesim, equiv, rtl | yes |
+| coverage, mutants | 90%, 85% and 70% | 98.4% lines, 98.5% branches, 27 of 30 mutants (26 of 30 at the release, which counts the main bench alone), 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 mutants (one more proved equivalent), 18 of 20 in control, all by the main bench | sign-off coverage, mutants | yes |
+| hand-off views | checked as an integrator would | LEF pins, supply pins and obstructions as planned; the Liberty in a test top within 21.4 ps (pessimistic) and 2.0 ps (optimistic) of the flat block's port slacks | the same LEF; 22.0 ps and 2.0 ps | own view checks, sign-off rebuilt | yes |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed on each configuration, with all 7 own checks passing on each layout | `make signoff` | yes |
 
 ## Backpressure
 
@@ -62,51 +67,89 @@ netlists in its gate simulation, each from four start states (r20).
 ## Status
 
 Release 1.0 is **signed off**: r20 gave SIGNOFF PASS with every own check passing, and
-`signoff run signoff/vber.toml --release` then passed on the same build at commit 8eec1bd. No
-check of the sign-off command is open. `signoff/pending` holds only two rows of the CI layout
-gate, which judges the routed database before the ECO round: it misses setup at SS by 41.1 ps
-and hold at FF by 2.8 ps there, and the ECO round mends both (final layout +17.8 and +7.4 ps). The RTL is frozen (`runs/rtl_freeze.rst`). The specification
-(`doc/plan.rst`), the interface (`doc/interface.rst`), the integration notes and the design
-review table (`doc/design_review.rst`, with the power grid review) are written, and every review
-finding has its test or run.
+`signoff run signoff/vber.toml --release` then passed on the same build at commit 8eec1bd.
+Release 1.1 is **signed off** on the whole run r21: SIGNOFF PASS on `signoff/vber.toml` and on
+`signoff/vber_eco1.toml`, with every own check passing on both layouts. Then
+`signoff run signoff/vber_eco1.toml --release` passed on the build of r21 at commit 09a4bc6, with
+31 checks, the lock and the record included.
+`signoff/pending` is empty. The layout gate of CI now judges the final databases of both
+releases, which meet setup and hold, so its two rows for the routed database before the ECO round
+are gone. The path report's rest group gave +15.6 ps where the sign-off slack gave +17.8 ps on the
+same extraction, because the router's timer lets the inputs of a gate that share one net switch
+together by default; with them taken one at a time, as the sign-off timer does, the report gives
++17.8 ps (`tools/README.rst`). The RTL of 1.0 is frozen (`runs/rtl_freeze.rst`), and 1.1 changes
+it only by the patches in `eco/`. The specification (`doc/plan.rst`), the interface
+(`doc/interface.rst`), the integration notes and the design review (`doc/design_review.rst`,
+with the power grid review and the release 1.1 reading) are written, and every review finding
+has its test or run, or says why not.
 
 Known weaknesses, each listed in its record:
 
-- Five mutants change nothing that reaches a port and survive (`runs/bench_survivors.rst`).
-- The deck judges 87 of the die's 435 windows. The V1 spacing rules were run over the whole die
-  of the same layout once, outside the sign-off command.
+- Five mutants of 1.0 change nothing that reaches a port and survive (`runs/bench_survivors.rst`).
+  On 1.1 two of the drawn 30 survive, both in 1.0 logic.
+- The deck judges 87 of the die's 435 windows in a run. On 1.1, nine draws judged 224 windows
+  together, and no marker; about half of the die has not been judged by the deck on that layout.
+  The V1 spacing rules were run over the whole 1.0 die once, outside the sign-off command.
 - The SRAM power and timing views are estimates, so the drop, the power and SRAM path slacks are
   estimates.
 - The clock trunk takes double spacing at the least width, not the double width first planned,
   which the M6 and M7 width table does not allow (`runs/grid_trials.rst`).
+- In 1.1, 34 new cells stand up to 24.3 um from where the netlist change put them, because the
+  register block's rows are full. Two 1.0 leaf nets of fab_clk carry the new clock gates, which
+  makes 1.0 configuration flops behind them 8 ps later than before (fab_clk sinks 234.7 to
+  245.3 ps at SS, against 233.5 to 237.4 ps). The 1.0 gate _2523_ keeps an input tied high by the
+  netlist change, so that another of its inputs ends no path.
+- A fabric reset in each cycle of a COMMAND wait is not run in the bench (design review E8).
 
 ## Release 1.0
 
-Release 1.0 is commit 8eec1bd (layout of commit 231fcbb, unchanged since). Every figure above is
-from its whole run r20 and the release run (`runs/signoff_final.rst`). Signed off: every check of
-the sign-off command, in both modes at every corner, and the project's own checks. Not signed
-off: anything that rests on the SRAMs' real views, which the kit does not have. To rebuild every
-view from a clean checkout, run `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
-and SDC under `build/views/`) or `make signoff`, which also proves the LEF and Liberty in `views/`
-equal to the fresh build.
+Release 1.0 is commit 8eec1bd (layout of commit 231fcbb, unchanged since). Its figures are from
+the whole run r20 and the release run (`runs/signoff_final.rst`), and r21 rebuilt the same layout.
+Signed off: every check of the sign-off command, in both modes at every corner, and the project's
+own checks. Not signed off: anything that rests on the SRAMs' real views, which the kit does not
+have. `make views` rebuilds its views under `build/views/` (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC), and the sign-off compares the LEF and Liberty in `views/` with them.
+
+## Release 1.1
+
+Release 1.1 adds the settings check (`doc/interface.rst`, Settings check): a COMMAND write with
+capture or campaign gets ERROR and has no effect unless SECTOR_WORDS, and for a campaign
+CW_SYMBOLS, are supported; STATUS[4] tells such a refusal from the others; the ID version is 2;
+a COMMAND write waits with up to 15 wait states for the check after a write to SECTOR_WORDS or
+CODEWORD. Everything else is unchanged. It was made as an ECO on the released 1.0 database: the
+RTL, model and bench patches in `eco/` are applied to a copy of the sources, the patched RTL is
+synthesized, and the router changes the 1.0 final database to the new netlist, keeping every cell
+that still serves. 301 cells came, 7 went, no 1.0 cell moved or changed its size, and 451 nets
+were routed again (`runs/eco1.rst`).
+
+Signed off on r21, with `signoff/vber_eco1.toml` (the same limits file), which starts its frozen
+check from the 1.0 final database and keeps ports, pins, pin order, outline, placement and the
+clock tree, with only the swept gates and the new flops and clock gates excepted. The release
+run is recorded in `runs/eco1.rst`. `make eco-views` rebuilds its views under `build/eco/views/`;
+the LEF and Liberty are committed in `views/1.1/`.
+
+To rebuild 1.0, run `make views`; to rebuild 1.1 on top of it, `make eco-views`. `make signoff`
+does both from a clean build folder, runs the sign-off command on both configurations and the own
+checks on both layouts, and writes the ECO's path report.
 
 ## Building
 
 The flow runs from a clean checkout with the installed tools. `make ci` is the test command: it
-runs the model's unit tests, the extrapolator unit testbench, the sign-off groups that need no
-layout (lock, design, bench, coverage, mutants), the flow at full size through detailed routing,
-the floorplan check, the early sign-off in both modes, the layout gate and the equivalence proof.
-`.ci/run` installs what it needs and calls it. On a clean clone of the release commit CI took
-9.9 minutes: model tests 5 s, extrapolator testbench and its bad case under 1 s, sign-off groups
-without layout 200 s, flow through detailed routing 157 s, floorplan check and early sign-off
-123 s, layout gate 94 s, equivalence 13 s.
+runs the model's unit tests of both releases, the extrapolator unit testbench, the sign-off groups
+that need no layout (lock, design, bench, coverage, mutants) for both configurations, the flow at
+full size through the ECO round and the 1.1 ECO, the floorplan check, the early sign-off in both
+modes, the layout gate on both final databases and the equivalence proof. `.ci/run` installs what
+it needs and calls it.
 
 | Target | Result |
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan insertion and placement, then the floorplan check |
 | `make route`, `make eco`, `make gds`, `make views` | clock tree, routing, the ECO round, GDS, and the hand-off views under `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make signoff` | every stage rebuilt from a clean start, the sign-off command, then the project's own checks |
-| `make own-checks` | scan shift through every chain, the four-state reset check, SLVT share, clock insertion and skew, stall and broadcast path report |
+| `make eco-src`, `make eco-synth` | the patched copy of the sources under `build/eco/src/` and its synthesis |
+| `make eco-patch`, `make eco-final`, `make eco-gds`, `make eco-views` | the release 1.1 ECO on the 1.0 final database: the patch laid in and routed, the timing round and fill, GDS, and its views under `build/eco/views/` |
+| `make signoff` | every stage of both releases rebuilt from a clean start, the sign-off command on both configurations, the project's own checks on both layouts, and the ECO's path report |
+| `make own-checks`, `make eco-checks` | scan shift through every chain, the four-state reset check, SLVT share, clock insertion and skew, stall and broadcast path report, and the view checks, on 1.0 or on 1.1 |
+| `make eco-paths`, `make eco-images` | the worst paths through the ECO's cells, and pictures of the register block before and after it |
 | `make equiv` | equivalence of the last netlist with the RTL |
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis,
@@ -125,7 +168,9 @@ signs the block off.
 | `constraints/` | the SDC of the func and shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks and the CI gates |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `eco/` | the release 1.1 patches of the RTL, model and testbench, and the ECO's make include |
+| `signoff/` | the sign-off configurations of both releases, the specification's limits and the pending list |
+| `views/` | the released LEF and Liberty of 1.0, and of 1.1 in `views/1.1/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | the specification (`plan.rst`), the interface, integration notes and the design review |
 | `runs/` | the table of runs, the run records and the layout pictures |
