@@ -235,8 +235,10 @@ Release 1.1 review
 ------------------
 
 The release 1.1 change (the settings check in :doc:`interface`, Settings check, and the ECO method
-in :doc:`plan`, Release 1.1) was read before it was laid into the 1.0 layout, by a reader who had no
-part in it and had the requirements, the changed interface and the ECO method. The reader worked
+in :doc:`plan`, Release 1.1) was read by a reader who had no part in it and had the requirements,
+the changed interface and the ECO method. The reading began before the patch was first laid into
+the 1.0 layout. The ECO scripts that were committed while it went on were read as they stood, and
+the faults found in them (E1, E2 and E4) were mended before the layout of r21. The reader worked
 the cases through the interface, the patch and the synthesized netlist of the patch, and simulated
 the patched register block alone. COMMAND writes 0 to 16 cycles after a SECTOR_WORDS write, with
 and without a POLICY write between, refusals and STATUS[4] sequences, abort alone while busy and
