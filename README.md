@@ -139,7 +139,7 @@ runs the model's unit tests of both releases, the extrapolator unit testbench, t
 that need no layout (lock, design, bench, coverage, mutants) for both configurations, the flow at
 full size through the ECO round and the 1.1 ECO, the floorplan check, the early sign-off in both
 modes, the layout gate on both final databases and the equivalence proof. `.ci/run` installs what
-it needs and calls it. On a clean clone of commit 42ffc51 CI took 13.9 minutes: model tests 12 s,
+it needs and calls it. On a clean clone of commit 42ffc51 CI took 13.8 minutes: model tests 12 s,
 extrapolator testbench and its bad case under 1 s, sign-off groups without layout 163 s for 1.0
 and 172 s for 1.1, flow through the ECO round and the 1.1 ECO 173 s, floorplan check and early
 sign-off 114 s, layout gates 92 s and 91 s, equivalence 13 s.
