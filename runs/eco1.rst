@@ -127,6 +127,9 @@ The own checks of the 1.1 layout::
   PASS clock_report: final.odb: insertion 355.6 ps (at most 380), skew 47.8 ps (at most 60)
   PASS views_timing: ss: 508 port slacks and both clocks' latency agree with the flat block
 
+``make eco-checks-bad`` on the same layout, at commit 4c48201, saw each of the 26 bad cases of
+the own checks fail as it must (``own-checks-bad: 7 passed, 0 failed``).
+
 Mutants on the patched RTL: 28 of 30 caught, one more proved equivalent, 18 of 20 in control. The
 two survivors of all and the two of control are in 1.0 logic (vber_lf16_scale, vber_hist_access,
 vber_symcount, vber_buffer) and are those of ``bench_survivors.rst``.
