@@ -547,3 +547,115 @@ cells_removed         at most   7 swept gates and the fill under about 300 new c
 nets_rerouted         at most   404 nets with other pins, their neighbours' repairs,
                       600       and the nets of the scan chain and clock tree joins
 ====================  ========  ===================================================
+
+Release 1.2: the 1.5 GHz speed grade
+------------------------------------
+
+The speed grade is the block of release 1.1 at a core clock of 666.6 ps (1.5 GHz), so that a pass
+over a sector of 41,010 cycles takes 27.3 us in place of 30.4 us. It has the same function, the
+same registers and the same footprint as release 1.1, so that an integrator swaps one abstract
+for the other. Its limits are the specification's for the grade: those of the 1.35 GHz block but
+the core period and the SRAM power estimates for the drop, scaled with the clock (3.34 mW for each
+sample SRAM, 1.12 mW for each histogram SRAM). fab_clk, the uncertainties, the derates, the port
+budgets as shares of the period, the cell and layer limits, the outline and the cycle goals are
+unchanged.
+
+The grade is a new implementation, not an ECO: it is built from the 1.1 sources (the 1.0 RTL with
+the 1.1 patches) in a build folder of its own, ``build/g1500``, with constraints that differ from
+the 1.35 GHz block's in the core period alone (``constraints/func_1500.sdc``, written from
+``constraints/func.sdc``). The die (287.658 by 144.990 um), the core, the rows, the pins, their
+order and shapes, and the layers are those of the 1.1 final layout, from whose DEF the floorplan
+takes the outline and every pin. Placement and the clock tree are free. The 1.0 and 1.1 layouts
+are rebuilt unchanged beside it: where a script of theirs gains a setting for the grade, its
+default leaves them as they were, and their final DEFs are compared with those of r20 and r21.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The 1.1 final layout, timed with the sign-off extraction of r21 and the grade's constraints
+(scripts/class_paths.tcl, every endpoint's worst path sorted into the first class that it fits):
+
+=============  ===========  ==========  =================================================
+Class          SS setup     Failing     Worst path at 666.6 ps
+               slack (ps)   endpoints
+=============  ===========  ==========  =================================================
+acs_metric     -55.6        307         branch metric to path metric, lane 2
+acs_decision   -54.0        192         path metric to reliability difference rho_q
+reliability    -51.9        70          decision to the register exchange rows
+detector       -58.5        111         gain square to branch difference delta_minus3
+lane (noise)   -53.6        40          noise amplitude to noise_2
+core_other     -52.2        15          campaign pass count increment
+sram_write     -56.6        7           histogram access enable to a lane's SRAM
+extrapolator   -28.4        50          step to prefix
+sample_in      -15.2        8           smp_valid to the buffer's half register
+stall          -2.8         1           stall_q to campaign control
+result_in      +64.8        0           res_ready to stall_q
+result_out     +86.8        0           result register to res_data
+sram_read      +47.9        0           histogram SRAM to the read data register
+broadcast      +156.7       0           root to lane input registers
+=============  ===========  ==========  =================================================
+
+Hold at FF is +7.3 ps at worst, with 12.0% of the cells in SLVT. The detector's metric and
+reliability paths were +17.6 ps at 740.7 ps, so they are about 55 ps short at the new period, and
+the stall enable (+71.3 ps) about 3 ps short. Every class that was within 75 ps of the period now
+misses: the 1.35 GHz block was repaired until each path just met its clock, so the whole design
+must become about 10% faster, not a few paths.
+
+Plan by class
+~~~~~~~~~~~~~
+
+1. Synthesis runs against the grade's constraints, so that adders and comparators are built for
+   666.6 ps from the start. LVT stays the base flavour and SLVT is allowed to synthesis and to
+   repair. The ASAP7 SLVT gates are 15 to 20% faster than LVT at SS for the same area (NAND2x1,
+   NOR2x1 and XOR2xp5 at the first loads of the SS tables), so a path of 600 ps of cells gains 90
+   to 120 ps once its cells are SLVT, more than the 55 ps that the detector misses.
+   The count allows up to 28% of the cells in SLVT; the lanes hold about two thirds of the cells,
+   so SLVT must go to the paths that need it, not to whole lanes. The aim is at most 25% (own
+   count), to leave room for hold and ECO repairs.
+2. Detector (acs_metric, acs_decision, reliability, detector): the add-compare-select loop stays a
+   single cycle: path metric, three-input difference, sign, select, path metric. Its cells and the
+   rows that its decisions drive stand together in each lane's region; repair takes SLVT and
+   sizing there first. If implementation leaves the loop short, the RTL changes around it without
+   adding a cycle to it: the branch metric differences of each state can be registered one stage
+   earlier (they depend on the sample alone), and rho can be taken from a register of the
+   difference's upper bits. Either is a change in the function's cycles only where the bench can
+   tell, so it is proven by the equivalence check against the 1.1 RTL where cycles do not change,
+   and by the locked bench where they do.
+3. Noise, extrapolator, campaign control (lane, extrapolator, core_other): ordinary single-cycle
+   paths of adders and counters; synthesis at the new clock and SLVT repair.
+4. Histogram SRAM writes (sram_write): the enable and address registers of the histogram access
+   drive SRAMs in each lane up to 140 um away, and the wire takes most of the path. The registers
+   of each lane's access stand at the lane's SRAM, and repair buffers the nets in SLVT.
+5. Sample input (sample_in): 40% of the shorter period leaves 400 ps from the pin to the buffer's
+   first registers. The port buffers and the first registers stand at the west pins, as in 1.0.
+6. Stall (stall): stall_q freezes every lane, the broadcast pipeline and the buffer read in the
+   next cycle with no skid storage. Its tree of buffers stays as in 1.1, in SLVT and sized, from a
+   register on the north edge above the middle of the lanes. 3 ps comes from SLVT alone.
+7. Result and broadcast ports, SRAM reads: +48 ps and more; they are watched, not changed.
+8. Hold at FF: more SLVT makes short paths shorter, so hold repair at FF after the tree and after
+   routing keeps its 15 ps and 10 ps margins; the SRAM inputs keep their 50 ps of hold.
+9. Clock tree: the tree is that of 1.0 and 1.1, with SLVT buffers on M5, and its insertion
+   (355.6 ps in 1.1) does not depend on the period. The aim stays 380 ps of insertion and 60 ps of
+   skew at SS, core_clk (own clock report).
+10. Drop: the block drew 90.4 mW at 1.35 GHz (r21); at 1.5 GHz the switching power grows by a
+    ninth and more SLVT adds leakage, so about 100 to 105 mW is expected. 1.1 dropped 2.15% on
+    VDD; scaled with the current, about 2.4 to 2.5% against the 3% limit, with the same grid and
+    feed points.
+11. Utilization: 1.1 holds 26,839 um2 of cells in the core (66%). Faster cells and repair buffers
+    may add 3 to 6%, which the same core holds; the lane regions keep their 85% fill bound.
+
+Attempts
+~~~~~~~~
+
+Each attempt is judged at placement and at global route, with scan flops, clock gates, OCV and
+uncertainty in, before a detailed route: worst paths by class, congestion and the layout picture.
+The attempts, in order, each taken only where the one before leaves a class short:
+
+1. implementation: synthesis at the new period, SLVT and sizing in repair, the 1.1 floorplan in
+   the same die, placement of the histogram access at the lanes;
+2. RTL: a change of the limiting class as in item 2, kept as patches on the 1.1 sources beside the
+   grade's build (``g1500/``), with its equivalence proof or bench run;
+3. floorplan: the lanes' regions and the SRAM row rearranged within the same die.
+
+A target that three such attempts miss stays in ``signoff/pending`` with its best figure, its
+limiting path and what would close it, and the grade is then not signed off.
