@@ -8,3 +8,6 @@ set ::tool_options(clock_tree_synthesis) {-max_skew 20 -max_slew 60}
 proc change_netlist {file} {
   return [update_netlist $file]
 }
+
+# Setup repair keeps the netlist's logic and pins: no pin swaps and no rebuilt cones.
+set ::tool_options(repair_timing_setup) {-skip_pin_swap}

@@ -42,6 +42,9 @@ set stage_options {}
 if {[info exists ::env(SYNTH_STAGES)]} {
   lappend stage_options -stages $::env(SYNTH_STAGES)
 }
+if {[info exists ::env(SYNTH_GOAL)]} {
+  lappend stage_options -goal $::env(SYNTH_GOAL)
+}
 synthesize -effort $::env(SYNTH_EFFORT) {*}$stage_options
 if {[info exists ::env(SYNTH_HINTS)]} {
   write_hints $::env(SYNTH_HINTS)

@@ -19,3 +19,8 @@ pnr_command = env PNR_OPTIONS=$(PNR_OPTIONS) $(LAYPNR) -no_init -threads $(PNR_T
 
 # the simulator, for the project's own netlist runs
 sim_command = $(POPPY) sim
+
+# the 1.5 GHz speed grade: synthesis for speed at high effort, and the router's options of the grade
+G1500_SYNTH_SETTINGS := SYNTH_EFFORT=high SYNTH_GOAL=speed
+G1500_PNR_OPTIONS := tools/pnr_options_g1500.tcl
+g1500_pnr_command = env PNR_OPTIONS=$(G1500_PNR_OPTIONS) $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit
