@@ -169,3 +169,4 @@ include scripts/checks.mk
 include tools/equiv.mk
 include scripts/ci.mk
 include eco/eco.mk
+include g1500/g1500.mk

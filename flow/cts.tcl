@@ -117,7 +117,7 @@ set_propagated_clock [all_clocks]
 # 45 ps back to 65, so it is left out.
 # The SRAM inputs need 50 ps of hold at every corner, so hold repair keeps a margin for routing beyond it.
 repair_electrical
-repair_timing -setup -skip_pin_swap -skip_last_gasp
+repair_timing -setup {*}[tool_options repair_timing_setup] -skip_last_gasp
 repair_timing -hold -skip_pin_swap -hold_margin 15
 join_regions
 detailed_placement

@@ -10,7 +10,7 @@ file mkdir $reports
 set_thread_count 8
 
 # parasitics: the sign-off command's extraction where a whole run has left one, else the router's own
-set signoff_parasitics build/signoff/vber/parasitics
+set signoff_parasitics [expr {[info exists ::env(FLOW_SIGNOFF_PARASITICS)] ? $::env(FLOW_SIGNOFF_PARASITICS) : "build/signoff/vber/parasitics"}]
 foreach corner $flow_corners {
   set spef [lindex [glob -nocomplain $signoff_parasitics/*${corner}*.spef] 0]
   if {$spef eq "" || [file mtime $spef] < [file mtime $results/route.odb]} {
@@ -40,7 +40,7 @@ set_propagated_clock [all_clocks]
 repair_electrical
 # The detectors' add-compare-select paths end within 2 ps of the period on the router's extraction,
 # which sign-off's own extraction can read a little worse, so the round keeps a margin.
-repair_timing -setup -skip_pin_swap -skip_last_gasp -setup_margin 10
+repair_timing -setup {*}[tool_options repair_timing_setup] -skip_last_gasp -setup_margin 10
 repair_timing -hold -skip_pin_swap -hold_margin 10
 # Hold buffers at the ends of long nets were left with slews just over the limit (0.326 ns against
 # 0.32 at SS), so electrical repair runs again with a margin.

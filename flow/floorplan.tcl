@@ -24,15 +24,29 @@ foreach inst [$block getInsts] {
 }
 
 # core at 62% starting utilization, 2:1 with the long side east-west
-set utilization 0.62
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
 set margin [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+if {[info exists ::env(FLOW_FOOTPRINT)]} {
+  # A footprint DEF gives the die of a released layout, whose abstract this one must match.
+  set footprint [read [set channel [open $::env(FLOW_FOOTPRINT)]]]
+  close $channel
+  if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $footprint -> die_x die_y] ||
+      ![regexp {UNITS DISTANCE MICRONS (\d+)} $footprint -> footprint_dbu]} {
+    error "floorplan: no die area in $::env(FLOW_FOOTPRINT)"
+  }
+  set die_width [expr {double($die_x) / $footprint_dbu}]
+  set die_height [expr {double($die_y) / $footprint_dbu}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+} else {
+  set utilization 0.62
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set rows [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+  set core_width [expr {$sites * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -197,7 +211,24 @@ set_io_pin_constraint -pin_names [port_names {smp_*}] -region [edge_range left [
 set_io_pin_constraint -pin_names [port_names {res_*}] -region [edge_range top [expr {$lanes_middle - 40}] [expr {$lanes_middle + 40}]]
 set_io_pin_constraint -pin_names [port_names {ahb_* irq fab_rst_n}] -region [edge_range top [expr {$row_end + 2}] [expr {$die_width - 2}]]
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region [edge_range right 2 [expr {$die_height - 2}]]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+if {[info exists footprint]} {
+  # every signal pin where the footprint has it, with its layer and shape
+  set pin_count 0
+  foreach {entry name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $footprint] {
+    set scale [expr {1.0 / $footprint_dbu}]
+    place_pin -pin_name $name -layer $layer -placed_status \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) * $scale}] [expr {($y + ($y1 + $y2) / 2.0) * $scale}]] \
+      -pin_size [list [expr {($x2 - $x1) * $scale}] [expr {($y2 - $y1) * $scale}]]
+    incr pin_count
+  }
+  if {$pin_count != [llength [$block getBTerms]]} {
+    error "floorplan: the footprint places $pin_count pins of [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $pin_count pins from $::env(FLOW_FOOTPRINT)"
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 swap_scan_flops
 

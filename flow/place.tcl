@@ -24,7 +24,7 @@ detailed_placement
 
 # setup repair against ideal clocks
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}[tool_options repair_timing_setup]
 join_regions
 detailed_placement
 improve_placement

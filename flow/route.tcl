@@ -22,7 +22,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical
-repair_timing -setup -skip_pin_swap -skip_last_gasp
+repair_timing -setup {*}[tool_options repair_timing_setup] -skip_last_gasp
 repair_timing -hold -skip_pin_swap -hold_margin 15
 join_regions
 detailed_placement

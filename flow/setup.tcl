@@ -4,7 +4,7 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set results $::env(FLOW_RESULTS)
 if {![info exists sdc_file]} {
-  set sdc_file constraints/func.sdc
+  set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
 }
 
 set vt_tags {L SL R}

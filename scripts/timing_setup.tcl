@@ -71,10 +71,13 @@ if {[dict size $corner_spef]} {
 }
 # Parasitics come first, because the constraints take the mean clock arrival at the registers
 # as their port reference once the tree is built.
-set clock_tree_built 1
+# A placed database has no clock tree yet, so its clocks stay ideal.
+set clock_tree_built [expr {![string match *place* [file tail $database]]}]
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 puts "timing: $database at [join $corners { and }], func mode, parasitics $parasitics"
 
 # a bad case for the checks' own failure runs
