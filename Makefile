@@ -145,9 +145,9 @@ OWN_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
 
 # Release 1.1 follows: its ECO on the 1.0 final database, its own configuration and the own checks
-# on its layout.
+# on its layout; then the 1.5 GHz speed grade of release 1.2, laid out in the 1.1 footprint.
 signoff:
-	rm -rf $(FLOW) $(VIEWS) build/signoff/vber build/eco build/signoff/vber_eco1
+	rm -rf $(FLOW) $(VIEWS) build/signoff/vber build/eco build/signoff/vber_eco1 build/g1500 build/signoff/vber_1500
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -156,6 +156,9 @@ signoff:
 	signoff run signoff/vber_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-paths || status=1; \
+	$(MAKE) g1500-views || status=1; \
+	signoff run signoff/vber_1500.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) g1500-checks || status=1; \
 	exit $$status
 
 # the testbench on the RTL
@@ -163,7 +166,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
 clean:
-	rm -rf $(FLOW) $(VIEWS) build/model build/signoff
+	rm -rf $(FLOW) $(VIEWS) build/model build/signoff build/eco build/g1500
 
 include scripts/checks.mk
 include tools/equiv.mk

@@ -363,3 +363,145 @@ was done about each.
      - minor
      - The integration notes give the 1.1 figures beside the 1.0 ones.
      - ECO run (scan trace, views), integration notes at release 1.1
+
+Speed grade review
+------------------
+
+The plan of the speed grade (:doc:`plan`, Release 1.2) was read by a reader who had no part in it,
+with the requirements, the grade's limits, the plan's sections on clocks, stall, floorplan, clock
+tree and power grid, the starting class report, the 1.1 RTL, the grade's constraints and the 1.0
+flow scripts. The reader timed the 1.1 final layout of r21 at 666.6 ps with the grade's
+constraints and the sign-off extraction of r21 at SS and FF, sorted every endpoint into the classes
+of the starting report, and reported the worst path of each class in full. Two SLVT trials on that
+layout, with the same extraction and without resizing or rerouting, put into SLVT first every
+failing cell outside the clock tree and the hold buffers (2,057 cells, SLVT share 12.0 to 14.7%),
+then every cell of the lanes (69.0%). The 1.1 sources were synthesized at 740.7 and 666.6 ps, and
+both netlists were timed with ideal clocks and no wires. The TT leakage of the LVT and SLVT cells
+was read from their Liberty files. No placement, clock tree, routing or hold repair was run at
+666.6 ps, and no sign-off, drop analysis, bench or equivalence run. Figures on SRAM paths rest on
+the SRAMs' typical-only views and are estimates. The drop was recomputed from r21 and agrees with
+the plan (about 100 mW and 2.4% on VDD), because SLVT cells add well under 0.1 mW of leakage at
+TT. The SLVT share is not binding, and the turnaround (53 of 72 cycles) leaves room for a cycle
+added to the detector. The rows below are the faults that were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Histogram SRAM writes. addr_q and clearing_q (the write enable of a clear) are single
+       registers of vber_hist_access that drive all four histogram SRAMs, which stand 70.6 um
+       apart from x = 66 to 287 um, so no placement puts them beside every SRAM. On the 1.1
+       layout the worst path runs from en_q[1] at x = 250 um through six repeaters (280 ps) and
+       the lane's write-data gate to wd_in[7], and then through ten hold buffers (237 ps). These
+       serve the SRAM's 50 ps hold time on the lane's own path from count_value, which meets the
+       same pins behind that gate (+47.9 ps at FF on wd_in[26]). With every failing cell in SLVT
+       the class is still at -29.8 ps (estimates). The plan allows RTL changes to the detector
+       alone.
+     - serious
+     - Proposed: each lane gets its own copy of the access registers (en, we, addr) with the same
+       next-state logic, placed at its SRAM, so no cycle changes and the equivalence check
+       against the 1.1 RTL proves the patch. The hold delay of the lane's own path stands before
+       the shared gate.
+     - grade run: class report at placement and after routing (sram_write), hold at FF on the
+       SRAM pins, equivalence check of the patch
+   * - S2
+     - Hold buffers on setup paths. The 1.1 layout holds 8,584 hold buffers (11.3% of its logic
+       cells). At 666.6 ps, 177 of the 801 failing endpoints carry more hold-buffer delay on their
+       worst setup path than they miss by, such as 104.5 ps on the stall path into seen_q[1],
+       202 ps on the lane 2 path from delta_minus3[3] to path_metric[24], and the 237 ps of S1.
+       With every lane cell in SLVT, the worst hold at FF of seven classes falls from 7.3 to
+       12.7 ps to between -1.3 ps (delta_plus1 to rho_q) and 5.1 ps, on the detector endpoints
+       that fail setup. Item 8 repairs hold after the tree and after routing with its 15 and
+       10 ps margins and sets no bound for setup.
+     - serious
+     - Proposed: hold is repaired only where the setup slack at 666.6 ps stays positive, the
+       delay goes on the short branch and not on a pin that a long path shares, and hold buffers
+       that the routed extraction shows to be in excess are taken out. The class report gives the
+       hold-buffer delay on failing paths, so that the starting table is read correctly.
+     - grade run: class report after routing with hold-buffer delay, hold at FF in both modes
+   * - S3
+     - SLVT gain. Item 1 expects 90 to 120 ps from SLVT on a path of 600 ps. The cells are 15 to
+       19% faster, but the failing paths are largely SLVT already (acs_metric 11 of 20 driving
+       cells, acs_decision 13 of 22, pass_count_q 18 of 19, stall_cycles 20 of 20, the
+       extrapolator 20 of 22). With every failing cell in SLVT, acs_metric stays at -46.0 ps on
+       the loop itself (path_metric to path_metric), acs_decision at -54.3 ps, detector at
+       -34.0 ps, core_other at -48.4 ps, extrapolator at -19.5 ps and the lanes' symbol counter
+       at -18.6 ps. With every lane cell in SLVT, acs_metric is still at -46.3 ps and
+       acs_decision at -51.0 ps.
+     - serious
+     - Proposed: attempt 1 rests on synthesis at 666.6 ps, not on SLVT. On ideal clocks it makes
+       the add-compare-select logic about 68 ps faster (acs_metric +47.8 ps at 666.6 ps against
+       +53.5 ps at 740.7 ps) and pass_count_q 96 ps faster. The detector classes of 1.1 lost 35
+       to 83 ps between the synthesized netlist and sign-off, which would leave 5 to 19 ps, so
+       the synthesized netlist is judged by class before the first placement.
+     - grade run: class report of the synthesized netlist, then at placement
+   * - S4
+     - Detector fallback. Both changes of item 2 are already in the 1.1 RTL. The branch metric
+       differences are registered beside the branch metrics (delta_minus3, delta_plus1 and
+       delta_plus3 in vber_sova), and rho comes from the register rho_q. Attempt 2 then has
+       nothing for acs_metric, the class with the most failing endpoints (307). Moving rho_q
+       ahead of the magnitude and saturation keeps every cycle but changes the registers, which
+       an equivalence check that pairs registers cannot prove against the 1.1 RTL. It also
+       lengthens the reliability stage, where rho_q drives 29 entries of its state's rows.
+     - serious
+     - Proposed: the plan names a change that is not in the RTL yet. One that keeps the loop to
+       one cycle and keeps the registers is proven by the equivalence check against the 1.1 RTL.
+       One that moves a register is proven by the bench against the model, with the pass length
+       (41,010 of 41,032 cycles) and the turnaround (53 of 72 cycles) checked.
+     - equivalence check of the patched RTL against the 1.1 RTL, or bench ``workload`` and
+       ``backpressure`` on the patch
+   * - S5
+     - Clock tree cost. Item 9 keeps the tree of 1.0 and 1.1 and calls it independent of the
+       period, although the grade's placement and tree are free and the trunk runs on M6 and M7
+       (Clock tree), not M5. On the worst failing paths the launch clock arrives 30 to 52 ps
+       after the capture clock at SS, derates included, and 2 to 39 ps remain after the
+       common-path credit (32.5 ps on the lane 2 path of S2, 29.7 ps on the SRAM write, 39.3 ps
+       at the sample port). The 60 ps skew limit does not bound this loss.
+     - minor
+     - Proposed: the class report gives the clock's share of each class (launch less capture
+       arrival, less the common-path credit), and the tree is built so that each detector's
+       registers share their branches down to the last levels. Item 9 describes the grade's own
+       tree.
+     - grade run: own clock report and class report after the tree
+   * - S6
+     - Stall. The only failing stall path (-2.8 ps) ends at campaign control (seen_q[1]) behind
+       104.5 ps of hold buffers, and that endpoint keeps +68.3 ps of hold at FF. The stall tree
+       is SLVT already, so the 3 ps cannot come from it. SLVT on the failing cells, seven LVT
+       gates of campaign control on this path among them, gives +6.8 ps. stall_q stands at
+       x = 218 um, not above the middle of the lanes (about 145 um), and item 6 keeps the tree of
+       1.1 in a layout whose placement is free.
+     - minor
+     - Proposed: stall_q and the root of its tree are placed above the middle of the lanes by a
+       placement rule, surplus hold buffers come off the stall endpoints (S2), and the path
+       report gives the worst stall path into each unit that it holds (lanes, broadcast
+       pipeline, buffer read, campaign control).
+     - grade run: stall and broadcast path report after routing, sign-off timing at SS
+   * - S7
+     - Sample input. Item 5 leaves 400 ps from the pin to the first registers. Less 22 ps of
+       uncertainty, 22 ps of setup and 39 ps by which the early-derated clock of half_q precedes
+       the late-derated mean arrival that the input delay refers to, about 316 ps remain. The
+       1.1 path takes 332 ps, with a 53 ps hold buffer on smp_valid, and half_q stands 51 um from
+       its pin. Item 5 changes nothing, so the class stays at -15.2 ps. SLVT on the failing cells
+       leaves +0.8 ps.
+     - minor
+     - Proposed: the budget is derived as above, and the capture handshake registers (half_q,
+       ready_q) and their logic are placed beside the west pins by a placement rule. Hold delay
+       on smp_valid stays within the FF hold slack of half_q (+30.7 ps).
+     - grade run: class report at placement (sample_in), sign-off port budgets
+   * - S8
+     - Utilization. Item 11 judges the room on the core (66%). The binding figure is the lane
+       regions' 85% bound, under which the 1.0 and 1.1 layouts left 207 um2 in lane_2 (about 9%
+       of its 2,364 um2 of cells) and 270 to 301 um2 in the others. The lanes grew 26% from
+       synthesis (1,881 um2 each) to the final layout at 740.7 ps, and the 3 to 6% is not
+       derived.
+     - minor
+     - Proposed: the room of each lane region is given at every attempt, and the growth is
+       derived from the synthesized netlist at 666.6 ps (60,772 cells against 60,272 at
+       740.7 ps, 0.3% more area) and from the repair of the first placement.
+     - grade run: region report at placement and after routing, floorplan check

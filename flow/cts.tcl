@@ -124,6 +124,17 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Where a setting asks for it, the repairs and legalization above, which moved the early leaves of
+# the faster grade's tree by up to 8 ps, are followed by one more balancing pass.
+if {[info exists ::env(FLOW_CLOCK_FINISH)] && $::env(FLOW_CLOCK_FINISH)} {
+  balance_clock_tree 45.0 1 {estimate_parasitics -placement}
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+}
+
 report_stage cts
 
 write_db $results/cts.odb

@@ -7,7 +7,7 @@ G_PATCHES := $(sort $(wildcard g1500/*.patch))
 G_SRC := $(G)/src
 G_RTL_FILES = $(addprefix $(G_SRC)/,$(RTL_FILES))
 
-.PHONY: g1500-sdc g1500-sdc-check g1500-src g1500-synth g1500-floorplan g1500-pdn g1500-place g1500-cts \
+.PHONY: g1500-equiv g1500-sdc g1500-sdc-check g1500-src g1500-synth g1500-floorplan g1500-pdn g1500-place g1500-cts \
   g1500-route g1500-final g1500-gds g1500-views g1500-checks g1500-checks-bad g1500-image g1500-classes
 
 # the grade's constraints: the 1.35 GHz block's, but the core period
@@ -51,7 +51,7 @@ $(G)/synth.v: $(G)/stamps/synth.sum
 g1500-synth: $(G)/synth.v
 
 # layout stages in the grade's folder, each from the one before
-G_ENV = env FLOW_RESULTS=$(G_FLOW) FLOW_SDC=$(G_SDC) FLOW_FOOTPRINT=$(G_FOOTPRINT) \
+G_ENV = env FLOW_RESULTS=$(G_FLOW) FLOW_SDC=$(G_SDC) FLOW_FOOTPRINT=$(G_FOOTPRINT) FLOW_CLOCK_FINISH=1 \
   FLOW_SIGNOFF_PARASITICS=build/signoff/vber_1500/parasitics SYNTH_NETLIST=$(G)/synth.v
 G_COMMON := flow/setup.tcl $(G_SDC) tools/tools.mk
 
@@ -120,12 +120,23 @@ g1500-image: $(G_FLOW)/final.odb
 	convert $(G_FLOW)/final.png -resize 1100x -colors 64 PNG8:runs/g1500/g1500_routed.png
 
 # the project's own checks on the grade's layout, views and sources
-G_CHECK_VARS = CHECK_FLOW=$(G_FLOW) CHECKS=$(G)/checks CHECK_VIEWS=$(G_VIEWS) CHECK_SDC=$(G_SDC) \
+G_CHECK_VARS = CHECK_FLOW=$(G_FLOW) CHECKS=$(G)/checks CHECK_VIEWS=$(G_VIEWS) CHECK_SDC=$(G_SDC) CHECK_TOP_SDC=$(G)/vber_views_top.sdc \
   SIGNOFF_PARASITICS=build/signoff/vber_1500/parasitics SIGNOFF_SPEF=$(firstword $(wildcard build/signoff/vber_1500/parasitics/SS.spef) \
   $(G_FLOW)/final_slow.spef) RTL_FILES="$(G_RTL_FILES)"
 
-g1500-checks: $(G_VIEWS)/vber_ss.lib
+# the test top of the views' timing check, at the grade's core period
+$(G)/vber_views_top.sdc: tests/cases/views/vber_views_top.sdc
+	@mkdir -p $(G)
+	sed 's/^set core_period 740.7$$/set core_period 666.6/' $< > $@
+	grep -q "^set core_period 666.6$$" $@
+
+g1500-checks: $(G_VIEWS)/vber_ss.lib $(G)/vber_views_top.sdc
 	$(MAKE) --no-print-directory $(G_CHECK_VARS) own-checks
 
-g1500-checks-bad: $(G_VIEWS)/vber_ss.lib
+g1500-checks-bad: $(G_VIEWS)/vber_ss.lib $(G)/vber_views_top.sdc
 	$(MAKE) --no-print-directory $(G_CHECK_VARS) own-checks-bad
+
+# equivalence of the grade's final netlist with its RTL, whose repairs rebuilt cones of logic
+g1500-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(G_FLOW)/final.v EQUIV_HINTS=$(G)/synth_hints \
+	  EQUIV_NAME=g1500_final RTL_FILES="$(G_RTL_FILES)"

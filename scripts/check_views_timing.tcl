@@ -74,7 +74,7 @@ if {$side eq "flat"} {
     link_design vber
     read_spef $::env(FLAT_SPEF)
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
+    read_sdc [expr {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
     set_propagated_clock [all_clocks]
   } message]} {
     finish 0 "flat $label: the block could not be read: $message"
@@ -196,7 +196,7 @@ if {[catch {
       set ::latency($clock,$kind) [dict get $flat latency $clock $kind]
     }
   }
-  read_sdc tests/cases/views/vber_views_top.sdc
+  read_sdc [expr {[info exists ::env(CHECK_TOP_SDC)] && $::env(CHECK_TOP_SDC) ne "" ? $::env(CHECK_TOP_SDC) : "tests/cases/views/vber_views_top.sdc"}]
 } message]} {
   finish 0 "top $label: the model could not be read: $message"
 }

@@ -2,7 +2,8 @@
 include tools/unit.mk
 
 CI := build/ci
-CI_STEPS := ci-model ci-extrap ci-extrap-bad ci-signoff ci-signoff-eco1 ci-flow ci-floorplan route-gate route-gate-eco1 equiv
+CI_STEPS := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff ci-signoff-eco1 ci-signoff-g1500 ci-flow ci-flow-g1500 \
+  ci-floorplan route-gate route-gate-eco1 route-gate-g1500 equiv
 
 # Every step runs, each in a make of its own so that it sees the files of the steps before it,
 # and CI fails if any step failed. Step times go to build/ci/times.txt.
@@ -52,14 +53,21 @@ ci-signoff:
 ci-signoff-eco1: eco-src
 	signoff run signoff/vber_eco1.toml --only lock,design,bench,coverage,mutants
 
+ci-signoff-g1500: g1500-src
+	signoff run signoff/vber_1500.toml --only lock,design,bench,coverage,mutants
+
 # the flow at full size through the timing ECO round, and the release 1.1 ECO on its result
 ci-flow:
 	$(MAKE) --no-print-directory eco eco-final
 
+# the speed grade's flow through its timing ECO round, in the 1.1 footprint
+ci-flow-g1500:
+	$(MAKE) --no-print-directory g1500-final
+
 ci-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-bad early
 
-# layout gate on the final databases of both releases
+# layout gate on the final databases of each release
 ROUTE_GATE_DEF ?= $(FLOW)/final.def
 ROUTE_GATE_SPEF ?= $(FLOW)/final
 ROUTE_GATE_DRC ?= $(FLOW)/reports/eco_drc.rpt
@@ -67,15 +75,20 @@ ROUTE_GATE_DRC ?= $(FLOW)/reports/eco_drc.rpt
 ECO_GATE_DRC = $(firstword $(wildcard $(ECO_FLOW)/reports/eco1_final_drc.rpt) $(ECO_FLOW)/reports/eco1_route_drc.rpt)
 ROUTE_GATE_THREADS := 2
 route_gate = python3 scripts/route_gate.py --def $(1) --spef-slow $(ROUTE_GATE_SPEF)_slow.spef --spef-fast $(ROUTE_GATE_SPEF)_fast.spef \
-  --drc $(ROUTE_GATE_DRC) --pending signoff/pending --threads $(ROUTE_GATE_THREADS) --out $(2)
+  --drc $(ROUTE_GATE_DRC) --pending tb/pending --threads $(ROUTE_GATE_THREADS) --out $(2)
 
 route-gate:
 	$(call route_gate,$(ROUTE_GATE_DEF),$(CI)/route_gate)
 
 route-gate-eco1:
 	python3 scripts/route_gate.py --def $(ECO_FLOW)/final.def --spef-slow $(ECO_FLOW)/final_slow.spef \
-	  --spef-fast $(ECO_FLOW)/final_fast.spef --drc $(ECO_GATE_DRC) --pending signoff/pending \
+	  --spef-fast $(ECO_FLOW)/final_fast.spef --drc $(ECO_GATE_DRC) --pending tb/pending \
 	  --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_eco1
+
+route-gate-g1500:
+	python3 scripts/route_gate.py --def $(G_FLOW)/final.def --spef-slow $(G_FLOW)/final_slow.spef \
+	  --spef-fast $(G_FLOW)/final_fast.spef --drc $(G_FLOW)/reports/eco_drc.rpt --sdc-func $(G_SDC) --pending tb/pending \
+	  --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_g1500
 
 # the routed DEF with the irq net's wiring taken out must fail on that net
 route-gate-bad:

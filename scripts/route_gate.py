@@ -14,7 +14,7 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 PENDING_PREFIX = "route-gate-"
 
-# items that signoff/pending may list; every other failure stops CI
+# items that the pending list may list; every other failure stops CI
 PENDABLE = ["drc"] + [f"{side}-{corner}-{mode}" for side in ("setup", "hold") for corner in CORNERS for mode in MODES]
 
 
@@ -76,6 +76,7 @@ def run_mode(args, mode, out):
                GATE_SPEF_SLOW=str(args.spef_slow),
                GATE_SPEF_FAST=str(args.spef_fast),
                GATE_PHYSICAL="1" if mode == "func" else "0",
+               GATE_SDC=str(args.sdc_func if mode == "func" else Path(f"constraints/{mode}.sdc")),
                GATE_SEQ_DIR=str(out / "liberty"))
     command = [args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(args.script)]
     with open(out / f"{mode}.log", "w") as log:
@@ -113,7 +114,8 @@ def main():
     parser.add_argument("--spef-slow", type=Path, required=True)
     parser.add_argument("--spef-fast", type=Path, required=True)
     parser.add_argument("--drc", type=Path, required=True)
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--sdc-func", type=Path, default=Path("constraints/func.sdc"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--script", type=Path, default=Path(__file__).with_suffix(".tcl"))
@@ -123,7 +125,7 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     gate = Gate()
 
-    inputs = [args.def_file, args.spef_slow, args.spef_fast, args.drc]
+    inputs = [args.def_file, args.spef_slow, args.spef_fast, args.drc, args.sdc_func]
     missing = [str(path) for path in inputs if not path.is_file()]
     gate.check("inputs", not missing, "missing " + " ".join(missing) if missing else "all present")
     pending, pending_problems = read_pending(args.pending)

@@ -75,7 +75,7 @@ foreach query $queries {
 }
 # The port budgets take the mean clock arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(GATE_SDC)
 foreach query $queries {
   rename ::$query {}
   rename ::gate_$query ::$query
