@@ -382,7 +382,9 @@ was read from their Liberty files. No placement, clock tree, routing or hold rep
 the SRAMs' typical-only views and are estimates. The drop was recomputed from r21 and agrees with
 the plan (about 100 mW and 2.4% on VDD), because SLVT cells add well under 0.1 mW of leakage at
 TT. The SLVT share is not binding, and the turnaround (53 of 72 cycles) leaves room for a cycle
-added to the detector. The rows below are the faults that were found.
+added to the detector. The reading went on while the first layouts of the grade (g0 and g1) were
+built, and the fixes below were made after it, on the layout g2 and in the plan. The rows below are
+the faults that were found, with what was done about each.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +395,7 @@ added to the detector. The rows below are the faults that were found.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - V1
      - Histogram SRAM writes. addr_q and clearing_q (the write enable of a clear) are single
        registers of vber_hist_access that drive all four histogram SRAMs, which stand 70.6 um
        apart from x = 66 to 287 um, so no placement puts them beside every SRAM. On the 1.1
@@ -404,28 +406,27 @@ added to the detector. The rows below are the faults that were found.
        the class is still at -29.8 ps (estimates). The plan allows RTL changes to the detector
        alone.
      - serious
-     - Proposed: each lane gets its own copy of the access registers (en, we, addr) with the same
-       next-state logic, placed at its SRAM, so no cycle changes and the equivalence check
-       against the 1.1 RTL proves the patch. The hold delay of the lane's own path stands before
-       the shared gate.
-     - grade run: class report at placement and after routing (sram_write), hold at FF on the
-       SRAM pins, equivalence check of the patch
-   * - S2
+     - Not needed. Synthesis at 666.6 ps and setup repair that may rebuild logic brought the
+       class to a pass: in g2 the worst write into a histogram SRAM has +75.8 ps at SS on the
+       sign-off extraction (from stall_q to the chip enable of lane 3's SRAM), an estimate since
+       the SRAMs have typical views only. The per-lane copies were not made.
+     - g2: class reports at placement and on the final layout's sign-off extraction
+       (``runs/g1500``), hold at FF on the SRAM pins (+13.3 ps)
+   * - V2
      - Hold buffers on setup paths. The 1.1 layout holds 8,584 hold buffers (11.3% of its logic
        cells). At 666.6 ps, 177 of the 801 failing endpoints carry more hold-buffer delay on their
        worst setup path than they miss by, such as 104.5 ps on the stall path into seen_q[1],
-       202 ps on the lane 2 path from delta_minus3[3] to path_metric[24], and the 237 ps of S1.
+       202 ps on the lane 2 path from delta_minus3[3] to path_metric[24], and the 237 ps of V1.
        With every lane cell in SLVT, the worst hold at FF of seven classes falls from 7.3 to
        12.7 ps to between -1.3 ps (delta_plus1 to rho_q) and 5.1 ps, on the detector endpoints
        that fail setup. Item 8 repairs hold after the tree and after routing with its 15 and
        10 ps margins and sets no bound for setup.
      - serious
-     - Proposed: hold is repaired only where the setup slack at 666.6 ps stays positive, the
-       delay goes on the short branch and not on a pin that a long path shares, and hold buffers
-       that the routed extraction shows to be in excess are taken out. The class report gives the
-       hold-buffer delay on failing paths, so that the starting table is read correctly.
-     - grade run: class report after routing with hold-buffer delay, hold at FF in both modes
-   * - S3
+     - Not made as proposed. Hold repair kept its margins, and no setup path fails in g2: the
+       worst setup slack is +28.0 ps at SS and the worst hold slack +9.9 ps at FF, both on the
+       sign-off extraction. The class report does not give the hold-buffer delay on a path.
+     - g2: sign-off timing in both modes at every corner
+   * - V3
      - SLVT gain. Item 1 expects 90 to 120 ps from SLVT on a path of 600 ps. The cells are 15 to
        19% faster, but the failing paths are largely SLVT already (acs_metric 11 of 20 driving
        cells, acs_decision 13 of 22, pass_count_q 18 of 19, stall_cycles 20 of 20, the
@@ -435,13 +436,12 @@ added to the detector. The rows below are the faults that were found.
        at -18.6 ps. With every lane cell in SLVT, acs_metric is still at -46.3 ps and
        acs_decision at -51.0 ps.
      - serious
-     - Proposed: attempt 1 rests on synthesis at 666.6 ps, not on SLVT. On ideal clocks it makes
-       the add-compare-select logic about 68 ps faster (acs_metric +47.8 ps at 666.6 ps against
-       +53.5 ps at 740.7 ps) and pass_count_q 96 ps faster. The detector classes of 1.1 lost 35
-       to 83 ps between the synthesized netlist and sign-off, which would leave 5 to 19 ps, so
-       the synthesized netlist is judged by class before the first placement.
-     - grade run: class report of the synthesized netlist, then at placement
-   * - S4
+     - Agreed. The gain came from synthesis at 666.6 ps and from repair that rebuilds logic,
+       not from SLVT: the share is 10.6% in g2 against 12.0% in 1.1. The synthesized netlist was
+       not judged by class; the first placement was (trial g0, -23.8 ps), and attempt 1 met at
+       placement with +28.1 ps.
+     - g0 and g1 class reports at placement (``runs/g1500.rst``)
+   * - V4
      - Detector fallback. Both changes of item 2 are already in the 1.1 RTL. The branch metric
        differences are registered beside the branch metrics (delta_minus3, delta_plus1 and
        delta_plus3 in vber_sova), and rho comes from the register rho_q. Attempt 2 then has
@@ -450,26 +450,25 @@ added to the detector. The rows below are the faults that were found.
        an equivalence check that pairs registers cannot prove against the 1.1 RTL. It also
        lengthens the reliability stage, where rho_q drives 29 entries of its state's rows.
      - serious
-     - Proposed: the plan names a change that is not in the RTL yet. One that keeps the loop to
-       one cycle and keeps the registers is proven by the equivalence check against the 1.1 RTL.
-       One that moves a register is proven by the bench against the model, with the pass length
-       (41,010 of 41,032 cycles) and the turnaround (53 of 72 cycles) checked.
-     - equivalence check of the patched RTL against the 1.1 RTL, or bench ``workload`` and
-       ``backpressure`` on the patch
-   * - S5
+     - Plan corrected. Item 2 states that both changes are in the 1.1 RTL, and names a change
+       that keeps the registers, proven by the equivalence check against the 1.1 RTL, and one
+       that moves a register, proven by the bench. No RTL change was needed, and the grade has no
+       patch of its own.
+     - plan, Release 1.2, item 2; g2 built from the 1.1 sources unchanged
+   * - V5
      - Clock tree cost. Item 9 keeps the tree of 1.0 and 1.1 and calls it independent of the
        period, although the grade's placement and tree are free and the trunk runs on M6 and M7
        (Clock tree), not M5. On the worst failing paths the launch clock arrives 30 to 52 ps
        after the capture clock at SS, derates included, and 2 to 39 ps remain after the
-       common-path credit (32.5 ps on the lane 2 path of S2, 29.7 ps on the SRAM write, 39.3 ps
+       common-path credit (32.5 ps on the lane 2 path of V2, 29.7 ps on the SRAM write, 39.3 ps
        at the sample port). The 60 ps skew limit does not bound this loss.
      - minor
-     - Proposed: the class report gives the clock's share of each class (launch less capture
-       arrival, less the common-path credit), and the tree is built so that each detector's
-       registers share their branches down to the last levels. Item 9 describes the grade's own
-       tree.
-     - grade run: own clock report and class report after the tree
-   * - S6
+     - Plan corrected. Item 9 describes the grade's own tree, built by the 1.0 script. The tree
+       stage of the grade ends with one more balancing pass after its repairs, and the own clock
+       report gives 328.9 ps of insertion and 40.7 ps of skew on g2's final layout. The class
+       report does not give the clock's share of a path.
+     - g2: own clock report on the tree, routed and final databases
+   * - V6
      - Stall. The only failing stall path (-2.8 ps) ends at campaign control (seen_q[1]) behind
        104.5 ps of hold buffers, and that endpoint keeps +68.3 ps of hold at FF. The stall tree
        is SLVT already, so the 3 ps cannot come from it. SLVT on the failing cells, seven LVT
@@ -477,12 +476,12 @@ added to the detector. The rows below are the faults that were found.
        x = 218 um, not above the middle of the lanes (about 145 um), and item 6 keeps the tree of
        1.1 in a layout whose placement is free.
      - minor
-     - Proposed: stall_q and the root of its tree are placed above the middle of the lanes by a
-       placement rule, surplus hold buffers come off the stall endpoints (S2), and the path
-       report gives the worst stall path into each unit that it holds (lanes, broadcast
-       pipeline, buffer read, campaign control).
-     - grade run: stall and broadcast path report after routing, sign-off timing at SS
-   * - S7
+     - Not needed. The stall paths meet in g2 with +75.8 ps into the lanes, +114.3 ps into the
+       broadcast pipeline, +94.6 ps into the buffer read and +79.6 ps into campaign control, at SS
+       on the sign-off extraction. stall_q stands at x = 58 um, y = 108 um, west of the lanes'
+       middle, and no placement rule was added.
+     - g2: path report of the stall and broadcast paths, sign-off timing at SS
+   * - V7
      - Sample input. Item 5 leaves 400 ps from the pin to the first registers. Less 22 ps of
        uncertainty, 22 ps of setup and 39 ps by which the early-derated clock of half_q precedes
        the late-derated mean arrival that the input delay refers to, about 316 ps remain. The
@@ -490,18 +489,17 @@ added to the detector. The rows below are the faults that were found.
        its pin. Item 5 changes nothing, so the class stays at -15.2 ps. SLVT on the failing cells
        leaves +0.8 ps.
      - minor
-     - Proposed: the budget is derived as above, and the capture handshake registers (half_q,
-       ready_q) and their logic are placed beside the west pins by a placement rule. Hold delay
-       on smp_valid stays within the FF hold slack of half_q (+30.7 ps).
-     - grade run: class report at placement (sample_in), sign-off port budgets
-   * - S8
+     - Plan corrected with the derived budget of about 316 ps. No placement rule was added: the
+       class meets with +66.1 ps at SS and +20.0 ps of hold at FF in g2, with half_q at
+       x = 84.9 um.
+     - g2: class report on the sign-off extraction, sign-off port budgets
+   * - V8
      - Utilization. Item 11 judges the room on the core (66%). The binding figure is the lane
        regions' 85% bound, under which the 1.0 and 1.1 layouts left 207 um2 in lane_2 (about 9%
        of its 2,364 um2 of cells) and 270 to 301 um2 in the others. The lanes grew 26% from
        synthesis (1,881 um2 each) to the final layout at 740.7 ps, and the 3 to 6% is not
        derived.
      - minor
-     - Proposed: the room of each lane region is given at every attempt, and the growth is
-       derived from the synthesized netlist at 666.6 ps (60,772 cells against 60,272 at
-       740.7 ps, 0.3% more area) and from the repair of the first placement.
-     - grade run: region report at placement and after routing, floorplan check
+     - Given for each stage of g2 in ``runs/g1500.rst``: the lane regions kept 422 to 441 um2
+       free after placement and 226 to 267 um2 in the final layout, under their 85% bound.
+     - g2: the layout stages' region reports

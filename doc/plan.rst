@@ -614,29 +614,34 @@ Plan by class
    count), to leave room for hold and ECO repairs.
 2. Detector (acs_metric, acs_decision, reliability, detector): the add-compare-select loop stays a
    single cycle: path metric, three-input difference, sign, select, path metric. Its cells and the
-   rows that its decisions drive stand together in each lane's region; repair takes SLVT and
-   sizing there first. If implementation leaves the loop short, the RTL changes around it without
-   adding a cycle to it: the branch metric differences of each state can be registered one stage
-   earlier (they depend on the sample alone), and rho can be taken from a register of the
-   difference's upper bits. Either is a change in the function's cycles only where the bench can
-   tell, so it is proven by the equivalence check against the 1.1 RTL where cycles do not change,
-   and by the locked bench where they do.
+   rows that its decisions drive stand together in each lane's region, and repair takes SLVT,
+   sizing and rebuilt logic there first. The branch metric differences are registered already
+   (delta_minus3, delta_plus1, delta_plus3), and rho comes from the register rho_q, so neither
+   is left to move. If implementation leaves the loop short, the RTL changes around it without
+   adding a cycle and keeps its registers, for example with the difference of the candidates in
+   carry-save form; such a change is proven by the equivalence check against the 1.1 RTL. A change
+   that moves a register is proven by the locked bench against the model, with the pass length and
+   the turnaround checked.
 3. Noise, extrapolator, campaign control (lane, extrapolator, core_other): ordinary single-cycle
    paths of adders and counters; synthesis at the new clock and SLVT repair.
 4. Histogram SRAM writes (sram_write): the enable and address registers of the histogram access
    drive SRAMs in each lane up to 140 um away, and the wire takes most of the path. The registers
    of each lane's access stand at the lane's SRAM, and repair buffers the nets in SLVT.
-5. Sample input (sample_in): 40% of the shorter period leaves 400 ps from the pin to the buffer's
-   first registers. The port buffers and the first registers stand at the west pins, as in 1.0.
+5. Sample input (sample_in): 40% of the shorter period is outside the block, which leaves 400 ps
+   from the reference register's edge. Less 22 ps of uncertainty, the flop's setup and the amount
+   by which the early-derated clock of the first register precedes the late-derated mean arrival
+   that the input delay refers to, about 316 ps remain from the pin to the buffer's first
+   registers. The port buffers and the first registers stand at the west pins, as in 1.0.
 6. Stall (stall): stall_q freezes every lane, the broadcast pipeline and the buffer read in the
    next cycle with no skid storage. Its tree of buffers stays as in 1.1, in SLVT and sized, from a
    register on the north edge above the middle of the lanes. 3 ps comes from SLVT alone.
 7. Result and broadcast ports, SRAM reads: +48 ps and more; they are watched, not changed.
 8. Hold at FF: more SLVT makes short paths shorter, so hold repair at FF after the tree and after
    routing keeps its 15 ps and 10 ps margins; the SRAM inputs keep their 50 ps of hold.
-9. Clock tree: the tree is that of 1.0 and 1.1, with SLVT buffers on M5, and its insertion
-   (355.6 ps in 1.1) does not depend on the period. The aim stays 380 ps of insertion and 60 ps of
-   skew at SS, core_clk (own clock report).
+9. Clock tree: the tree is built anew by the script of 1.0 and 1.1 (SLVT buffers, the trunk on M6
+   and M7 with its spacing rule, the SRAM gates moved up, early leaves delayed by buffer chains),
+   and its insertion (355.6 ps in 1.1) does not depend on the period. The aim stays 380 ps of
+   insertion and 60 ps of skew at SS on core_clk (own clock report), at every stage after the tree.
 10. Drop: the block drew 90.4 mW at 1.35 GHz (r21); at 1.5 GHz the switching power grows by a
     ninth and more SLVT adds leakage, so about 100 to 105 mW is expected. 1.1 dropped 2.15% on
     VDD; scaled with the current, about 2.4 to 2.5% against the 3% limit, with the same grid and
@@ -657,5 +662,19 @@ The attempts, in order, each taken only where the one before leaves a class shor
    grade's build (``g1500/``), with its equivalence proof or bench run;
 3. floorplan: the lanes' regions and the SRAM row rearranged within the same die.
 
-A target that three such attempts miss stays in ``signoff/pending`` with its best figure, its
+A target that three such attempts miss stays in the pending list (``tb/pending``) with its best figure, its
 limiting path and what would close it, and the grade is then not signed off.
+
+Outcome
+~~~~~~~
+
+The first attempt closed every class, so the second and third were not needed. The synthesized
+netlist at 666.6 ps missed the clock by 4 to 5 ps on the synthesis estimate, against 28 ps at 740.7 ps
+for 1.1. A first placement with the 1.1 settings (trial g0) left the detector classes at -22.7 to
+-23.8 ps. Attempt 1 added synthesis at high effort with speed as its goal, and setup repair that
+may rebuild cones of logic and swap pins, at a higher price of area for speed: the placement then
+met with +28.1 ps, every class at +28 ps or more. The tree stage's repairs moved early leaves, so
+that stage ends with one more balancing pass (g2). On the sign-off extraction of g2 the worst setup
+slack at SS is +28.0 ps (acs_metric), hold at FF +9.9 ps, the drop within the limit and the SLVT
+share 10.6%; the layouts and their figures are in ``runs/g1500.rst``.
+

@@ -41,6 +41,9 @@ t6    stacks at rail piece ends    ECO         +10.3     0.0        +9.9   26   
 t7    fill with the added stacks   ECO         +9.5      0.0        +9.9   28       0     n/a               n/a
 r20   whole sign-off, clean build  sign-off    +17.8 (s) 0.0        +7.4   28       0     75,635            11,259 / 26,708 (66%)
 r21   1.1 ECO, whole sign-off      sign-off    +17.6 (s) 0.0        +7.4   n/a      0     75,929            11,297 / 26,746 (66%)
+g0    grade, 1.1 settings          placement   -23.8     -1,973.6   n/a    n/a      n/a   64,707            10,357 / 25,806 (63%)
+g1    grade, synthesis for speed   sign-off    +18.0 (s) 0.0        +8.8   22       0     75,732            11,325 / 26,774 (66%)
+g2    grade, tree balanced again   sign-off    +28.0 (s) 0.0        +9.9   22       0     75,774            11,326 / 26,775 (66%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
@@ -58,13 +61,19 @@ byte for byte in its DEF, with the same sign-off figures, and then the release 1
 (``eco1.rst``): SIGNOFF PASS on both configurations, with every own check passing on both
 layouts. The ECO routes incrementally, so no global route overflow figure applies.
 
+g0 to g2 are the speed grade of release 1.2 at 666.6 ps, in the 1.1 footprint (``g1500.rst``): g0
+placed with the 1.1 settings, g1 with synthesis and repair for speed, and g2 added a balancing pass
+after the tree stage's repairs. Their WNS and hold figures are at the grade's period, and g1 and g2
+had whole sign-off runs of ``signoff/vber_1500.toml``, which passed every check but the record.
+
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),
 ``place_lanes.rst`` (r08 to r10), ``cts_tree.rst`` (r11),
 ``route_first.rst`` (r12 to r14), ``clock_balance.rst`` (r15) and
 ``signoff_first.rst`` (r16 to r18), ``signoff_whole.rst`` (r19, the whole
 sign-off run), ``grid_trials.rst`` (t1 to t7), ``signoff_final.rst`` (r20 and
-release 1.0) and ``eco1.rst`` (r21, the release 1.1 ECO and its release run).
+release 1.0), ``eco1.rst`` (r21, the release 1.1 ECO and its release run) and ``g1500.rst``
+(g0 to g2, the speed grade, with its class reports and layout picture in ``g1500/``).
 ``pdn_ir.rst`` records the grid trial pdn_1, which was not adopted, and ``bench_survivors.rst``
 the tests for the mutants that survived at freeze. ``vber_routed.png`` is the layout of r20, and
 ``eco1_regs_before.png`` and ``eco1_regs_after.png`` show the register block around the ECO's
