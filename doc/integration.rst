@@ -233,3 +233,103 @@ FF      135.8 to 146.1   137.6 to 149.7   125.5 to 144.4   126.5 to 145.1
 In the test top the 1.1 models are pessimistic on the AHB read data by up to 22.0 ps at SS
 (ahb_hrdata[3]), agree within 3.3 ps on every other port, are at most 2.0 ps optimistic, and
 agree with the flat block's clock trees within 2.5 ps at every corner, as for 1.0.
+
+Release 1.2: the 1.5 GHz speed grade
+------------------------------------
+
+Release 1.2 is the block of release 1.1 laid out anew for core_clk at 1.5 GHz (a period of
+666.6 ps). Its function, registers and ports are those of 1.1, the ID register still reads
+version 2, and fab_clk stays at 400 MHz, so the grade is a drop-in for the 1.1 macro. Its views
+are in ``views/1.2``. The LEF is the same file as that of 1.1, with the outline of 287.658 by
+144.990 um and the same pins, pin shapes, supply pins and obstructions, and the LEF check passes
+on it.
+
+The figures below come from the grade's final layout (g2). They are measured as the 1.0 figures
+above, with the router's extraction unless the sign-off extraction is named. In the sign-off run
+of g2 every check passed or did not apply except the run's record, which has no row for the grade
+in ``runs/signoff.csv``, so the run's verdict is FAIL.
+
+The grade's clock trees differ from those of 1.1, so the SoC balances its tree against the 1.2
+models. Trees and reference latencies of g2, from the clock pin:
+
+======  =================  =================  ===============  ===============  ================
+Corner  core_clk tree      core_clk           fab_clk tree     fab_clk          core_clk minimum
+        (ps)               reference (ps)     (ps)             reference (ps)   period (model)
+======  =================  =================  ===============  ===============  ================
+SS      256.5 to 311.4     253.2 to 291.7     206.7 to 219.9   190.8 to 220.9   645.7 ps
+TT      204.2 to 245.5     198.2 to 228.5     169.0 to 178.6   154.7 to 178.3   504.8 ps
+FF      176.0 to 213.2     169.7 to 195.0     149.6 to 157.9   136.5 to 156.3   472.1 ps
+======  =================  =================  ===============  ===============  ================
+
+At SS the worst setup slack of g2 is 20.9 ps, on a path metric of lane 1, so the SS model's
+minimum period is 645.7 ps against the 666.6 ps period. The sign-off extraction gives 28.0 ps. At
+TT and FF the worst setup paths of the flat block start at scan inputs (117.1 ps from scan_in[13]
+at TT, 161.8 ps from scan_in[10] at FF). The models carry those as port arcs, and their minimum
+period follows the worst path between registers instead. At both corners that path starts at an
+SRAM. It has 161.9 ps of slack at TT, from a sample SRAM to the buffer's prefetch register, and
+194.5 ps at FF, from the histogram SRAM of lane 0 to u_hist_access.data_q. The minimum periods at
+TT and FF therefore rest on the SRAMs' typical view and are estimates.
+
+The core tree of g2 meets the specification's 380 ps of insertion delay and 60 ps of skew. The
+project's clock report gives 339.0 ps of insertion delay and 46.1 ps of skew on the sign-off
+extraction, and 328.9 ps and 40.7 ps on the router's, where the latest sinks are again the
+broadcast registers. The 1.0 layout gave 355.6 and 47.8 ps, and 345.3 and 44.3 ps.
+
+The views timing check passed at every corner in g2. The largest gaps between the 1.2 models in
+the test top and the flat block are:
+
+======  ===================================  ===================================
+Corner  Most pessimistic port                Most optimistic port
+======  ===================================  ===================================
+SS      13.2 ps, ahb_hrdata[12] setup        1.5 ps, res_valid hold
+TT      10.9 ps, ahb_hrdata[12] setup        2.0 ps, smp_data[27] setup
+FF      9.1 ps, ahb_hrdata[12] setup         2.2 ps, res_data[45] hold
+======  ===================================  ===================================
+
+Besides the AHB read data, ahb_hreadyout is pessimistic by up to 6.7 ps (setup at SS). Every
+other port agrees within 3.4 ps at every corner. The models' clock trees agree with the flat
+block's register sinks within 2.7 ps at every corner (core_clk at FF), against 10 ps allowed.
+
+The port budgets keep their shares of the period, so the core ports leave the SoC less time than
+in 1.1. Worst slacks of g2 inside the block:
+
+=============  ==================================  ========================  ========================
+Interface      Outside the block                   Setup at SS               Hold at FF
+=============  ==================================  ========================  ========================
+sample stream  40% of the core period (266.6 ps)   68.7 ps (smp_valid)       21.6 ps (smp_data[14])
+result stream  45% of the core period (300.0 ps)   84.6 ps (res_ready)       28.0 ps (res_ready)
+AHB-Lite, irq  50% of the fabric period (1.25 ns)  504.8 ps (ahb_hrdata[4])  20.5 ps (ahb_hwdata[24])
+scan           50% of the period of the chain's    33.1 ps (scan_in[13])     26.0 ps (scan_in[14])
+               clock (333.3 ps on core_clk)
+=============  ==================================  ========================  ========================
+
+Every output of g2 has at least 39.8 ps of hold slack at FF (scan_out[14]), and core_rst_n reaches
+its synchronizer with 607.2 ps of slack at SS. No timed path of g2 from an input or to an output
+passes an SRAM pin (every setup and hold path of the ports was searched at SS and FF), so the port
+arcs and clock trees of the 1.2 models don't rest on the SRAMs' view.
+
+The block of g2 takes 98.75 mW at TT over the bench's workload, against 90.44 mW for 1.1 (r21).
+It drops 16.3 mV (2.325%) on VDD and 17.7 mV (2.522%) on VSS from the strap ends on the north and
+south edges, so the SoC may add 4.7 mV on VDD and 3.3 mV on VSS up to those ends, less than for
+1.0. The power and the drop take 3.34 mW for each sample SRAM and 1.12 mW for each histogram
+SRAM, the specification's figures scaled with the clock, and rest on the SRAMs' typical-only
+views, so they are estimates.
+
+The scan chains of g2 have the count, clocks and flop type of 1.1, but the new placement gave the
+two fab_clk chains other lengths. The scan trace of the g2 netlist gives the following, and the
+scan shift simulation passed through every chain:
+
+=============  =====  ======  ==================
+Chains         Clock  Flops   Data at the output
+=============  =====  ======  ==================
+0 to 12        core   831     inverted
+13             core   828     not inverted
+14             fab    212     not inverted
+15             fab    211     inverted
+=============  =====  ======  ==================
+
+For release 1.2 the SoC provides what is listed under What the SoC provides, with these changes:
+
+- core_clk at 1.5 GHz, with its tree balanced to the 1.2 latencies above.
+- At most 4.7 mV of drop on VDD and 3.3 mV on VSS up to the block's strap ends.
+- A test controller that shifts chain 14 through 212 flops and chain 15 through 211.
