@@ -9,17 +9,16 @@ layout of r21 timed at the new period with r21's sign-off extraction
 (``g1500/classes_r21_at_666.txt``): ten classes missed, the detector's by 52 to 59 ps, and 801
 endpoints failed.
 
-=====  ==================================  ===========  =========  =======  ========  =====  ==========  ================
-Run    Change                              Stage        WNS (ps)   Hold     Overflow  DRC    Cells       Area (um2)
-=====  ==================================  ===========  =========  =======  ========  =====  ==========  ================
-g0     1.1 settings at 666.6 ps            placement    -23.8      n/a      n/a       n/a    64,707      10,357 (63.7%)
-g1     synthesis and repair for speed      placement    +28.1      n/a      n/a       n/a    65,282      10,398 (63.8%)
-g1                                         clock tree   -365.6     -7.1     n/a       n/a    n/a         n/a
-g1                                         routed       +9.6       +9.1     22        0      n/a         n/a
-g1                                         final        +18.0 (s)  +8.8 (s) n/a       0      75,732      11,325 (65.9%)
-g2     balancing pass after the tree's     final        +28.0 (s)  +9.9 (s) 22        0      75,774      11,326 (65.9%)
-       repairs
-=====  ==================================  ===========  =========  =======  ========  =====  ==========  ================
+====  ================================  ===========  ==========  ==========  =========  ====  =======  ===============
+Run   Change                            Stage        WNS (ps)    Hold (ps)   Overflow   DRC   Cells    Area (um2)
+====  ================================  ===========  ==========  ==========  =========  ====  =======  ===============
+g0    1.1 settings at 666.6 ps          placement    -23.8       n/a         n/a        n/a   64,707   10,357 (63.7%)
+g1    synthesis and repair for speed    placement    +28.1       n/a         n/a        n/a   65,282   10,398 (63.8%)
+g1                                      clock tree   -365.6      -7.1        n/a        n/a   n/a      n/a
+g1                                      routed       +9.6        +9.1        22         0     n/a      n/a
+g1                                      final        +18.0 (s)   +8.8 (s)    n/a        0     75,732   11,325 (65.9%)
+g2    tree balanced after its repairs   final        +28.0 (s)   +9.9 (s)    22         0     75,774   11,326 (65.9%)
+====  ================================  ===========  ==========  ==========  =========  ====  =======  ===============
 
 (s) marks a sign-off figure: setup at SS and hold at FF, from a whole sign-off run of
 ``signoff/vber_1500.toml`` on that layout. The other slacks are the router's, at the slow corner for
