@@ -17,7 +17,7 @@ g1    synthesis and repair for speed    placement    +28.1       n/a         n/a
 g1                                      clock tree   -365.6      -7.1        n/a        n/a   n/a      n/a
 g1                                      routed       +9.6        +9.1        22         0     n/a      n/a
 g1                                      final        +18.0 (s)   +8.8 (s)    n/a        0     75,732   11,325 (65.9%)
-g2    tree balanced after its repairs   final        +28.0 (s)   +9.9 (s)    22         0     75,774   11,326 (65.9%)
+g2    tree balanced after its repairs   final        +28.0 (s)   +9.9 (s)    23         0     75,774   11,326 (65.9%)
 ====  ================================  ===========  ==========  ==========  =========  ====  =======  ===============
 
 (s) marks a sign-off figure: setup at SS and hold at FF, from a whole sign-off run of
@@ -105,16 +105,26 @@ mutants, main bench alone   27 of 30        27 of 30        85% (all), 70% (cont
 The drop and the power rest on the SRAMs' power estimates (3.34 mW for each sample SRAM and
 1.12 mW for each histogram SRAM at 1.5 GHz) and their typical-only views, so they are estimates.
 The lane regions kept 422 to 441 um2 free after placement, 285 to 294 um2 after the tree, and 226 to
-267 um2 in the final layout, under their 85% bound. The global route left 22 edges over the
-capacity that the flow gives the router, all with free tracks, the tightest at (88.9, 96.9) um at
-101% of what the detailed route can fill, and the detailed route ended with no violation.
+267 um2 in the final layout, under their 85% bound. The global route of g2 left 23 edges over the
+capacity that the flow gives the router, all with free tracks, the tightest at (104.9, 85.5) um,
+at the top of the SRAM row, at 100% of what the detailed route can fill (g1: 22 edges, at
+(88.9, 96.9) um), and the detailed route ended with no violation.
 
 The sign-off command's equivalence of the final netlist with the RTL passed, but 49 of its 37,851
 compare points rest on 20,000 random cycles instead of a proof (the second stage of each lane's
 noise injector, noise_2), after repair rebuilt 14,554 cones of logic over the placement, tree and
 routing stages.
 
-``g1500/g1500_routed.png`` is the routed layout of g2.
+``g1500/g0_placed.png`` and ``g1500/g1_placed.png`` are the placements of g0 and g1, and
+``g1500/g1500_routed.png`` is the routed layout of g2. The floorplan is that of 1.1: the lanes fill
+their regions in the north band, the buffer read, broadcast root and campaign control the strip
+above the SRAM row, and the registers and extrapolator the east end under the AHB pins. The two
+placements look alike, since attempt 1 changed the netlist and its repair, not where the units
+stand.
+
+The grade's constraints are written from ``constraints/func.sdc``, and CI checks that the
+committed copy is what ``make g1500-sdc`` writes (``make g1500-sdc-check``); the check failed as it
+must on a copy with 20 ps of setup uncertainty in place of 22.
 
 Not run: the second and third attempts of the plan (an RTL change, a changed floorplan), since the
 first closed every class; a class report of the synthesized netlist before placement.

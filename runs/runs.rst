@@ -43,7 +43,7 @@ r20   whole sign-off, clean build  sign-off    +17.8 (s) 0.0        +7.4   28   
 r21   1.1 ECO, whole sign-off      sign-off    +17.6 (s) 0.0        +7.4   n/a      0     75,929            11,297 / 26,746 (66%)
 g0    grade, 1.1 settings          placement   -23.8     -1,973.6   n/a    n/a      n/a   64,707            10,357 / 25,806 (63%)
 g1    grade, synthesis for speed   sign-off    +18.0 (s) 0.0        +8.8   22       0     75,732            11,325 / 26,774 (66%)
-g2    grade, tree balanced again   sign-off    +28.0 (s) 0.0        +9.9   22       0     75,774            11,326 / 26,775 (66%)
+g2    grade, tree balanced again   sign-off    +28.0 (s) 0.0        +9.9   23       0     75,774            11,326 / 26,775 (66%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
