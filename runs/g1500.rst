@@ -122,13 +122,14 @@ The deck judges 87 of the die's 435 windows of 10 um in a run, and ``--seed`` dr
 the default draw of the whole run and seeds 1 to 9 (``signoff run signoff/vber_1500.toml --only drc
 --seed N``) all passed, with no marker in any class that stock blocks do not break, and together
 judged 231 windows, 53% of the die (``reports/drc_windows_g1500.txt``). The target of 90% (392
-windows) was not reached, and the draws cannot reach it in any number that a session can run. The
-union grew by 86, 51, 32, 11, 16, 8, 8, 9, 2 and 8 windows with each draw, and two draws share 33
-to 48 of their windows, 39 on average. The draws favour the windows with standard cells: those of
-the lane band and the east end came up again and again, while the windows over the sample SRAM row,
-about two fifths of the die, came up once or never. The 1.1 layout's nine draws had stopped at 224
-windows in the same way. A window that one draw in thirty picks needs about 70 draws to be judged
-with a chance of nine in ten, and six draws side by side took 18 minutes.
+windows) was not reached. The union grew by 86, 51, 32, 11, 16, 8, 8, 9, 2 and 8 windows with each
+draw, and two draws share 33 to 48 of their windows, 39 on average. The draws favour the windows
+with standard cells: those of the lane band and the east end came up again and again, while the
+windows over the sample SRAM row, about two fifths of the die, came up once or never. The 1.1
+layout's nine draws had stopped at 224 windows in the same way. A window that one draw in thirty
+picks needs about 70 draws to be judged with a chance of nine in ten. Six draws side by side took
+18 minutes of the whole machine, so 90% would take about three and a half hours of it, more than
+was left beside the release runs, and was not tried.
 
 ``g1500/g0_placed.png`` and ``g1500/g1_placed.png`` are the placements of g0 and g1, and
 ``g1500/g1500_routed.png`` is the routed layout of g2. The floorplan is that of 1.1: the lanes fill
