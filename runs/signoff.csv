@@ -15,6 +15,22 @@ vber,setup_slack_ns,0.017753
 vber,synth_cells,59728
 vber,timed_endpoints,54988
 vber,wire_length_um,629132
+vber_1500,bench_pass_cycles,41010
+vber_1500,bench_turnaround_cycles,53
+vber_1500,cell_area_um2,11326
+vber_1500,core_area_um2,40777.7
+vber_1500,die_area_um2,41707.5
+vber_1500,die_aspect,1.98399
+vber_1500,excepted_endpoints,1448
+vber_1500,exceptions,15
+vber_1500,hold_slack_ns,0.009884
+vber_1500,max_delays_ns,13.1666
+vber_1500,period_ns,0.6666
+vber_1500,power_mw,98.7464
+vber_1500,setup_slack_ns,0.028039
+vber_1500,synth_cells,60790
+vber_1500,timed_endpoints,55092
+vber_1500,wire_length_um,644673
 vber_eco1,bench_pass_cycles,41010
 vber_eco1,bench_turnaround_cycles,53
 vber_eco1,cell_area_um2,11296.7

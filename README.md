@@ -25,20 +25,22 @@ Release 1.0 is the layout of the whole sign-off run r20 (clean checkout of commi
 in `runs/signoff_final.rst`), the one in the picture. Release 1.1 adds the settings check as an
 ECO on that database (`runs/eco1.rst`); its figures are from the whole run r21 (`make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit ed6a9b5), which rebuilt 1.0 first and gave
-the r20 figures again exactly. The speed grade of release 1.2 is the layout g2 (commit cc6f0f2,
-`runs/g1500.rst`), against the grade's limits: those of the block but a core period of 666.6 ps
+the r20 figures again exactly. The speed grade of release 1.2 is the layout g2 (`runs/g1500.rst`), whose
+figures are from the whole run r22 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 8a006db), which rebuilt 1.0 and 1.1 byte for byte with their figures and g2 byte for byte,
+against the grade's limits: those of the block but a core period of 666.6 ps
 and the SRAM power estimates scaled to it. The SRAMs have only a typical timing view, so every
 figure on a path through an SRAM, the power and the drop are estimates.
 
-| Target | Limit | 1.0 (r20, 231fcbb) | 1.1 (r21, ed6a9b5) | 1.2 grade (g2, cc6f0f2) | Source | Met |
+| Target | Limit | 1.0 (r20, 231fcbb) | 1.1 (r21, ed6a9b5) | 1.2 grade (r22, 8a006db) | Source | Met |
 |---|---|---|---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps; 666.6 ps for the grade | setup +17.8 ps at SS, hold +7.4 ps at FF, both modes, every corner | setup +17.6 ps, hold +7.4 ps | setup +28.0 ps at 666.6 ps, hold +9.9 ps | sign-off slack | yes |
 | fab_clk | 2.5 ns | met in the same check | met; the check's own paths keep at least +666 ps of setup and +11.7 ps of hold | met | sign-off slack, ECO path report | yes |
 | scan shift | 10 ns | met in the shift mode | met | met | sign-off slack | yes |
 | setup / hold uncertainty | 22 and 60 / 8 ps | in the SDC | the same SDC | the grade's SDC, which differs in the core period alone | sign-off sdc, CI | yes |
 | port budgets | 40%, 45%, 50% | in the SDC against the mean clock arrival, port registers within 17 ps of it | the same | the same shares of 666.6 ps, port registers within 21.4 ps | sign-off sdc, clocks | yes |
-| core_clk insertion at SS | 380 ps | 355.6 ps (latest sink) | 355.6 ps | 328.9 ps | own clock report | yes |
-| core_clk skew | 60 ps | 47.8 ps, and the sign-off clocks check passes | 47.8 ps | 40.7 ps (51.6 ps after the tree, 42.4 ps routed) | own clock report, sign-off clocks | yes |
+| core_clk insertion at SS | 380 ps | 355.6 ps (latest sink) | 355.6 ps | 339.0 ps | own clock report | yes |
+| core_clk skew | 60 ps | 47.8 ps, and the sign-off clocks check passes | 47.8 ps | 46.1 ps (51.6 ps after the tree, 42.4 ps routed) | own clock report, sign-off clocks | yes |
 | SLVT share | 28% of cells | 12.05% | 12.00% | 10.58% | own SLVT count | yes |
 | outline | 2:1, 62% start, die at most 41,710 um2 | die 287.66 x 144.99 um (41,708 um2, aspect 1.98), 62.0% at the floorplan, 65.7% routed | the same die, 65.8% | the same die from the 1.1 DEF, 65.9% | sign-off goals, floorplan check | yes |
 | pins | clock SW, samples W, results and AHB N | as planned | unchanged (frozen ports, pins, pin order) | every pin from the 1.1 DEF; the LEF's pins equal 1.1's | floorplan check, own LEF check, sign-off frozen | yes |
@@ -51,7 +53,7 @@ figure on a path through an SRAM, the power and the drop are estimates.
 | pass length | 41,032 cycles | 41,010 | 41,010 | 41,010 (27.3 us at 1.5 GHz) | bench workload | yes |
 | replay turnaround | 72 cycles | 53 | 53 | 53 | bench workload | yes |
 | backpressure | histograms equal the unstalled run | equal bit for bit, with the beat stream, on RTL and both netlists | the same | the same | bench and gate simulation, backpressure runs | yes |
-| stall and broadcast paths | reported apart | worst stall +71.3 ps, root to lane +230.8 ps, farthest lane 101 um | unchanged cells | worst stall +75.8 ps, root to lane +273.1 ps | own path report, class report | yes |
+| stall and broadcast paths | reported apart | worst stall +71.3 ps, root to lane +230.8 ps, farthest lane 101 um | unchanged cells | worst stall +79.6 ps, root to lane +273.1 ps, farthest lane 140 um | own path report | yes |
 | size | about 80,000 placed cells and 14 SRAMs | 75,635 placed cells (59,706 synthesized) with 4 lanes and the 14 SRAMs; planned size corrected at freeze to about 72,000 for 4 lanes (`runs/rtl_freeze.rst`) | 75,929 placed cells | 75,774 placed cells (60,790 synthesized) | sign-off placement, size | yes, within 6% of the estimate |
 | ECO (1.1) | no 1.0 cell moved; at most 450 added, 400 removed, 600 nets rerouted | | 0 moved, 0 resized, 301 added, 7 removed, 451 nets rerouted | | sign-off frozen, goals | yes |
 | settings check (1.1) | refused commands, STATUS[4], wait bound | | every refused case of the interface, the wait states for k = 0 to 16, two odd codeword lengths compared with the model | the same RTL and bench | bench `registers`, `settings` | yes |
@@ -59,7 +61,7 @@ figure on a path through an SRAM, the power and the drop are estimates.
 | gate simulation, equivalence | all runs, proof | 24 of 24 runs on both netlists, equivalence and RTL checks pass | the same, on the patched RTL | 24 of 24 runs; the RTL check passes with 49 of 37,851 compare points on random cycles | sign-off gatesim, equiv, rtl | yes, see weaknesses |
 | coverage, mutants | 90%, 85% and 70% | 98.4% lines, 98.5% branches, 27 of 30 mutants (26 of 30 at the release, which counts the main bench alone), 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 mutants with the extra benches and 27 of 30 (90.0%) by the main bench alone, which binds at a release, 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 and 27 of 30 by the main bench, 18 of 20 in control | sign-off coverage, mutants | yes |
 | hand-off views | checked as an integrator would | LEF pins, supply pins and obstructions as planned; the Liberty in a test top within 21.4 ps (pessimistic) and 2.0 ps (optimistic) of the flat block's port slacks | the same LEF; 22.0 ps and 2.0 ps | the 1.1 outline, pins and pin shapes; port slacks and latencies agree with the flat block at every corner | own view checks, sign-off rebuilt | yes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed on each configuration, with all 7 own checks passing on each layout | every check passed but the record, before the record run; all 7 own checks pass | `make signoff` | see Status |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed on each configuration, with all 7 own checks passing on each layout | SIGNOFF PASS, 30 checks passed, with all 7 own checks passing in the same run | `make signoff` | yes |
 
 ## Backpressure
 
