@@ -244,10 +244,9 @@ are in ``views/1.2``. The LEF is the same file as that of 1.1, with the outline 
 144.990 um and the same pins, pin shapes, supply pins and obstructions, and the LEF check passes
 on it.
 
-The figures below come from the grade's final layout (g2). They are measured as the 1.0 figures
-above, with the router's extraction unless the sign-off extraction is named. In the sign-off run
-of g2 every check passed or did not apply except the run's record, which has no row for the grade
-in ``runs/signoff.csv``, so the run's verdict is FAIL.
+The figures below come from the grade's final layout (g2), which the whole run r22 rebuilt byte
+for byte and signed off. They are measured as the 1.0 figures above, with the router's extraction
+unless the sign-off extraction is named.
 
 The grade's clock trees differ from those of 1.1, so the SoC balances its tree against the 1.2
 models. Trees and reference latencies of g2, from the clock pin:

@@ -96,7 +96,7 @@ setup at SS (sign-off)      +17.6 ps        +28.0 ps        0
 hold at FF (sign-off)       +7.4 ps         +9.9 ps         0
 drop VDD / VSS              2.15 / 2.06%    2.32 / 2.52%    3%
 power at the workload       90.44 mW        98.75 mW
-clock insertion / skew      355.6 / 47.8    328.9 / 40.7    380 / 60 ps (own clock report)
+clock insertion / skew      355.6 / 47.8    339.0 / 46.1    380 / 60 ps (own clock report)
 SLVT share                  12.0%           10.6%           28% (own count)
 placed cells                75,929          75,774
 mutants, main bench alone   27 of 30        27 of 30        85% (all), 70% (control)
@@ -141,6 +141,23 @@ stand.
 The grade's constraints are written from ``constraints/func.sdc``, and CI checks that the
 committed copy is what ``make g1500-sdc`` writes (``make g1500-sdc-check``); the check failed as it
 must on a copy with 20 ps of setup uncertainty in place of 22.
+
+Whole run and release
+---------------------
+
+r22 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 8a006db, 72.8 minutes.
+It rebuilt the 1.0 and 1.1 final DEFs byte for byte (those of r20 and r21) and the grade's as g2,
+and gave SIGNOFF PASS on all three configurations: 29 checks on vber, 30 on vber_eco1 and 30 on
+vber_1500, with every own check passing on each layout (``reports/signoff_r22_g1500.txt``). The
+grade's figures are those of g2, and the own clock report on its sign-off extraction gives 339.0 ps
+of insertion and 46.1 ps of skew. The path report (``reports/path_report_r22_g1500.txt``) gives
++79.6 ps for the worst stall path (into campaign control), +273.1 ps from the broadcast root to the
+lane input registers, and 140 um from the root to the farthest lane's worst register. Then
+``signoff run signoff/vber_1500.toml --release`` on the r22 build at commit 48375cb gave SIGNOFF
+PASS with 31 checks, the lock and the record among them, in 14.4 minutes::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS vber_1500: 31 passed; not applicable: antenna, levels, faults
 
 Not run: the second and third attempts of the plan (an RTL change, a changed floorplan), since the
 first closed every class; a class report of the synthesized netlist before placement.

@@ -44,6 +44,7 @@ r21   1.1 ECO, whole sign-off      sign-off    +17.6 (s) 0.0        +7.4   n/a  
 g0    grade, 1.1 settings          placement   -23.8     -1,973.6   n/a    n/a      n/a   64,707            10,357 / 25,806 (63%)
 g1    grade, synthesis for speed   sign-off    +18.0 (s) 0.0        +8.8   22       0     75,732            11,325 / 26,774 (66%)
 g2    grade, tree balanced again   sign-off    +28.0 (s) 0.0        +9.9   23       0     75,774            11,326 / 26,775 (66%)
+r22   three layouts, whole run     sign-off    +28.0 (s) 0.0        +9.9   23       0     75,774            11,326 / 26,775 (66%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
@@ -65,6 +66,9 @@ g0 to g2 are the speed grade of release 1.2 at 666.6 ps, in the 1.1 footprint (`
 placed with the 1.1 settings, g1 with synthesis and repair for speed, and g2 added a balancing pass
 after the tree stage's repairs. Their WNS and hold figures are at the grade's period, and g1 and g2
 had whole sign-off runs of ``signoff/vber_1500.toml``, which passed every check but the record.
+r22 is the whole run of all three layouts from a clean checkout of commit 8a006db. It rebuilt r20,
+r21 and g2 byte for byte in their DEFs, and gave SIGNOFF PASS on the three configurations with
+every own check passing; its row gives the grade's figures.
 
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),

@@ -79,9 +79,11 @@ Release 1.1 is **signed off** on the whole run r21: SIGNOFF PASS on `signoff/vbe
 `signoff/vber_eco1.toml`, with every own check passing on both layouts. Then
 `signoff run signoff/vber_eco1.toml --release` passed on the build of r21 at commit 09a4bc6, with
 31 checks, the lock and the record included.
-The 1.5 GHz speed grade of release 1.2 closed on its first attempt (`runs/g1500.rst`): on the
-layout g2 a whole run of `signoff/vber_1500.toml` passed every check but the record, which wants
-the grade's row in `runs/signoff.csv`, and every own check passed on its layout. The pending list
+The 1.5 GHz speed grade of release 1.2 is **signed off** on the whole run r22: its first attempt
+closed every class (`runs/g1500.rst`), and r22 gave SIGNOFF PASS on `signoff/vber.toml`,
+`signoff/vber_eco1.toml` and `signoff/vber_1500.toml`, with every own check passing on all three
+layouts, in 72.8 minutes. Then `signoff run signoff/vber_1500.toml --release` passed on the build
+of r22 at commit 48375cb, with 31 checks, the lock and the record included (`runs/g1500.rst`). The pending list
 is `tb/pending`, which came with the locked testbench with the one row `*`; no check failed, so the
 row was dropped and the list is empty.
 The layout gate of CI judges the final databases of all three layouts. The path report's rest
@@ -164,6 +166,13 @@ repair may rebuild logic, and the tree stage ends with one more balancing pass; 
 of the grade, and 1.0 and 1.1 are rebuilt byte for byte. The closure plan is in `doc/plan.rst`
 (Release 1.2), its review in `doc/design_review.rst`, the runs in `runs/g1500.rst`, and the
 integration notes in `doc/integration.rst`.
+
+Signed off on r22 and the release run: every check of the sign-off command on
+`signoff/vber_1500.toml`, in both modes at every corner, and the project's own checks on the
+grade's layout. Not signed off: anything that rests on the SRAMs' real views. Open: the deck's
+draws judged 53% of the die's windows, not the 90% aimed at; the project's own equivalence run on
+the grade's final netlist gave no answer, and 49 compare points of the sign-off RTL check rest on
+random cycles (see the weaknesses above).
 
 `signoff/vber_1500.toml` includes the grade's limits file and keeps ports, pins, pin order and
 outline of the 1.1 final layout in its frozen check. `make g1500-views` rebuilds the grade's views
