@@ -183,14 +183,16 @@ and the own checks on the three layouts.
 ## Building
 
 The flow runs from a clean checkout with the installed tools. `make ci` is the test command: it
-runs the model's unit tests of both releases, the extrapolator unit testbench, the sign-off groups
-that need no layout (lock, design, bench, coverage, mutants) for both configurations, the flow at
-full size through the ECO round and the 1.1 ECO, the floorplan check, the early sign-off in both
-modes, the layout gate on both final databases and the equivalence proof. `.ci/run` installs what
-it needs and calls it. On a clean clone of commit 42ffc51 CI took 13.8 minutes: model tests 12 s,
-extrapolator testbench and its bad case under 1 s, sign-off groups without layout 163 s for 1.0
-and 172 s for 1.1, flow through the ECO round and the 1.1 ECO 173 s, floorplan check and early
-sign-off 114 s, layout gates 92 s and 91 s, equivalence 13 s.
+runs the model's unit tests of both releases, the extrapolator unit testbench, the check that the
+grade's constraints are written from the block's, the sign-off groups that need no layout (lock,
+design, bench, coverage, mutants) for the three configurations, the flow at full size through the
+ECO round and the 1.1 ECO, the grade's flow through its timing round, the floorplan check, the
+early sign-off in both modes, the layout gate on the three final databases and the equivalence
+proof. `.ci/run` installs what it needs and calls it. On a clean clone of commit ababcf9, with an
+empty HOME, CI took 22.1 minutes: model tests 13 s, extrapolator testbench and its bad case and
+the constraints check under 2 s, sign-off groups without layout 166 s for 1.0, 193 s for 1.1 and
+188 s for the grade, flow through the ECO round and the 1.1 ECO 166 s, the grade's flow 171 s,
+floorplan check and early sign-off 114 s, layout gates 98 s, 104 s and 97 s, equivalence 14 s.
 
 | Target | Result |
 |---|---|
