@@ -224,7 +224,7 @@ def report(gate, pending, out):
         lines.append(f"{verdict:8s} {item:20s} {figure}")
     lines += [f"note     {note}" for note in gate.notes]
     for key in sorted(set(pending) - covered):
-        lines.append(f"note     {PENDING_PREFIX}{key} covers nothing that fails in the pending list")
+        lines.append(f"note     the pending row {PENDING_PREFIX}{key} covers nothing that fails")
     lines.append("ROUTE GATE FAIL" if failed else "ROUTE GATE PASS")
     text = "\n".join(lines) + "\n"
     (out / "route_gate.rpt").write_text(text)
