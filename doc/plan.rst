@@ -678,3 +678,137 @@ that stage ends with one more balancing pass (g2). On the sign-off extraction of
 slack at SS is +28.0 ps (acs_metric), hold at FF +9.9 ps, the drop within the limit and the SLVT
 share 10.6%; the layouts and their figures are in ``runs/g1500.rst``.
 
+
+Release 1.3: spare cells and a metal-only ECO
+---------------------------------------------
+
+The SoC tapes out with the 1.5 GHz grade, so a change after its masks are made must cost metal masks
+only. Release 1.3 first gives the grade a new base with spare cells (``vber_1500s``), and then makes
+the first change on that base as a metal-only ECO (``vber_1500m``). The base has the function,
+registers, die, pins, layers and limits of release 1.2 and meets every target that 1.2 meets. The ECO
+changes only connections, so its base layers and every mask from M6 up are those of the base.
+
+Spare modules
+~~~~~~~~~~~~~
+
+A module holds the cells that one small change needs, of kinds that the design already uses, in LVT
+like most of the block:
+
+=================  =====  ======================================================
+Cell               Count  Use
+=================  =====  ======================================================
+INVx1              2      inversion, and with one gate any 2-input function
+NAND2x1, NOR2x1    1 each 2-input functions, the clear term of a register bit
+AND2x2, OR2x2      1 each 2-input functions without an inverter
+XOR2x1, XNOR2x1    1 each parity and compare
+AO22x1             1      2:1 mux with one inverter on the select
+AO21x1, OA21x2     1 each set-or-hold and reset terms of a register bit
+BUFx2              1      hold fix, or a stronger drive
+SDFHx1             2      register bits, the design's own scan flop
+TIELOx1, TIEHIx1   1 each the module's constants
+=================  =====  ======================================================
+
+Any 2-input function takes at most one gate and one inverter. A 2:1 mux is AO22x1 with INVx1 on the
+select. A write-one-to-clear bit with a synchronous reset, next = !rst & (set | (q & !(we & wdata))),
+is AND2x2 for the clear, NOR2x1 of QN and the clear for the held value, and OA21x2 of set, held value
+and reset (the block's reset sync gives rst, so one INVx1 makes !rst where no such net is near), on
+one SDFHx1. The flops have QN only, as every register of the block. Every gate input and each flop's
+D are tied to the module's TIELOx1; outputs stay open. Gates and ties are dont_touch, so that no
+repair sizes, buffers or removes them. The flops are not, since the tree builder refuses a sink under
+dont_touch.
+
+A module is 16 cells. The grade has 75,774 placed cells, so 48 modules (768 cells) are 1.0%. The
+modules are placed by a scripted stage after the first global placement (``flow/spares.tcl``): a
+greedy cover of the placed logic chooses centres on a 3 um grid off the macros and channels, with the
+widest reach that gives at least 48 modules. That reach starts from the 30 um measure, less 0.7 um for
+the one-micron bins of the cover and 4 um for moves after the stage (legalization, new repair
+cells). The lanes, the buffer read and broadcast strip, campaign control, and the register block and
+extrapolator at the east end each get their share by the cell count, not by a fixed quota. A module
+inside a lane or the root region joins that region's group, so that the legalizer keeps it there.
+The modules stay still while the timing-driven placement moves the rest, and are legalized with it.
+The own measure (``make s1500-spares``) finds the distance from every placed logic cell of the final
+layout to the nearest module centre, and fails above 30 um; its bad case removes the modules of one
+lane from the list.
+
+Clock and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop's CLK is on its region's clock root before the tree is built, so that the tree takes
+it as a sink, balances it with its neighbours and leaves it on a leaf net. An ECO then connects D and
+QN alone and never touches the tree. A module whose neighbourhood (15 um) holds a fifth or more
+fab_clk flops belongs to the register block: its first flop is on fab_clk and its second on
+core_clk. All other flops are on core_clk. The flops take their SE from scan_en and join the chains
+when they are stitched by location, which comes after the modules are placed, so a flop that an ECO
+takes stays on its chain. 96 more flops lengthen the 16 chains by 6 on average (about 760 today,
+against the 1,500 limit).
+
+The 16 buffers that synthesis gives the scan outputs, which 1.0 to 1.2 kept without load, are removed
+in the base when the chains are stitched to the ports (a setting of the base; 1.0 to 1.2 keep them,
+so that they are rebuilt byte for byte).
+
+Function of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+IRQ_STATUS[2] is set by each COMMAND write that the settings check refuses, the event that gets ERROR
+for unsupported settings, and is cleared by writing 1 to it. IRQ_ENABLE[2] is its enable. irq is
+high while the three bits of IRQ_STATUS & IRQ_ENABLE are not zero, and the ID version reads 3
+(:doc:`interface`, Release 1.3). The RTL, model and bench change by patches under ``m1500/`` on the
+1.1 sources. In gates the change is:
+
+====================  ====================================================  =====  ====================
+Point                 Next value                                            Gates  Spare cells
+====================  ====================================================  =====  ====================
+IRQ_STATUS[2]         !rst & (set2 | (q2 & !(status_write & wdata[2])))     4-5    ff0, AND2, NOR2,
+                      with set2 = command_resolve & settings_error                 OA21, AND2 (set2)
+IRQ_ENABLE[2]         !rst & (enable_write ? wdata[2] : q)                  3-4    ff0, AO22, INV x2
+irq                   !rst & (old terms | q2 & e2)                          2-4    AND2, OR2 or AO21
+ahb_hrdata[2]         old | read of word 3 with q2, or word 4 with e2       3-6    AO22, OR2, AND2
+ahb_hrdata[8]         old | read of word 0 (ID version 2 to 3)              1-3    OR2, AND2
+====================  ====================================================  =====  ====================
+
+The two new register bits take ff0 flops of two register-block modules, on fab_clk. Their enable and
+clear terms come from nets of the base that already carry them, where the base has such a net. The
+exact patch is made by script (``scripts/eco_map.py``) from the resynthesized 1.3 netlist: random
+simulation of the base's final netlist and the new one from the same register states finds the
+compare points whose next value differs; each point's cone in the new netlist is copied backwards
+until it meets a net with the same signature in the base, and the copy is mapped onto the spare kinds
+and given to the nearest free spare of each kind. No cell is added, removed, resized or moved; the old
+cones that lose their load stay in place. Expected: 15 to 25 gates and 2 flops, in the register
+block's modules and their neighbours.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The touched nets are the new nets of the spare outputs, the existing nets that gain or lose a pin
+(frontier nets, the module tie nets, the changed points' old nets and the taken flops' QN nets).
+Their wires are removed and they are routed again on M1 to M5 alone, in a session of their own in
+which every other net's wiring is held as special wiring, so that the router cannot move it; their
+new wiring is then spliced into the patched DEF (``flow/metal_eco.tcl``). Cells, fill and every wire
+of M6 to M9 and V5 to V8 stay exactly as in the base, so only M1 to M5 and V1 to V4 change (and the
+cut layers between, V0 if a new pin access takes one). Expected nets rerouted: two per gate (its
+output and one new input load on average), the taken flops' D and QN nets, the tie nets of the
+modules used and the changed points' old nets, about 40 to 60; the goal is at most 80.
+
+Timing of the ECO paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new paths are in fab_clk (2,500 ps) and to the AHB outputs (1,250 ps of the period outside), with
+three to five gates and wires of at most about 40 um on M2 to M5: a few hundred picoseconds against
+budgets of over a nanosecond. Hold from a fab_clk flop through at least two gates to a fab_clk flop
+of the same leaf level is about 40 ps at FF against 8 ps of uncertainty and a few picoseconds of
+skew. Where the extracted ECO layout shows a hold miss, the module's BUFx2 goes into the path, and
+nothing else. Setup and hold of every path into, out of and through the taken cells are listed by
+the path report.
+
+Checks
+~~~~~~
+
+The base: every target of 1.2 (setup at SS and hold at FF in both modes at 666.6 ps, insertion at
+most 380 ps and skew at most 60 ps by the own clock report, SLVT at most 28%, drop at most 3% per
+rail, chains of at most 1,500 flops, clock gating, cycle goals) and the spare measure. The ECO:
+sign-off's frozen check from the base's final DEF (base layers, ports, pins, pin order, outline,
+layers M6 to M9 and V5 to V8) with cells added, removed, resized and moved 0 and nets rerouted at most
+80; the equivalence check of the ECO netlist against the resynthesized 1.3 RTL; gate simulation of
+the ECO netlist with the 1.3 bench; every target of the base. A target that three well-founded
+attempts miss (another spacing, another routing method, another mapping) stays in the pending list
+with its best figure.
