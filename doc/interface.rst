@@ -249,3 +249,48 @@ fabric reset clears it. A core reset does not change it.
 Release 1.0 (ID version 1) did not check these settings. With other values its tallies,
 histograms and fit are not specified, but it never hangs, every command ends, and the registers
 keep working. It has no STATUS[4], and a COMMAND write there always takes one wait state.
+
+Release 1.3
+-----------
+
+Release 1.3 raises an interrupt for a COMMAND write that the settings check refuses. The ports,
+their timing and every other register are as specified above. The registers that change are these:
+
+=======  ================  ======  ===========  ===========================================
+Offset   Name              Access  Reset        Fields
+=======  ================  ======  ===========  ===========================================
+0x000    ID                RO      0x564203LL   [31:16] 0x5642, [15:8] version 3, [7:0] NUM_LANES
+0x00C    IRQ_STATUS        W1C     0            [0] campaign done, [1] capture done,
+                                                [2] command refused for its settings
+0x010    IRQ_ENABLE        RW      0            [2:0] enables of IRQ_STATUS
+=======  ================  ======  ===========  ===========================================
+
+IRQ_STATUS[2] is set by every COMMAND write that gets ERROR because its settings are not supported,
+which are the writes that set STATUS[4]. A write refused for any other reason (busy, capture and
+campaign both set, core in reset, size or alignment) does not set it, and neither does a COMMAND
+write with only abort or with no bit set. The refused write has no other effect, so busy, the
+command outstanding and the core stay as they were. IRQ_STATUS[2] and STATUS[4] change together at
+the end of the first ERROR cycle, and the next transfer reads both.
+
+A write with bit 2 set clears IRQ_STATUS[2], and a write with bit 2 clear leaves it. A fabric reset
+clears it and IRQ_ENABLE[2], while a core reset leaves both. A further refusal while the bit is set
+leaves it set, because IRQ_STATUS counts no events. irq is high while IRQ_STATUS & IRQ_ENABLE is
+not zero over all three bits. It comes from a flop, so it follows a change of either register one
+fab_clk cycle later.
+
+=================================================  ========================================================
+Case                                               Outcome
+=================================================  ========================================================
+Settings refusal and the end of a command          Cannot meet in one cycle, because the check refuses a
+                                                   command for its settings only while busy is clear.
+                                                   A COMMAND write that completes after busy has
+                                                   cleared sets bit 2 beside bit 0 or 1, and neither
+                                                   clears the other.
+Settings refusal and a write to IRQ_STATUS         The refusal comes first, because it ends the
+                                                   COMMAND write's data phase. A write of one to bit 2
+                                                   in the next transfer clears it.
+Settings refusal while IRQ_STATUS[2] is set        The bit stays set.
+=================================================  ========================================================
+
+Releases 1.1 and 1.2 (ID version 2) have two bits in IRQ_STATUS and IRQ_ENABLE. Bit 2 reads 0 there,
+and a settings refusal raises no interrupt.
