@@ -9,7 +9,8 @@ set place_density 0.62
 global_placement -density $place_density -skip_io
 
 # scan chains by location: chains 0 to 13 on core_clk, 14 and 15 on fab_clk
-stitch_scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13} fab_clk {14 15}} 1500
+set spare_modules [expr {[info exists ::env(FLOW_SPARES)] ? $::env(FLOW_SPARES) : 0}]
+stitch_scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13} fab_clk {14 15}} 1500 $spare_modules
 buffer_scan_enable BUFx4_ASAP7_75t_L 32
 
 # placement for timing
@@ -19,6 +20,15 @@ estimate_parasitics -placement
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
 repair_design
+
+# Spare modules, where the flow asks for them, stand over the placed logic, port buffers and repair
+# buffers included, and are legalized with the rest. Their flops join the nearest chain and the tree.
+if {$spare_modules} {
+  source flow/spares.tcl
+  file mkdir $results/reports
+  insert_spares $spare_modules 3.0 4.0 $results/reports
+  spare_dont_touch
+}
 join_regions
 detailed_placement
 

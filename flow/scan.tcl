@@ -88,7 +88,29 @@ proc scan_connect {iterm net} {
   $iterm connect $net
 }
 
-proc stitch_scan_chains {chains_by_clock max_length} {
+# A buffer that drove a scan output goes, and so does its tie once nothing else reads it.
+proc scan_drop_driver {inst} {
+  set inputs [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue }]
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    if {[llength [$net getBTerms]]} continue
+    set ties {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      foreach tie $ties { odb::dbInst_destroy $tie }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc stitch_scan_chains {chains_by_clock max_length {drop_dead_drivers 0}} {
   set block [ord::get_db_block]
   set scan_en [$block findNet scan_en]
 
@@ -155,7 +177,11 @@ proc stitch_scan_chains {chains_by_clock max_length} {
       if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
         foreach iterm [$old getITerms] {
           set tie [$iterm getInst]
-          if {[llength [$tie getITerms]] <= 3} { odb::dbInst_destroy $tie }
+          if {[llength [$tie getITerms]] <= 3} {
+            odb::dbInst_destroy $tie
+          } elseif {$drop_dead_drivers} {
+            scan_drop_driver $tie
+          }
         }
         odb::dbNet_destroy $old
       }
