@@ -173,3 +173,6 @@ include tools/equiv.mk
 include scripts/ci.mk
 include eco/eco.mk
 include g1500/g1500.mk
+include m1500/m1500.mk
+include s1500/s1500.mk
+include m1500/eco_map.mk
