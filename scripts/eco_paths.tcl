@@ -1,5 +1,5 @@
-# worst paths through the cells of the release 1.1 ECO: into and out of its flops, and through its
-# gates to the AHB outputs, setup at SS and hold at FF in the func mode
+# worst paths through the cells of an ECO: into and out of its flops, and through its gates, setup at
+# SS and hold at FF in the func mode
 set ::env(CHECK_CORNERS) "SS FF"
 if {[info exists ::env(CHECK_TIMER_SETTINGS)] && $::env(CHECK_TIMER_SETTINGS) ne ""} {
   source $::env(CHECK_TIMER_SETTINGS)
@@ -30,6 +30,7 @@ foreach {title options} [list \
     "into the ECO's flops, setup at SS" [list -to [get_pins -of_objects $flop_cells -filter "direction == input"] -path_delay max -corner SS] \
     "into the ECO's flops, hold at FF" [list -to [get_pins -of_objects $flop_cells -filter "direction == input"] -path_delay min -corner FF] \
     "from the ECO's flops, setup at SS" [list -from $flop_cells -path_delay max -corner SS] \
+    "from the ECO's flops, hold at FF" [list -from $flop_cells -path_delay min -corner FF] \
     "through the ECO's gates, setup at SS" [list -through [get_pins -of_objects $cells -filter "direction == output"] -path_delay max -corner SS] \
     "through the ECO's gates, hold at FF" [list -through [get_pins -of_objects $cells -filter "direction == output"] -path_delay min -corner FF]] {
   set paths [find_timing_paths {*}$options -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
