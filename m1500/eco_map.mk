@@ -13,7 +13,7 @@ EMAP_SAME_SYNTH ?= build/g1500/synth.v
 
 $(M_ECO)/edit.tcl: $(EMAP_BASE_NETLIST) $(EMAP_BASE_DEF) $(EMAP_SPARES) $(EMAP_NEW_NETLIST) scripts/eco_map.py
 	@mkdir -p $(M_ECO)
-	python3 scripts/eco_map.py map --base $(EMAP_BASE_NETLIST) --base-def $(EMAP_BASE_DEF) --spares $(EMAP_SPARES) \
+	python3 scripts/eco_map.py --attempts 20 map --combine --base $(EMAP_BASE_NETLIST) --base-def $(EMAP_BASE_DEF) --spares $(EMAP_SPARES) \
 	  --new $(EMAP_NEW_NETLIST) --tcl $@.part --report $(M_ECO)/plan.txt > $(M_ECO)/eco_map.log 2>&1 || \
 	  { tail -20 $(M_ECO)/eco_map.log; exit 1; }
 	mv $@.part $@

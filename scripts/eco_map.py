@@ -8,7 +8,9 @@ import itertools
 import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 import time
 from collections import defaultdict
 
@@ -940,6 +942,202 @@ def compare(old_model, new_model, width, seed, outputs_skipped, ignored=(), extr
     }
 
 
+# proof of the changed points by a solver: both netlists evaluated with symbols in place of pattern
+# bits, each point's two functions handed to z3 as one miter
+
+class Terms:
+    """Hash-consed terms of and, or, xor and not over named variables, with constants folded."""
+
+    def __init__(self):
+        self.nodes = [("const", 0), ("const", 1)]
+        self.index = {}
+        self.variables = {}
+
+    def make(self, node):
+        found = self.index.get(node)
+        if found is None:
+            found = len(self.nodes)
+            self.nodes.append(node)
+            self.index[node] = found
+        return found
+
+    def variable(self, key):
+        if key not in self.variables:
+            self.variables[key] = self.make(("var", key))
+        return self.variables[key]
+
+    def negate(self, a):
+        if a < 2:
+            return 1 - a
+        node = self.nodes[a]
+        if node[0] == "not":
+            return node[1]
+        return self.make(("not", a))
+
+    def both(self, a, b):
+        if a == 0 or b == 0:
+            return 0
+        if a == 1:
+            return b
+        if b == 1 or a == b:
+            return a
+        if self.nodes[a] == ("not", b) or self.nodes[b] == ("not", a):
+            return 0
+        return self.make(("and", min(a, b), max(a, b)))
+
+    def either(self, a, b):
+        return self.negate(self.both(self.negate(a), self.negate(b)))
+
+    def differ(self, a, b):
+        if a < 2:
+            return self.negate(b) if a else b
+        if b < 2:
+            return self.negate(a) if b else a
+        if a == b:
+            return 0
+        return self.make(("xor", min(a, b), max(a, b)))
+
+
+class Symbol:
+    """A term that the models' gate programs can evaluate as they evaluate pattern bits."""
+    __slots__ = ("terms", "id")
+
+    def __init__(self, terms, term):
+        self.terms = terms
+        self.id = term
+
+    def lift(self, other):
+        if isinstance(other, Symbol):
+            return other.id
+        return 1 if other else 0
+
+    def __and__(self, other):
+        return Symbol(self.terms, self.terms.both(self.id, self.lift(other)))
+
+    def __or__(self, other):
+        return Symbol(self.terms, self.terms.either(self.id, self.lift(other)))
+
+    def __xor__(self, other):
+        return Symbol(self.terms, self.terms.differ(self.id, self.lift(other)))
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+    def __invert__(self):
+        return Symbol(self.terms, self.terms.negate(self.id))
+
+
+def symbolic_points(model, terms, outputs_skipped):
+    netlist = model.netlist
+    one = Symbol(terms, 1)
+    zero = Symbol(terms, 0)
+    values = [zero] * len(netlist.net_names)
+    for port in netlist.inputs:
+        net = netlist.net_index[port]
+        if port == "1'b1":
+            values[net] = one
+        elif port == "1'b0" or any(pattern.match(port) for pattern in model.held):
+            values[net] = zero
+        else:
+            values[net] = Symbol(terms, terms.variable(("port", port)))
+    states = {}
+    for index in model.flops:
+        cell = netlist.cells[index]
+        state = Symbol(terms, terms.variable(("state", model.state_name(index))))
+        states[index] = state
+        for pin in model.masters[cell["master"]].outputs:
+            net = cell["pins"].get(pin)
+            if net is not None:
+                values[net] = state if pin == "Q" else ~state
+    for index in model.macros:
+        cell = netlist.cells[index]
+        for pin, net in cell["pins"].items():
+            if net is not None and pin.split("[")[0] in model.masters[cell["master"]].outputs:
+                values[net] = Symbol(terms, terms.variable(("macro", f"{cell['name']}/{pin}")))
+    for out, function, ins, _ in model.program:
+        values[out] = function(one, *[values[net] if net is not None else zero for net in ins])
+    return model.points(values, states, one, outputs_skipped)
+
+
+def run_solver(text, seconds, seed):
+    with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
+        handle.write(text)
+        path = handle.name
+    command = ["z3", f"-T:{seconds}", "-smt2", path]
+    if seed:
+        command[1:1] = [f"sat.random_seed={seed}", f"smt.random_seed={seed}", "sat.phase=random", "smt.phase_selection=5"]
+    try:
+        return subprocess.run(command, capture_output=True, text=True, timeout=seconds + 30).stdout
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return f"error {error}"
+    finally:
+        os.unlink(path)
+
+
+def prove_points(terms, pairs, seconds, models=1):
+    """For each (key, a, b): 'proved', or 'differs' with the solver's values of the variables, or
+    'undecided'. The solver's answer alone counts: a time-out or an unread answer is no proof."""
+    results = {}
+    for key, a, b in pairs:
+        if a == b:
+            results[key] = ("proved", None)
+            continue
+        order = []
+        seen = set()
+        stack = [a, b]
+        while stack:
+            node = stack.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            order.append(node)
+            kind = terms.nodes[node][0]
+            if kind in ("not", "and", "xor"):
+                stack.extend(terms.nodes[node][1:])
+        lines = ["(set-logic QF_UF)"]
+        names = {}
+        variables = []
+        for node in sorted(order):
+            kind = terms.nodes[node][0]
+            if kind == "const":
+                names[node] = "true" if terms.nodes[node][1] else "false"
+            elif kind == "var":
+                names[node] = f"v{node}"
+                variables.append(node)
+                lines.append(f"(declare-const v{node} Bool)")
+            else:
+                args = " ".join(names[arg] for arg in terms.nodes[node][1:])
+                operator = {"not": "not", "and": "and", "xor": "xor"}[kind]
+                names[node] = f"t{node}"
+                lines.append(f"(define-fun t{node} () Bool ({operator} {args}))")
+        lines.append(f"(assert (not (= {names[a]} {names[b]})))")
+        lines.append("(check-sat)")
+        if variables:
+            lines.append(f"(get-value ({' '.join(names[v] for v in variables)}))")
+        text = "\n".join(lines) + "\n"
+        answer = run_solver(text, seconds, 0)
+        verdict = answer.split("\n", 1)[0].strip()
+        if verdict == "unsat":
+            results[key] = ("proved", None)
+        elif verdict == "sat":
+            # further answers from other random seeds of the solver, so that one check rules out more
+            assignments = []
+            for seed in range(models):
+                if seed:
+                    answer = run_solver(text, seconds, seed)
+                    if answer.split("\n", 1)[0].strip() != "sat":
+                        continue
+                found = dict(re.findall(r"\((v\d+) (true|false)\)", answer))
+                assignment = {terms.nodes[v][1]: 1 if found.get(f"v{v}") == "true" else 0 for v in variables}
+                if assignment not in assignments:
+                    assignments.append(assignment)
+            results[key] = ("differs", assignments)
+        else:
+            results[key] = ("undecided", verdict or answer[:200])
+    return results
+
+
 def fanin_nets(netlist, masters, starts, depth):
     found = []
     seen = set()
@@ -1153,7 +1351,8 @@ class Cover:
     and resubstitution, which builds a node from up to three nets or nodes of equal signature that the
     base or the patch already holds."""
 
-    def __init__(self, graph, library, values, mask, available, limit=4):
+    def __init__(self, graph, library, values, mask, available, limit=4, combine=False):
+        self.combine = combine
         self.graph = graph
         self.library = library
         self.values = values
@@ -1237,6 +1436,10 @@ class Cover:
                 if cost < self.best[(node, phase)][0]:
                     self.best[(node, phase)] = (cost, ("alias", twin, 1))
 
+        # Functions of two or three divisors rest on the patterns alone, and a difference that needs a
+        # rare state slips through them, so they are tried only where asked for.
+        if not self.combine:
+            return
         candidates = set()
         cheap = sorted(divisors, key=lambda d: min(self.leaf_cost(d, 0), self.leaf_cost(d, 1)))
         for target in (value, value ^ mask):
@@ -1380,7 +1583,7 @@ class Mapper:
             self.verify(edits)
             if not self.check_problems or attempt == args.attempts - 1:
                 break
-            added = self.counterexamples()
+            added = self.proof_added if self.proof else self.counterexamples()
             self.say(f"attempt {attempt + 1}: {added} patterns from the check join the mapping")
         self.report(edits, time.time() - self.started)
         self.write_tcl(edits)
@@ -1521,7 +1724,7 @@ class Mapper:
         library = Library(masters, spare_kinds)
         divisors = self.divisor_pool(targets, base_flop_of)
         values = self.graph_values(new_states, new_flop_of)
-        best = Cover(graph, library, values, mask, self.available).run([t["literal"] for t in targets], divisors)
+        best = Cover(graph, library, values, mask, self.available, combine=self.args.combine).run([t["literal"] for t in targets], divisors)
         self.gates = []
         self.gate_of = {}
         for target in targets:
@@ -2015,6 +2218,25 @@ class Mapper:
         self.say(f"check of the edited base against the new netlist, {result['mask'].bit_length()} patterns: "
                  f"{len(problems)} points differ")
         self.check_problems = problems
+        self.proof_added = 0
+        self.proof = {}
+        if problems:
+            return
+
+        # Patterns cannot show a difference that needs a rare state, so the solver proves each changed
+        # point. A counterexample joins the mapping's patterns; an undecided point fails the check.
+        terms = Terms()
+        patched_points = symbolic_points(patched_model, terms, self.skipped)
+        new_points = symbolic_points(new_model, terms, self.skipped)
+        pairs = [(t["key"], patched_points[t["key"]].id, new_points[t["key"]].id) for t in self.targets]
+        self.proof = prove_points(terms, pairs, self.args.proof_seconds, self.args.proof_models)
+        for key, (verdict, detail) in sorted(self.proof.items()):
+            self.say(f"proof of {key[1]}: {verdict}")
+            if verdict == "differs":
+                for assignment in detail:
+                    self.extra.add(assignment)
+                    self.proof_added += 1
+        self.check_problems = [key for key, (verdict, _) in self.proof.items() if verdict != "proved"]
 
     # outputs
 
@@ -2123,6 +2345,10 @@ class Mapper:
                      f"patterns, {self.check['points']} points, {len(self.check_problems)} differ")
         for problem in self.check_problems[:20]:
             lines.append(f"  differs: {problem[0]} {problem[1]}")
+        proved = sum(1 for verdict, _ in self.proof.values() if verdict == "proved")
+        lines.append(f"Proof: {proved} of {len(self.targets)} changed points proved equal by the solver (z3)")
+        for key, (verdict, _) in sorted(self.proof.items()):
+            lines.append(f"  {verdict}: {key[0]} {key[1]}")
         lines.append("")
         lines.append(f"run time {seconds:.0f} s")
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
@@ -2218,7 +2444,10 @@ def main():
     parser.add_argument("--check-width", type=int, default=16384, help="patterns in the final check")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=4, help="mapping rounds, each with patterns for rare nets")
-    parser.add_argument("--attempts", type=int, default=10, help="checks, each with new patterns")
+    parser.add_argument("--attempts", type=int, default=20, help="checks, each with new patterns")
+    parser.add_argument("--proof-seconds", type=int, default=120, help="the solver's time for each changed point")
+    parser.add_argument("--proof-models", type=int, default=24,
+                        help="counterexamples drawn for a point that the solver finds different")
     commands = parser.add_subparsers(dest="command", required=True)
 
     same = commands.add_parser("compare", help="lists the points at which two netlists differ; fails on any")
@@ -2238,6 +2467,8 @@ def main():
     patch.add_argument("--tcl", required=True, help="edit script to write")
     patch.add_argument("--report", required=True, help="plan report to write")
     patch.add_argument("--net-prefix", default="eco_net_")
+    patch.add_argument("--combine", action="store_true",
+                       help="also build a node from two or three base nets that match it on the patterns alone")
     patch.add_argument("--reach", type=float, default=40.0,
                        help="registers of a changed block within this distance (um) lend their data nets to the patch")
     args = parser.parse_args()
