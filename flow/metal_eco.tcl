@@ -256,6 +256,7 @@ set part_count 0
 set port_count 0
 set stub_count 0
 set stub_nets {}
+set part_owner {}
 dict for {name net_ports} $ports {
   set net [$block findNet $name]
   set indices [lsearch -all $net_ports *]
@@ -310,6 +311,7 @@ dict for {name net_ports} $ports {
       }
     }
     puts $plan "part [$part getName] $name"
+    dict set part_owner [$part getName] $name
     set pin_count 0
     foreach index $group {
       incr pin_count [llength [lindex $part_pins $index]]
@@ -445,7 +447,23 @@ foreach violation [read_violations $reports/metal_eco_drc.rpt] {
     incr other_faults
   }
 }
-set route_violations [llength [read_violations $reports/metal_eco_route_drc.rpt]]
+# Parts of one net are separate nets in the scratch design alone: where two of them meet, the final
+# net has a loop, not a short.
+set route_violations 0
+set joined_parts 0
+set kept [open $reports/metal_eco_violations.rpt w]
+foreach violation [read_violations $reports/metal_eco_route_drc.rpt] {
+  lassign $violation type nets
+  set owners [lsort -unique [lmap net $nets { expr {[dict exists $part_owner $net] ? [dict get $part_owner $net] : $net} }]]
+  if {$type eq "Short" && [llength $nets] == 2 && [llength $owners] == 1} {
+    incr joined_parts
+  } else {
+    incr route_violations
+    puts $kept "violation type: $type"
+    puts $kept "\tsrcs: [join [lmap net $nets { format net:%s $net }]]"
+  }
+}
+close $kept
 
 # wire length by layer and cuts of the touched nets
 set layers {}
@@ -494,6 +512,7 @@ puts $report "removed nets                            [llength $removed]"
 puts $report "nets keeping wiring above $top_layer          [dict size $ports], $port_count ports"
 puts $report "nets with stubs above $top_layer              [dict size $stub_nets] [lsort [dict keys $stub_nets]]"
 puts $report "router violations in the scratch route  $route_violations"
+puts $report "  parts of one net that meet (loops)    $joined_parts"
 puts $report "router violations at the end            $rule_violations"
 puts $report "wiring faults                           $faults"
 puts $report "  dead ends on stubs                    $stub_faults"
