@@ -145,9 +145,11 @@ OWN_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
 
 # Release 1.1 follows: its ECO on the 1.0 final database, its own configuration and the own checks
-# on its layout; then the 1.5 GHz speed grade of release 1.2, laid out in the 1.1 footprint.
+# on its layout; then the 1.5 GHz speed grade of release 1.2, laid out in the 1.1 footprint; then
+# release 1.3, the grade's base with spare cells and the metal-only ECO on it.
 signoff:
-	rm -rf $(FLOW) $(VIEWS) build/signoff/vber build/eco build/signoff/vber_eco1 build/g1500 build/signoff/vber_1500
+	rm -rf $(FLOW) $(VIEWS) build/signoff/vber build/eco build/signoff/vber_eco1 build/g1500 build/signoff/vber_1500 \
+	  build/s1500 build/signoff/vber_1500s build/m1500 build/signoff/vber_1500m
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -159,6 +161,13 @@ signoff:
 	$(MAKE) g1500-views || status=1; \
 	signoff run signoff/vber_1500.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) g1500-checks || status=1; \
+	$(MAKE) s1500-views || status=1; \
+	signoff run signoff/vber_1500s.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) s1500-checks || status=1; \
+	$(MAKE) m1500-views || status=1; \
+	signoff run signoff/vber_1500m.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) m1500-checks || status=1; \
+	$(MAKE) m1500-paths || status=1; \
 	exit $$status
 
 # the testbench on the RTL
@@ -166,7 +175,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
 clean:
-	rm -rf $(FLOW) $(VIEWS) build/model build/signoff build/eco build/g1500
+	rm -rf $(FLOW) $(VIEWS) build/model build/signoff build/eco build/g1500 build/s1500 build/m1500
 
 include scripts/checks.mk
 include tools/equiv.mk
@@ -176,3 +185,4 @@ include g1500/g1500.mk
 include m1500/m1500.mk
 include s1500/s1500.mk
 include m1500/eco_map.mk
+include m1500/layout.mk

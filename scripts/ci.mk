@@ -2,28 +2,43 @@
 include tools/unit.mk
 
 CI := build/ci
-CI_STEPS := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff ci-signoff-eco1 ci-signoff-g1500 ci-flow ci-flow-g1500 \
-  ci-floorplan route-gate route-gate-eco1 route-gate-g1500 equiv
+CI_PREPARE := eco-src g1500-src m1500-src
+CI_FIRST := ci-flow
+CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff ci-signoff-eco1 ci-signoff-g1500 ci-signoff-m1500
+CI_LANE_2 := ci-floorplan route-gate route-gate-eco1 equiv
+CI_LANE_3 := ci-flow-g1500 ci-flow-s1500 ci-eco-m1500 ci-eco-map route-gate-g1500 route-gate-s1500 route-gate-m1500 ci-spares
+CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
-# Every step runs, each in a make of its own so that it sees the files of the steps before it,
-# and CI fails if any step failed. Step times go to build/ci/times.txt.
-.PHONY: ci $(CI_STEPS) route-gate-bad
-ci:
-	@mkdir -p $(CI) && : > $(CI)/times.txt
-	@failed=""; \
-	for step in $(CI_STEPS); do \
+# The sources that every lane reads and the 1.0 and 1.1 layouts, whose final DEF gives the grade its
+# footprint, come first. Then three lanes run side by side: the sign-off groups without layout, the
+# checks of 1.0 and 1.1, and the layouts of the grade and release 1.3. Each step runs in a make of its
+# own, so that it sees the files of the steps before it in its lane. CI fails if any step failed. Step
+# times go to build/ci/times.txt and each step's output to build/ci/logs.
+ci_lane = for step in $(2); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; failed="$$failed $$step"; fi; \
-	  printf "%-14s %-5s %5d s\n" $$step $$verdict $$(( $$(date +%s) - start )) | tee -a $(CI)/times.txt; \
-	done; \
-	cat $(CI)/times.txt; \
+	  if $(MAKE) --no-print-directory $$step > $(CI)/logs/$$step.log 2>&1; then verdict=pass; else verdict=FAIL; tail -30 $(CI)/logs/$$step.log; fi; \
+	  printf "%-16s %-5s %5d s  %s\n" $$step $$verdict $$(( $$(date +%s) - start )) "$(1)" | tee -a $(CI)/times.txt; \
+	done
+
+.PHONY: ci ci-prepare $(CI_STEPS) route-gate-bad
+ci:
+	@mkdir -p $(CI)/logs && : > $(CI)/times.txt
+	@$(call ci_lane,first,ci-prepare $(CI_FIRST))
+	@($(call ci_lane,lane 1,$(CI_LANE_1))) & ($(call ci_lane,lane 2,$(CI_LANE_2))) & ($(call ci_lane,lane 3,$(CI_LANE_3))); wait
+	@cat $(CI)/times.txt
+	@failed=$$(awk '$$2 == "FAIL" { printf " %s", $$1 }' $(CI)/times.txt); \
+	test "$$(grep -c . $(CI)/times.txt)" -eq $$(( $(words $(CI_STEPS)) + 1 )) || { echo "CI FAIL: a step left no time"; exit 1; }; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 
-# reference model of 1.0 and of the patched 1.1
-ci-model: eco-src
+ci-prepare:
+	$(MAKE) --no-print-directory $(CI_PREPARE)
+
+# reference model of 1.0 and of the patched 1.1 and 1.3
+ci-model: eco-src m1500-src
 	python3 -m unittest discover -s model
 	python3 -m unittest discover -s $(ECO_SRC)/model
+	python3 -m unittest discover -s $(M_SRC)/model
 
 # extrapolator unit testbench: all 24 vectors pass, and the vector with a wrong expectation fails
 EXTRAP_FILES := rtl/vber_pkg.sv rtl/vber_lf16_norm.sv rtl/vber_lf16_add.sv rtl/vber_lf16_scale.sv rtl/vber_extrap.sv \
@@ -56,6 +71,13 @@ ci-signoff-eco1: eco-src
 ci-signoff-g1500: g1500-src
 	signoff run signoff/vber_1500.toml --only lock,design,bench,coverage,mutants
 
+ci-signoff-m1500: m1500-src
+	signoff run signoff/vber_1500m.toml --only lock,design,bench,coverage,mutants
+
+# the ECO mapping's comparison: the grade's layout against its own synthesis, and a changed gate found
+ci-eco-map:
+	$(MAKE) --no-print-directory m1500-eco-map-same m1500-eco-map-bad
+
 # the flow at full size through the timing ECO round, and the release 1.1 ECO on its result
 ci-flow:
 	$(MAKE) --no-print-directory eco eco-final
@@ -63,6 +85,17 @@ ci-flow:
 # the speed grade's flow through its timing ECO round, in the 1.1 footprint
 ci-flow-g1500:
 	$(MAKE) --no-print-directory g1500-final
+
+# release 1.3: the spare base through its timing round, and the metal-only ECO on it
+ci-flow-s1500:
+	$(MAKE) --no-print-directory s1500-final
+
+ci-eco-m1500:
+	$(MAKE) --no-print-directory m1500-final
+
+# the spare measure on the base, and its bad case
+ci-spares:
+	$(MAKE) --no-print-directory s1500-spares s1500-spares-bad
 
 ci-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-bad early
@@ -99,3 +132,15 @@ route-gate-bad:
 	fi
 	@grep "^FAIL *unrouted .*irq" $(CI)/route_gate_bad/route_gate.rpt
 	@echo "route-gate-bad: the net without wire was caught"
+
+route-gate-s1500:
+	python3 scripts/route_gate.py --def $(S_FLOW)/final.def --spef-slow $(S_FLOW)/final_slow.spef \
+	  --spef-fast $(S_FLOW)/final_fast.spef --drc $(S_FLOW)/reports/eco_drc.rpt --sdc-func $(G_SDC) --pending tb/pending \
+	  --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_s1500
+
+# The ECO's own stage fails on any fault but the dead ends of kept upper wiring, so the gate takes the
+# violations that its route left, less the loops where two parts of one net meet.
+route-gate-m1500:
+	python3 scripts/route_gate.py --def $(M_FLOW)/final.def --spef-slow $(M_FLOW)/final_slow.spef \
+	  --spef-fast $(M_FLOW)/final_fast.spef --drc $(M_FLOW)/reports/metal_eco_violations.rpt --sdc-func $(G_SDC) \
+	  --pending tb/pending --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_m1500
