@@ -1,0 +1,144 @@
+include = "signoff/vber_1500.limits.toml"
+design = "build/m1500/src/design.json"
+patience = 3
+
+# release 1.3: the settings interrupt, made on the spare base as a metal-only ECO
+[vars]
+flow = "build/m1500/flow"
+
+[files]
+synth = "build/m1500/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1500.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# the testbench's model, which can leave preloaded counts where the histogram clear writes zeros
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/m1500/src/tb/models/fakeram7_256x32.v"]
+
+# the main bench holds twelve runs, so the run with preloaded histogram counts stands here
+[[extra_bench]]
+top = "vber_tb"
+files = ["build/m1500/src/tb/vber_tb.sv"]
+inc = ["build/m1500/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hist_preload +seed=21 +hist_preload=tests/cases/preload/preload.hex"]
+
+# the settings check at odd but supported codewords, run to their end, and a sweep of random settings
+[[extra_bench]]
+top = "vber_tb"
+files = ["build/m1500/src/tb/vber_tb.sv"]
+inc = ["build/m1500/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=settings +seed=17", "+test=settings +seed=27"]
+
+# the settings interrupt of release 1.3 on its own: set, clear, mask, a refused write beside a completing
+# command, reset values and the ID
+[[extra_bench]]
+top = "vber_tb"
+files = ["build/m1500/src/tb/vber_tb.sv"]
+inc = ["build/m1500/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=irq_settings +seed=31", "+test=irq_settings +seed=32"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first placement, and scan_en reaches the clock gates' SE pins there"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes single transfers and ignores burst type and protection, and only bit 1 of HTRANS tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), as the interface specifies"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "each reset input is asserted at once and released through its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cmd_toggle", "u_regs.abort_toggle", "u_regs.read_toggle", "u_regs.fab_reset_flag"]
+reason = "commands and histogram read requests cross as toggles, and the fabric reset as a level, each through a two-flop synchronizer in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.core_done_toggle", "u_core_regs.core_read_toggle", "u_core_regs.core_reset_flag", "u_core_regs.core_idle"]
+reason = "completion and read acknowledges cross as toggles, the core reset and idle status as levels, each through a two-flop synchronizer in the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg", "u_regs.cmd_code", "u_regs.read_addr"]
+reason = "configuration, command code and read address are held by the fabric side until the synchronized toggle has been taken, and the core loads them on that toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.core_read_data"]
+reason = "histogram and status read data is held by the core side until the fabric side takes it on the synchronized acknowledge"
+
+# feed points at the strap ends on the die edges, where the parent's straps continue the block's
+# (build/flow/power_sources.txt), and the bench's workload run for the activity
+[power]
+workload = "test=workload"
+sources.VDD = [["M9", 10.329, 0.100], ["M9", 10.329, 144.890], ["M9", 100.329, 0.100], ["M9", 100.329, 144.890], ["M9", 106.329, 0.100], ["M9", 106.329, 144.890], ["M9", 112.329, 0.100], ["M9", 112.329, 144.890], ["M9", 118.329, 0.100], ["M9", 118.329, 144.890], ["M9", 124.329, 0.100], ["M9", 124.329, 144.890], ["M9", 130.329, 0.100], ["M9", 130.329, 144.890], ["M9", 136.329, 0.100], ["M9", 136.329, 144.890], ["M9", 142.329, 0.100], ["M9", 142.329, 144.890], ["M9", 148.329, 0.100], ["M9", 148.329, 144.890], ["M9", 154.329, 0.100], ["M9", 154.329, 144.890], ["M9", 16.329, 0.100], ["M9", 16.329, 144.890], ["M9", 160.329, 0.100], ["M9", 160.329, 144.890], ["M9", 166.329, 0.100], ["M9", 166.329, 144.890], ["M9", 172.329, 0.100], ["M9", 172.329, 144.890], ["M9", 178.329, 0.100], ["M9", 178.329, 144.890], ["M9", 184.329, 0.100], ["M9", 184.329, 144.890], ["M9", 190.329, 0.100], ["M9", 190.329, 144.890], ["M9", 196.329, 0.100], ["M9", 196.329, 144.890], ["M9", 202.329, 0.100], ["M9", 202.329, 144.890], ["M9", 208.329, 0.100], ["M9", 208.329, 144.890], ["M9", 214.329, 0.100], ["M9", 214.329, 144.890], ["M9", 22.329, 0.100], ["M9", 22.329, 144.890], ["M9", 220.329, 0.100], ["M9", 220.329, 144.890], ["M9", 226.329, 0.100], ["M9", 226.329, 144.890], ["M9", 232.329, 0.100], ["M9", 232.329, 144.890], ["M9", 238.329, 0.100], ["M9", 238.329, 144.890], ["M9", 244.329, 0.100], ["M9", 244.329, 144.890], ["M9", 250.329, 0.100], ["M9", 250.329, 144.890], ["M9", 256.329, 0.100], ["M9", 256.329, 144.890], ["M9", 262.329, 0.100], ["M9", 262.329, 144.890], ["M9", 268.329, 0.100], ["M9", 268.329, 144.890], ["M9", 274.329, 0.100], ["M9", 274.329, 144.890], ["M9", 28.329, 0.100], ["M9", 28.329, 144.890], ["M9", 280.329, 0.100], ["M9", 280.329, 144.890], ["M9", 286.329, 0.100], ["M9", 286.329, 144.890], ["M9", 34.329, 0.100], ["M9", 34.329, 144.890], ["M9", 4.329, 0.100], ["M9", 4.329, 144.890], ["M9", 40.329, 0.100], ["M9", 40.329, 144.890], ["M9", 46.329, 0.100], ["M9", 46.329, 144.890], ["M9", 52.329, 0.100], ["M9", 52.329, 144.890], ["M9", 58.329, 0.100], ["M9", 58.329, 144.890], ["M9", 64.329, 0.100], ["M9", 64.329, 144.890], ["M9", 70.329, 0.100], ["M9", 70.329, 144.890], ["M9", 76.329, 0.100], ["M9", 76.329, 144.890], ["M9", 82.329, 0.100], ["M9", 82.329, 144.890], ["M9", 88.329, 0.100], ["M9", 88.329, 144.890], ["M9", 94.329, 0.100], ["M9", 94.329, 144.890]]
+sources.VSS = [["M9", 1.329, 0.100], ["M9", 1.329, 144.890], ["M9", 103.329, 0.100], ["M9", 103.329, 144.890], ["M9", 109.329, 0.100], ["M9", 109.329, 144.890], ["M9", 115.329, 0.100], ["M9", 115.329, 144.890], ["M9", 121.329, 0.100], ["M9", 121.329, 144.890], ["M9", 127.329, 0.100], ["M9", 127.329, 144.890], ["M9", 13.329, 0.100], ["M9", 13.329, 144.890], ["M9", 133.329, 0.100], ["M9", 133.329, 144.890], ["M9", 139.329, 0.100], ["M9", 139.329, 144.890], ["M9", 145.329, 0.100], ["M9", 145.329, 144.890], ["M9", 151.329, 0.100], ["M9", 151.329, 144.890], ["M9", 157.329, 0.100], ["M9", 157.329, 144.890], ["M9", 163.329, 0.100], ["M9", 163.329, 144.890], ["M9", 169.329, 0.100], ["M9", 169.329, 144.890], ["M9", 175.329, 0.100], ["M9", 175.329, 144.890], ["M9", 181.329, 0.100], ["M9", 181.329, 144.890], ["M9", 187.329, 0.100], ["M9", 187.329, 144.890], ["M9", 19.329, 0.100], ["M9", 19.329, 144.890], ["M9", 193.329, 0.100], ["M9", 193.329, 144.890], ["M9", 199.329, 0.100], ["M9", 199.329, 144.890], ["M9", 205.329, 0.100], ["M9", 205.329, 144.890], ["M9", 211.329, 0.100], ["M9", 211.329, 144.890], ["M9", 217.329, 0.100], ["M9", 217.329, 144.890], ["M9", 223.329, 0.100], ["M9", 223.329, 144.890], ["M9", 229.329, 0.100], ["M9", 229.329, 144.890], ["M9", 235.329, 0.100], ["M9", 235.329, 144.890], ["M9", 241.329, 0.100], ["M9", 241.329, 144.890], ["M9", 247.329, 0.100], ["M9", 247.329, 144.890], ["M9", 25.329, 0.100], ["M9", 25.329, 144.890], ["M9", 253.329, 0.100], ["M9", 253.329, 144.890], ["M9", 259.329, 0.100], ["M9", 259.329, 144.890], ["M9", 265.329, 0.100], ["M9", 265.329, 144.890], ["M9", 271.329, 0.100], ["M9", 271.329, 144.890], ["M9", 277.329, 0.100], ["M9", 277.329, 144.890], ["M9", 283.329, 0.100], ["M9", 283.329, 144.890], ["M9", 31.329, 0.100], ["M9", 31.329, 144.890], ["M9", 37.329, 0.100], ["M9", 37.329, 144.890], ["M9", 43.329, 0.100], ["M9", 43.329, 144.890], ["M9", 49.329, 0.100], ["M9", 49.329, 144.890], ["M9", 55.329, 0.100], ["M9", 55.329, 144.890], ["M9", 61.329, 0.100], ["M9", 61.329, 144.890], ["M9", 67.329, 0.100], ["M9", 67.329, 144.890], ["M9", 7.329, 0.100], ["M9", 7.329, 144.890], ["M9", 73.329, 0.100], ["M9", 73.329, 144.890], ["M9", 79.329, 0.100], ["M9", 79.329, 144.890], ["M9", 85.329, 0.100], ["M9", 85.329, 144.890], ["M9", 91.329, 0.100], ["M9", 91.329, 144.890], ["M9", 97.329, 0.100], ["M9", 97.329, 144.890]]
+
+# Only M1 to M5 and V1 to V4 may change: the same cells in the same places, fill included, and every
+# wire and via from V5 up as in the base
+[frozen]
+start = "build/s1500/flow/final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "release 1.3 is a metal-only ECO of the base: after its masks are made, a change costs metal masks only, and only M1 to M5"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the plan's count for the change: two nets a gate, the taken flops' nets, the modules' ties and
+# the changed points' old nets
+[[goal]]
+figure = "nets_rerouted"
+max = 80
+
+# the released abstract and timing models of release 1.3 in views/1.3/, against those of a fresh make m1500-views
+[[rebuilt]]
+committed = "views/1.3/vber.lef"
+built = "build/m1500/views/vber.lef"
+
+[[rebuilt]]
+committed = "views/1.3/vber_ss.lib"
+built = "build/m1500/views/vber_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.3/vber_tt.lib"
+built = "build/m1500/views/vber_tt.lib"
+
+[[rebuilt]]
+committed = "views/1.3/vber_ff.lib"
+built = "build/m1500/views/vber_ff.lib"
