@@ -503,3 +503,234 @@ the faults that were found, with what was done about each.
      - Given for each stage of g2 in ``runs/g1500.rst``: the lane regions kept 422 to 441 um2
        free after placement and 226 to 267 um2 in the final layout, under their 85% bound.
      - g2: the layout stages' region reports
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3 (:doc:`plan`, Release 1.3: spare cells and a metal-only ECO) was read
+before the first layout of the base by a reader who had no part in it, with the requirements, the
+grade's limits, the plan's sections on clocks, scan, the release 1.1 ECO method and release 1.2,
+the scripts of the spare stage and the spare measure, the patch of the 1.3 RTL and the 1.1
+register block. The cases were worked on the 1.2 final layout of the grade. Its netlist was traced
+for the cones of irq_status[1], irq_enable[1], irq, settings_refused, ahb_hrdata[2] and
+ahb_hrdata[8], its DEF was read for the layers of the nets that the change would touch, and hold at
+FF on those paths was timed with the router's fast extraction and the grade's constraints. The
+cells that 1.2 added after its placement stage were compared with the cells of that stage. No
+spare placement, clock tree, routing, ECO, equivalence, bench or sign-off run was made, so the
+figures for the base are estimates taken from 1.2.
+
+Several cases hold. Every cell kind of the module is used in LVT in 1.2. Each case fits one module
+on its own. A 2-input function takes one gate and at most one INVx1, and a 2:1 mux takes AO22x1
+with one INVx1 on the select. A write-one-to-clear bit takes AND2x2 for the clear, NOR2x1 of QN
+and the clear, OA21x2 of set, held value and !rst, and one flop, and a readback of the bit takes
+an INVx1 on QN. !rst needs no inverter, because the QN of each reset synchronizer's last flop
+carries it (in 1.2 the fabric one reaches 76 loads through rebuffer97). A hold fix takes the
+BUFx2, about 10 to 20 ps at FF by its load, or the two INVx1 in series. The set term of the patch,
+command_resolve & settings_error, is the unsupported-settings ERROR and nothing else, since
+settings_error excludes writes with both command bits, writes while busy or in core reset, and
+abort alone, and it is true in exactly one cycle of each such write. Reset, the read words and the
+ID version (bit 8 of word 0) agree with the change. The rows below are the findings, each marked
+as a fault of the plan, a risk or a question, with the test or run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - Item
+     - Finding
+     - Kind
+     - Test or run
+     - Covered by
+   * - P1
+     - The plan removes the wires of every touched net and routes it again on M1 to M5, yet
+       touched nets carry M6 and M7 wiring in the base. In 1.2 the fabric !rst net (net97, which
+       the reset term of both new bits reads) has 15 M6 and 5 M7 segments, and ahb_hwdata[2]
+       behind its port buffer (net5932) has 5 on M6 and 1 on M7, so the method as written changes
+       M6 and M7. Each touched net must keep its upper pieces, joined by the new lower wiring, and
+       the plan must say so.
+     - fault
+     - ECO run: frozen layers M6 to M9 and V5 to V8, and a list of the touched nets that have
+       upper pieces
+     - Fixed in the method: a touched net keeps its pieces on M6 and above, whose V5 cuts become
+       ports that the new M1 to M5 wiring reaches (``flow/metal_eco.tcl``). In e2 three touched
+       nets kept such wiring (25 ports). The frozen check with M6 to M9 and V5 to V8 held passed in
+       sg_m1 and sg_m2.
+   * - P2
+     - The hold estimate covers paths from flop to flop, but both new D cones start at
+       ahb_hwdata[2], whose minimum input delay is 0 at the mean arrival. In 1.2 the same paths
+       into irq_enable[1] and irq_status[1] keep +27.4 and +40.3 ps at FF, of which 14.0 and
+       27.6 ps come from hold buffers. The cones must tap net5932, behind the port's hold and
+       input buffers and never the port net, and the new terms of ahb_hrdata[2] and [8] must
+       drive the existing output buffers, which also keeps a buffer at each port.
+     - fault
+     - ECO run: hold at FF from ahb_hwdata[2], electrical check of sign-off
+     - The mapping taps ahb_hwdata[2] at net33095, behind the port's input buffer and a hold
+       buffer, and the new terms of ahb_hrdata[2] and [8] drive the existing output buffers
+       (output5637, output5645). m1500-paths: worst hold into the taken flops' D 51.7 ps at FF;
+       sign-off slack and electrical passed in sg_m2.
+   * - P3
+     - The table's gate counts assume base nets that 1.2 may not have. In the cone of
+       settings_refused, settings_error is not one net (the D is AND2 of !rst and an AO32 of
+       partial terms), and the read path of bits 2 and 8 is built from OA222, OA332 and OA211
+       gates over inverted address terms, so set2 and the decodes of words 0, 3 and 4 may cost
+       two or three gates more each. By kind the change needs about three NOR2x1 (both held
+       values, and q2 & e2 from the two QN), two or three AND2x2 and two AO21x1 against one of
+       each per module, so it takes at least three modules, and the 15 um rule does not ensure
+       that the register block gets two fab_clk flops.
+     - risk
+     - mapping report of a trial ECO netlist (gates by kind and module, wire to each frontier
+       net), fab_clk spare flops by region in the base's spare list
+     - The mapping took 21 gates in eight modules: four of the register block, three of lane 3 and
+       the extrapolator's (``runs/m1500.rst``). b2 seeds the register block with two modules, and
+       it has four with a fab_clk flop.
+   * - P4
+     - Rerouting touched nets whole changes paths that do not pass the taken cells, such as the
+       76 loads of the fabric !rst net and, in shift mode, the scan hop behind each taken flop's
+       QN. The plan times and mends only paths through the taken cells, with the taken module's
+       BUFx2, which cannot reach a hold miss far from a module.
+     - risk
+     - sign-off slack of the ECO in both modes at SS and FF, slack before and after at every
+       endpoint of a touched net
+     - Only the M1 to M5 part of a touched net is routed again. Sign-off slack passed in both modes
+       at every corner in sg_m2, with setup +49.4 ps at SS and hold +9.8 ps at FF against +49.3 and
+       +9.8 ps on the base (sg_s1).
+   * - P5
+     - Spare flops hang at the root level of the tree, with no bank gate. 96 join the 368 such
+       flops of 1.2 (326 on core_clk and 42 on fab_clk, of 12,054, with 21 in each lane), a
+       quarter more at 48 new places, so they arrive early by the gate's stage and rest on the
+       balancing's delay chains for the 60 ps skew and the 380 ps insertion. The share of gated
+       flops falls from 96.9% to 96.2%, and the plan does not say how clock gating is judged.
+     - risk
+     - own clock report at the tree stage and on the final base, with the spares' arrivals and
+       the buffers added for them
+     - Own clock report on the base: insertion 337.1 ps, skew 41.9 ps (the grade: 339.0 and 46.1
+       ps); sign-off's clocks check passed on the base and the ECO. No limit names a share of gated
+       flops, so the 96.2% is recorded, not judged.
+   * - P6
+     - The module's two flops cannot both become register bits inside it, since one bit with
+       logic takes most of its gates. In the lanes, the broadcast strip and campaign control the
+       registers hold during a stall, most of them through their bank gate's enable, so a spare
+       flop on the ungated leaf needs the hold term in gates (AO22x1, INVx1 on QN and the bank's enable, found
+       at the gate's enable pin). A held write-one-to-clear bit there needs three INVx1 and a
+       second module.
+     - question
+     - mapping of a held lane register bit by the mapping script, or a statement in the plan of
+       what a module covers in held regions
+     - Plan corrected (Spare modules): in a held region a taken flop needs its hold term in gates,
+       so a module holds one such register bit with a 2-input next state.
+   * - P7
+     - The cover allows 4 um for moves after the stage without a derivation, although the
+       timing-driven placement, repair and the tree all follow it. In 1.2 the 21,832 cells added
+       after the placement stage lie within 6.7 um of a cell of that stage (5 beyond 3 um, hold
+       buffers at the edges), which supports the margin for added cells, but moves between the
+       first and the timing-driven placement were not measured.
+     - risk
+     - spare measure at the placement, tree, route and final stages of the first base trial,
+       largest move of a logic cell between the two placements
+     - The stage now runs after buffer_ports and repair_design (b1), so the cover sees those
+       buffers. The reach grew from 17.3 um at the stage to 17.7 um on the final layout (``make
+       s1500-spares``).
+   * - P8
+     - The plan says that each region gets modules by its cell count, but the greedy cover places
+       them by the area to be reached, so the lanes, with about two thirds of the cells, get
+       modules by their area. The loop also gives at least 48 modules, not exactly 48.
+     - fault
+     - modules per region in the spare list against cells per region
+     - Plan corrected: the cover places modules by the reach, with seeds for the register block,
+       the extrapolator and campaign control (b2), and gives 49 modules.
+   * - P9
+     - The spare measure sizes only cells of class CORE without a subclass, so it skips TIELOx1
+       and TIEHIx1 (TIELOW and TIEHIGH in the kit's LEF). It counts 14 cells a module, reports
+       about 0.9% for 48 modules, and leaves the design's own tie cells out of the distances.
+     - fault
+     - the measure's report gives 16 cells a module and counts tie cells
+     - Fixed: the measure counts cells of class CORE with the tie subclasses, 16 cells a module,
+       784 cells, 0.99% of 79,391.
+   * - P10
+     - The base's chains are stitched anew with the spares, so their lengths, members and
+       inversions differ from 1.2, and the SoC's scan patterns for 1.2 do not carry over to a base
+       that the plan calls a drop-in. The rule that no chain ends on a synchronizer's first stage
+       is applied only when chains are stitched, and the mapping has no rule that keeps a spare at
+       a chain end from becoming a first stage.
+     - risk
+     - scan trace of the base and the ECO against the integration notes, crossings check of the
+       ECO
+     - A spare flop joins after a flop that has a successor and is no synchronizer stage, so it
+       never ends a chain. The own scan shift check passed on the base and the ECO, and sign-off's
+       crossings check on both. The integration notes give the base's chains, which differ from
+       1.2's.
+   * - P11
+     - A taken flop becomes a port register, since ahb_hwdata[2] reaches both D cones and QN
+       reaches ahb_hrdata[2], and sign-off wants port registers near the mean clock arrival (for
+       ASAP7 5% of the period or 30 ps). No spare is on a port path in the base, so nothing keeps
+       its arrival in that window. The window is wide at fab_clk but about 30 ps at core_clk.
+     - question
+     - own clock report with each spare flop's offset from the mean at SS and FF, clocks check of
+       the ECO
+     - spare_07_ff0 reaches ahb_hrdata[2] with 737.6 ps of setup slack at SS (m1500-paths), and the
+       clocks check, which judges port registers' arrivals, passed in sg_m2.
+   * - P12
+     - The base holds 96 flops with a constant D that neither the synthesized netlist nor the RTL
+       has, and in the ECO two of them must match irq_status[2] and irq_enable[2] under spare
+       names, since a renamed cell would change base_layers. The plan does not say how equiv and
+       rtl treat either, and an unmatched or undecided point fails equiv.
+     - question
+     - ``signoff run signoff/vber_1500s.toml --only equiv,rtl,structure`` on the first routed
+       base, equiv of a trial ECO netlist with an empty points.txt
+     - Base: equiv and rtl passed in sg_s1 with the 98 spare flops and no entry. ECO: the first
+       mapping (e1) failed equiv and rtl on irq_enable[2], which a mapping fault caused; after the
+       fix (e2) equiv passed with spare_07_ff0 and spare_12_ff0 paired with the new registers
+       (sg_m2).
+   * - P13
+     - Gates and ties are dont_touch, and the database refuses to change the pins of a dont_touch
+       cell, which is why the spare flops are left free. The plan does not say how the ECO
+       reconnects the taken gates, or that the flag is lost when the base is read from its DEF.
+     - question
+     - log of the ECO script, and its report that no spare outside the change gained or lost a
+       connection
+     - The edit script lifts dont_touch for each edit and sets it back. The ECO's database is read
+       back from its DEF and loses the flag, which no later stage needs, since nothing is repaired
+       after the ECO.
+   * - P14
+     - The ECO's [frozen] table keeps base_layers, ports, pins, pin_order and outline but not
+       clock_tree, so the claim that the ECO never touches the tree is not checked. clock_tree
+       should hold with no exception.
+     - question
+     - frozen check of the ECO with clock_tree kept
+     - clock_tree added to the frozen keep list; frozen passed with 14 items in sg_m1 and sg_m2.
+   * - P15
+     - The RTL and the plan's gate form give the set priority when set and clear meet, but the
+       bus cannot make them meet, because a COMMAND write holds the bus until it resolves. No
+       bench run reaches the case, so only the equivalence proof covers it, and the interface
+       should state the priority.
+     - question
+     - equiv of the ECO against the resynthesized 1.3 RTL, interface text
+     - The interface states the cases (Release 1.3); equivalence with the resynthesized 1.3 RTL
+       passed in sg_m2.
+   * - P16
+     - A count from 1.2 agrees with the 40 to 60 nets rerouted (about 20 new gate outputs, 10 to
+       15 frontier nets, 3 or 4 module tie nets, 2 QN nets and 3 old point nets). A router that
+       stops on pin access in a routed block is cured by removing the wires of untouched nets
+       nearby, which adds nets that the goal of 80 must absorb.
+     - risk
+     - nets_rerouted of the ECO run, and the router's log
+     - 53 nets rerouted against the goal of 80 (goals passed in sg_m2); no router stop on pin
+       access was met.
+   * - P17
+     - In this change every old point keeps a load, because each new term is ORed onto the old
+       net ahead of the output buffer or the irq flop, so no gate is left without load. The plan
+       does not say what becomes of a net whose driver loses every load when a mapping rebuilds a
+       point instead, which the router does not route and the checks must accept.
+     - question
+     - structure check and layout gate of the ECO
+     - net5637 loses its last load and keeps its upper wiring as a stub; the structure check passed
+       in sg_m1 and sg_m2.
+   * - P18
+     - The plan gives no power or drop figure for the spares. By the library the 96 flops' clock
+       pins take about 0.9 fJ a cycle each at TT (about 0.1 mW at 1.5 GHz), their leaf and delay
+       buffers about as much, and the 768 cells leak about 5 uW at SS, so about 0.2 mW (0.2% of
+       98.75 mW) and a drop about 0.01 points higher.
+     - question
+     - power and IR checks of sign-off on the base
+     - Base (sg_s1): 105.0 mW and 2.44% drop, against 98.75 mW for the grade; the spares' own share
+       is about 0.2 mW, the rest comes from the new placement (``runs/s1500.rst``).

@@ -332,3 +332,53 @@ For release 1.2 the SoC provides what is listed under What the SoC provides, wit
 - core_clk at 1.5 GHz, with its tree balanced to the 1.2 latencies above.
 - At most 4.7 mV of drop on VDD and 3.3 mV on VSS up to the block's strap ends.
 - A test controller that shifts chain 14 through 212 flops and chain 15 through 211.
+
+Release 1.3: spare cells and the settings interrupt
+---------------------------------------------------
+
+Release 1.3 is the 1.5 GHz grade with spare cells, and on it the first change made in metal alone.
+Its ID register reads version 3. IRQ_STATUS[2] is set by a COMMAND write that the settings check
+refuses, and IRQ_ENABLE[2] enables it into irq (:doc:`interface`, Release 1.3). Software that
+enables bit 2 clears it by writing 1 to it, as the other two bits. Ports, port timing budgets,
+fab_clk and core_clk are those of release 1.2. The views are in ``views/1.3``. Their LEF has the
+outline, every pin, pin shape, supply pin and obstruction of the 1.2 LEF, and lists the two supply
+pins first.
+
+Release 1.3 comes in two steps that share one set of base layers. The base (``vber_1500s``) is
+the grade laid out anew with 49 spare modules, so all its masks differ from those of 1.2. The 1.3
+layout (``vber_1500m``) differs from the base in M1 to M5 and V1 to V4 alone: the cells, fill,
+wells and implants, and every shape of M6 to M9 and V5 to V8, are the base's, which sign-off's
+frozen check holds. A SoC that taped out with the base gets release 1.3 from new M1 to M5 and V1
+to V4 masks.
+
+The change took 21 spare gates and two spare flops, and rerouted 53 nets. The spare cells left for
+the next change, by region (``build/m1500/eco/plan.txt``):
+
+============  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Region        SDFHx1  INVx1  NAND2  NOR2   AND2   OR2    XOR2   XNOR2  AO22   AO21   OA21   BUFx2
+============  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+lane_0        14      14     7      7      7      7      7      7      7      7      7      7
+lane_1        18      18     9      9      9      9      9      9      9      9      9      9
+lane_2        14      14     7      7      7      7      7      7      7      7      7      7
+lane_3        20      20     8      10     10     10     10     9      10     8      10     10
+root          14      14     7      7      7      7      7      7      7      7      7      7
+registers     6       7      2      1      1      2      4      4      4      0      4      4
+extrapolator  2       2      1      1      1      1      1      1      1      0      1      1
+east          8       8      4      4      4      4      4      4      4      4      4      4
+============  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Each module's gates are tied to its TIELOx1, and its TIEHIx1 is free. In the register block the
+first flop of each module is on fab_clk and the second on core_clk, and two of its four fab_clk
+flops are left. Every other spare flop is on core_clk. A spare flop is a sink of the clock tree and
+a member of a scan chain, so a change that takes it changes neither.
+
+The base's scan chains have the count, clocks and flop type of 1.2, with the 98 spare flops among
+them, so their lengths differ from 1.2 and the SoC's patterns for 1.2 don't carry over:
+
+=============  =====  ==========
+Chains         Clock  Flops
+=============  =====  ==========
+0 to 13        core   831 to 844
+14             fab    215
+15             fab    212
+=============  =====  ==========

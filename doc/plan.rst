@@ -812,3 +812,35 @@ layers M6 to M9 and V5 to V8) with cells added, removed, resized and moved 0 and
 the ECO netlist with the 1.3 bench; every target of the base. A target that three well-founded
 attempts miss (another spacing, another routing method, another mapping) stays in the pending list
 with its best figure.
+
+Corrections
+~~~~~~~~~~~
+
+The reading of this plan (:doc:`design_review`, Release 1.3 review) and the first trials changed
+it as follows.
+
+- The spare stage runs after buffer_ports and repair_design, not after the first global placement
+  (P7, trial b0), because the buffers that those steps add at the south-east edge stood 31.8 um
+  from the nearest module. The chains are stitched before it, so each spare flop joins the chain of
+  its nearest flop of the same clock that has a successor and is no synchronizer stage, after that
+  flop (P10).
+- The cover starts from seeds at the register block's fab_clk flops (two, split by x), the
+  extrapolator and campaign control, and places the rest by reach, not by each region's cell
+  count (P8). It gives 49 modules at a reach of 17.3 um.
+- A touched net keeps its wiring on M6 and above. Its V5 cuts become ports that the new wiring on
+  M1 to M5 reaches (P1).
+- The mapping is accepted only when z3 proves every changed point equal to the 1.3 netlist. Random
+  and justified patterns had accepted a wrong hold term for IRQ_ENABLE[2] (trial e1).
+- In a region whose registers hold through their bank gate's enable (lanes, broadcast, campaign
+  control), a taken flop is ungated, so its hold term takes gates of the module: one module holds
+  one such register bit with a 2-input next state (P6).
+- The ECO's frozen check keeps the clock tree too (P14).
+
+Outcome
+~~~~~~~
+
+The base (b2) has 49 modules, 784 cells or 0.99% of its 79,391 placed cells, and every logic cell
+lies within 17.7 um of a module. Its trial sign-off passed with setup +49.3 ps at SS, hold +9.8 ps
+at FF, 337.1 ps of insertion and 41.9 ps of skew (``runs/s1500.rst``). The change took 21 spare
+gates and two spare flops and rerouted 53 nets, against 15 to 25 gates and 40 to 60 nets planned
+(``runs/m1500.rst``).

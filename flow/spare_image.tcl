@@ -33,4 +33,7 @@ close $list
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  set area $::env(IMAGE_AREA)
+}
 save_image -area $area -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}] {*}$options $::env(IMAGE_PNG)

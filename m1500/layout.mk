@@ -82,3 +82,7 @@ m1500-image: $(M_FLOW)/final.odb $(M_ECO)/taken.txt
 	  openroad -gui -no_init -no_splash -exit flow/spare_image.tcl > $(M_FLOW)/image.log 2>&1 || { tail -20 $(M_FLOW)/image.log; exit 1; }
 	@mkdir -p runs/m1500
 	convert $(M_FLOW)/spares_taken.png -resize 1100x -colors 64 PNG8:runs/m1500/spares_taken.png
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(M_FLOW)/final.def IMAGE_SPARES=$(S_FLOW)/reports/spares.txt \
+	  IMAGE_TAKEN=$(M_ECO)/taken.txt IMAGE_AREA="226 52 287.6 145" IMAGE_RESOLUTION=0.04 IMAGE_PNG=$(abspath $(M_FLOW))/east_taken.png \
+	  openroad -gui -no_init -no_splash -exit flow/spare_image.tcl > $(M_FLOW)/image_east.log 2>&1 || { tail -20 $(M_FLOW)/image_east.log; exit 1; }
+	convert $(M_FLOW)/east_taken.png -resize 800x -colors 64 PNG8:runs/m1500/east_taken.png
