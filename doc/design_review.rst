@@ -508,7 +508,8 @@ Release 1.3 review
 ------------------
 
 The plan of release 1.3 (:doc:`plan`, Release 1.3: spare cells and a metal-only ECO) was read
-before the first layout of the base by a reader who had no part in it, with the requirements, the
+while the base's first placement trials ran and before its first routed layout, by a reader who
+had no part in it, with the requirements, the
 grade's limits, the plan's sections on clocks, scan, the release 1.1 ECO method and release 1.2,
 the scripts of the spare stage and the spare measure, the patch of the 1.3 RTL and the 1.1
 register block. The cases were worked on the 1.2 final layout of the grade. Its netlist was traced

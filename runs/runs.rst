@@ -45,6 +45,11 @@ g0    grade, 1.1 settings          placement   -23.8     -1,973.6   n/a    n/a  
 g1    grade, synthesis for speed   sign-off    +18.0 (s) 0.0        +8.8   22       0     75,732            11,325 / 26,774 (66%)
 g2    grade, tree balanced again   sign-off    +28.0 (s) 0.0        +9.9   23       0     75,774            11,326 / 26,775 (66%)
 r22   three layouts, whole run     sign-off    +28.0 (s) 0.0        +9.9   23       0     75,774            11,326 / 26,775 (66%)
+b0    spares, first placement      placement   +21.8     0.0        n/a    n/a      n/a   n/a               n/a
+b1    spares after repair buffers  placement   +25.5     0.0        n/a    n/a      n/a   65,504            n/a
+b2    spares, seeded cover         sign-off    +49.3 (s) 0.0        +9.8   42       0     79,391            11,749 / 27,291 (67%)
+e1    1.3 ECO, mapped on patterns  sign-off    +49.5 (s) 0.0        +9.8   n/a      0     79,391            11,749 / 27,291 (67%)
+e2    1.3 ECO, every point proved  sign-off    +49.5 (s) 0.0        +9.8   n/a      0     79,391            11,749 / 27,291 (67%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
@@ -70,6 +75,12 @@ r22 is the whole run of all three layouts from a clean checkout of commit 8a006d
 r21 and g2 byte for byte in their DEFs, and gave SIGNOFF PASS on the three configurations with
 every own check passing; its row gives the grade's figures.
 
+b0 to b2 are the spare base of release 1.3 (``s1500.rst``), the grade laid out again with spare
+modules, and e1 and e2 the metal-only ECO on b2 (``m1500.rst``). e1 failed equivalence on
+IRQ_ENABLE[2], whose mapping the patterns had passed; e2 is proved point by point and passed every
+check of its whole trial sign-off but the record. The ECO adds no cell, so the cell figures are
+the base's, and it routes only the touched nets, so no overflow figure applies.
+
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),
 ``place_lanes.rst`` (r08 to r10), ``cts_tree.rst`` (r11),
@@ -77,7 +88,9 @@ The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 ``signoff_first.rst`` (r16 to r18), ``signoff_whole.rst`` (r19, the whole
 sign-off run), ``grid_trials.rst`` (t1 to t7), ``signoff_final.rst`` (r20 and
 release 1.0), ``eco1.rst`` (r21, the release 1.1 ECO and its release run) and ``g1500.rst``
-(g0 to g2, the speed grade, with its class reports and layout picture in ``g1500/``).
+(g0 to g2, the speed grade, with its class reports and layout picture in ``g1500/``), ``s1500.rst``
+(b0 to b2, the spare base, with ``s1500/``) and ``m1500.rst`` (e1, e2, the metal-only ECO, with
+``m1500/``).
 ``pdn_ir.rst`` records the grid trial pdn_1, which was not adopted, and ``bench_survivors.rst``
 the tests for the mutants that survived at freeze. ``vber_routed.png`` is the layout of r20, and
 ``eco1_regs_before.png`` and ``eco1_regs_after.png`` show the register block around the ECO's
