@@ -70,6 +70,10 @@ $(ECO_FLOW)/final.odb: $(ECO)/stamps/final.sum
 
 eco-final: $(ECO_FLOW)/final.odb
 
+# the final stage writes its DEF beside its database, which the grade's floorplan reads
+$(ECO_FLOW)/final.def: $(ECO_FLOW)/final.odb
+	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/gds.py
 	env PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/gds.py -rd def_file=$(ECO_FLOW)/final.def -rd gds=$@ \
 	  > $(ECO_FLOW)/gds.log 2>&1 || { tail -20 $(ECO_FLOW)/gds.log; exit 1; }

@@ -30,6 +30,14 @@ $(eval $(call s1500_stage,cts,cts,$(S_FLOW)/place.odb,$(S_FLOW)/place.odb flow/c
 $(eval $(call s1500_stage,route,route,$(S_FLOW)/cts.odb,$(S_FLOW)/cts.odb flow/report.tcl flow/grid_v1.tcl))
 $(eval $(call s1500_stage,final,eco,$(S_FLOW)/route.odb,$(S_FLOW)/route.odb flow/clock_balance.tcl flow/report.tcl flow/grid_v1.tcl))
 
+# The last stage writes its netlist, DEF and spare list beside its database; these rules let a target
+# of release 1.3 start from a clean build folder.
+$(S_FLOW)/final.v $(S_FLOW)/final.def: $(S_FLOW)/final.odb
+	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+$(S_FLOW)/reports/spares.txt: $(S_FLOW)/place.odb
+	@test -f $@ || { echo "$@ was not written by the placement stage"; exit 1; }
+
 $(S_FLOW)/final.gds: $(S_FLOW)/final.odb flow/gds.py
 	env PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/gds.py -rd def_file=$(S_FLOW)/final.def -rd gds=$@ \
 	  > $(S_FLOW)/gds.log 2>&1 || { tail -20 $(S_FLOW)/gds.log; exit 1; }
