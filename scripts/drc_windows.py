@@ -5,12 +5,14 @@ Each run folder holds the clipped GDS of every window it judged. The clip keeps 
 straps give the window's column and the rails its row. Windows over an SRAM take their row from
 their other short shapes.
 
-With --record DIR, each run's windows and its drc verdict are written to DIR/NAME.txt, and with
+With --record DIR, each run's windows and its drc verdict are written to DIR/NAME.txt (with the
+MD5 of the layout named by --layout, so that a record says which layout it judged), and with
 --records DIR the count takes every record there as well, so that draws of the same layout add up
 over build folders that are gone.
 """
 
 import argparse
+import hashlib
 import json
 import sys
 from pathlib import Path
@@ -60,11 +62,17 @@ def main():
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--record", type=Path, help="folder for one record of each run")
     parser.add_argument("--records", type=Path, help="folder of earlier records to count as well")
+    parser.add_argument("--layout", type=Path, help="the judged layout's final DEF, whose MD5 each record keeps")
     parser.add_argument("--total", type=int, default=435, help="windows of the die")
     args = parser.parse_args()
     if not args.runs and not args.records:
         sys.exit("usage: drc_windows.py [--record DIR] [--records DIR] RUN_FOLDER...")
 
+    layout = None
+    if args.record and args.layout:
+        if not args.layout.exists():
+            sys.exit(f"no layout {args.layout}")
+        layout = f"layout {hashlib.md5(args.layout.read_bytes()).hexdigest()} {args.layout.name}"
     seen = {}
     for run in args.runs:
         boxes = run_windows(run)
@@ -73,7 +81,7 @@ def main():
         if args.record:
             args.record.mkdir(parents=True, exist_ok=True)
             name = Path(run).name
-            lines = [f"draw {name}", f"drc {run_verdict(run)} markers"] + [f"window {x} {y}" for x, y in sorted(boxes)]
+            lines = [f"draw {name}", f"drc {run_verdict(run)} markers"] + ([layout] if layout else []) + [f"window {x} {y}" for x, y in sorted(boxes)]
             (args.record / f"{name}.txt").write_text("\n".join(lines) + "\n")
     if args.records:
         for path in sorted(args.records.glob("*.txt")):
@@ -83,6 +91,9 @@ def main():
             lines = path.read_text().split("\n")
             verdict = next((" ".join(line.split()[1:]) for line in lines if line.startswith("drc ")), "unknown")
             boxes = {(int(line.split()[1]), int(line.split()[2])) for line in lines if line.startswith("window ")}
+            judged = {line.split()[1] for line in lines if line.startswith("layout ")}
+            if layout and judged and judged != {layout.split()[1]}:
+                sys.exit(f"{path}: judged another layout ({judged.pop()})")
             if not boxes:
                 sys.exit(f"{path}: no window")
             seen[name] = boxes
