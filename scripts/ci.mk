@@ -6,7 +6,7 @@ CI_PREPARE := eco-src g1500-src m1500-src
 CI_FIRST := ci-flow
 CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff ci-signoff-eco1 ci-signoff-g1500 ci-signoff-m1500
 CI_LANE_2 := ci-floorplan route-gate route-gate-eco1 equiv
-CI_LANE_3 := ci-flow-g1500 ci-flow-s1500 ci-eco-m1500 ci-eco-map route-gate-g1500 route-gate-s1500 route-gate-m1500 ci-spares
+CI_LANE_3 := ci-flow-g1500 ci-flow-s1500 ci-eco-m1500 ci-eco-map route-gate-g1500 route-gate-s1500 route-gate-m1500 route-gate-m1500-bad ci-spares
 CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 # The sources that every lane reads and the 1.0 and 1.1 layouts, whose final DEF gives the grade its
@@ -144,3 +144,18 @@ route-gate-m1500:
 	python3 scripts/route_gate.py --def $(M_FLOW)/final.def --spef-slow $(M_FLOW)/final_slow.spef \
 	  --spef-fast $(M_FLOW)/final_fast.spef --drc $(M_FLOW)/reports/metal_eco_violations.rpt --sdc-func $(G_SDC) \
 	  --pending tb/pending --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_m1500
+
+# The gate lists drivers whose net reaches nothing as notes; endpoints that a false path leaves
+# untimed, a flop's input and an output port, must still fail it.
+route-gate-m1500-bad:
+	@mkdir -p $(CI)/route_gate_m1500_bad
+	cat $(G_SDC) tests/cases/route_gate/untimed_tail.sdc > $(CI)/route_gate_m1500_bad/untimed.sdc
+	@if python3 scripts/route_gate.py --def $(M_FLOW)/final.def --spef-slow $(M_FLOW)/final_slow.spef \
+	  --spef-fast $(M_FLOW)/final_fast.spef --drc $(M_FLOW)/reports/metal_eco_violations.rpt \
+	  --sdc-func $(CI)/route_gate_m1500_bad/untimed.sdc --pending tb/pending --threads $(ROUTE_GATE_THREADS) \
+	  --out $(CI)/route_gate_m1500_bad > $(CI)/route_gate_m1500_bad/gate.log; then \
+	  echo "route-gate-m1500-bad: the gate passed endpoints left untimed"; exit 1; fi
+	@grep "^FAIL *unconstrained-func .*spare_12_ff0/D" $(CI)/route_gate_m1500_bad/route_gate.rpt | grep -q "irq" || \
+	  { echo "route-gate-m1500-bad: the untimed flop input and port were not both named"; \
+	    grep unconstrained $(CI)/route_gate_m1500_bad/route_gate.rpt; exit 1; }
+	@echo "route-gate-m1500-bad: the untimed flop input and output port were caught"

@@ -150,7 +150,7 @@ def main():
     if len(facts) < len(MODES):
         return report(gate, pending, args.out)
 
-    known = {"sdc_unmatched", "unconstrained", "blocked", "endpoints", "clocks", "unannotated", "dangling", "slack", "macro", "macros", "placement",
+    known = {"sdc_unmatched", "unconstrained", "blocked", "deadend", "endpoints", "clocks", "unannotated", "dangling", "slack", "macro", "macros", "placement",
              "supply", "supply_pins", "supply_net_unrouted", "unrouted", "signal_nets"}
     for mode, records in facts.items():
         unknown = sorted({record[0] for record in records} - known)
@@ -163,6 +163,9 @@ def main():
         blocked = sorted(record[1] for record in records if record[0] == "blocked")
         if blocked:
             gate.notes.append(f"{mode}: {len(blocked)} gate inputs end no path, since a tied input decides the gate: {blocked[:3]}")
+        dead = sorted(record[1] for record in records if record[0] == "deadend")
+        if dead:
+            gate.notes.append(f"{mode}: {len(dead)} cell outputs drive a net that reaches no input or port, so they end no path: {dead[:3]}")
         unmatched = [" ".join(record[1:]) for record in records if record[0] == "sdc_unmatched"]
         gate.check(f"sdc-{mode}", not unmatched, "; ".join(unmatched) or "every query matches")
         annotation = next((record for record in records if record[0] == "unannotated"), None)

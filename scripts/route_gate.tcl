@@ -104,6 +104,27 @@ proc tied_off {pin} {
   return 0
 }
 
+# A cell output whose net reaches no input pin and no port ends no path: the timer lists it as an
+# endpoint, but no check is missing there. A metal-only change leaves such drivers, whose old loads
+# took new inputs while the cells stay in place.
+proc dead_end {pin} {
+  # a port of the block is a real endpoint; a cell's pin is named instance/pin
+  if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 1
+  }
+  if {[get_pins -quiet -of_objects $net -filter "direction == input"] ne ""} {
+    return 0
+  }
+  if {[get_ports -quiet -of_objects $net] ne ""} {
+    return 0
+  }
+  return 1
+}
+
 # endpoints without a check in this mode
 set endpoint_count 0
 foreach pin [sta::endpoints] {
@@ -114,6 +135,8 @@ foreach pin [sta::endpoints] {
     if {$hold eq "INF" || $hold > 1e20} {
       if {[tied_off $pin]} {
         record blocked [get_full_name $pin]
+      } elseif {[dead_end $pin]} {
+        record deadend [get_full_name $pin]
       } else {
         record unconstrained [get_full_name $pin]
       }
