@@ -79,5 +79,22 @@ unchanged. Equivalence with the resynthesized 1.3 netlist passed with no undecid
 simulation passed 24 of 24 runs on the synthesized and final netlists, and the timing of the base
 held: setup +49.5 ps at SS, hold +9.8 ps at FF, drop 2.44% on VDD and 2.25% on VSS, 105.0 mW.
 
+CI's layout gate on the ECO layout
+----------------------------------
+
+The first CI run of the five layouts from a clean clone (commit a60536f, empty HOME) failed in the
+layout gate of the ECO layout alone, with one untimed endpoint in each mode, ``_2488_/Y``. That
+inverter of the buffer strip drove the old output buffer of ahb_hrdata[2], which now takes its
+input from the mapped spares; the inverter stays in place, as every cell does, and its net net5637
+reaches no input and no port, only the held stub on M6 and M7. The timer lists such a driver as an
+endpoint, though it ends no path, so the gate now names it in a note and fails only endpoints that
+have a load. Its bad case (``route-gate-m1500-bad``) adds false paths to the taken flop
+spare_12_ff0 and to the irq port; its first run showed that the new rule took the irq port for a
+cell output and passed it, so ports are now told apart by their names, and the bad case then
+failed the gate on both endpoints as it should. The same run showed that ``make m1500-gds`` could
+not start from a clean build folder, since no rule named the final DEF and netlist that the 1.1
+and base stages write beside their databases; ``make signoff`` had not met this because it builds
+the layouts in turn. Both rules are added; the layouts are unchanged.
+
 ``m1500/spares_taken.png`` shows the whole block with the spare cells in green and the taken ones
 in yellow, and ``m1500/east_taken.png`` the east end, where most of them stand.
