@@ -31,6 +31,38 @@ vber_1500,setup_slack_ns,0.028039
 vber_1500,synth_cells,60790
 vber_1500,timed_endpoints,55092
 vber_1500,wire_length_um,644673
+vber_1500m,bench_pass_cycles,41010
+vber_1500m,bench_turnaround_cycles,53
+vber_1500m,cell_area_um2,11749.4
+vber_1500m,core_area_um2,40777.7
+vber_1500m,die_area_um2,41707.5
+vber_1500m,die_aspect,1.98399
+vber_1500m,excepted_endpoints,1448
+vber_1500m,exceptions,15
+vber_1500m,hold_slack_ns,0.009789
+vber_1500m,max_delays_ns,13.1666
+vber_1500m,period_ns,0.6666
+vber_1500m,power_mw,105.017
+vber_1500m,setup_slack_ns,0.04949
+vber_1500m,synth_cells,60886
+vber_1500m,timed_endpoints,55292
+vber_1500m,wire_length_um,660960
+vber_1500s,bench_pass_cycles,41010
+vber_1500s,bench_turnaround_cycles,53
+vber_1500s,cell_area_um2,11749.4
+vber_1500s,core_area_um2,40777.7
+vber_1500s,die_area_um2,41707.5
+vber_1500s,die_aspect,1.98399
+vber_1500s,excepted_endpoints,1448
+vber_1500s,exceptions,15
+vber_1500s,hold_slack_ns,0.009789
+vber_1500s,max_delays_ns,13.1666
+vber_1500s,period_ns,0.6666
+vber_1500s,power_mw,105.014
+vber_1500s,setup_slack_ns,0.049279
+vber_1500s,synth_cells,60790
+vber_1500s,timed_endpoints,55288
+vber_1500s,wire_length_um,660196
 vber_eco1,bench_pass_cycles,41010
 vber_eco1,bench_turnaround_cycles,53
 vber_eco1,cell_area_um2,11296.7
