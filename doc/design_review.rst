@@ -604,8 +604,8 @@ as a fault of the plan, a risk or a question, with the test or run that settles 
      - risk
      - own clock report at the tree stage and on the final base, with the spares' arrivals and
        the buffers added for them
-     - Own clock report on the base: insertion 337.1 ps, skew 41.9 ps (the grade: 339.0 and 46.1
-       ps); sign-off's clocks check passed on the base and the ECO. No limit names a share of gated
+     - Own clock report on the base in the whole run r23: insertion 343.5 ps, skew 42.5 ps on
+       the sign-off extraction (the grade: 339.0 and 46.1 ps); sign-off's clocks check passed on the base and the ECO. No limit names a share of gated
        flops, so the 96.2% is recorded, not judged.
    * - P6
      - The module's two flops cannot both become register bits inside it, since one bit with

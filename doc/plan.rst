@@ -841,6 +841,7 @@ Outcome
 
 The base (b2) has 49 modules, 784 cells or 0.99% of its 79,391 placed cells, and every logic cell
 lies within 17.7 um of a module. Its trial sign-off passed with setup +49.3 ps at SS, hold +9.8 ps
-at FF, 337.1 ps of insertion and 41.9 ps of skew (``runs/s1500.rst``). The change took 21 spare
+at FF, and the whole run r23 gave 343.5 ps of insertion and 42.5 ps of skew on the sign-off
+extraction (``runs/s1500.rst``). The change took 21 spare
 gates and two spare flops and rerouted 53 nets, against 15 to 25 gates and 40 to 60 nets planned
 (``runs/m1500.rst``).

@@ -69,8 +69,10 @@ keep their wiring on M6 and M7, which the new wiring reaches at 25 ports. net563
 old ahb_hrdata nets, lost their output buffers and keep their upper wiring as stubs. Two parts of
 the reset net met in the scratch route, which is a loop of one net in the final layout and no
 short. The router found no violation in its route or on the spliced layout. The path report of the
-taken cells (``make m1500-paths``) gives at worst 387.5 ps of setup slack at SS (to ahb_hrdata[2])
-and 20.2 ps of hold slack at FF (the scan hop into spare_07_ff0).
+taken cells (``make m1500-paths``) gave at worst 387.5 ps of setup slack at SS (to ahb_hrdata[2])
+and 20.2 ps of hold slack at FF (the scan hop into spare_07_ff0) on the router's extraction; in the
+whole run r23, on the sign-off run's extraction, 403.7 ps and 20.0 ps on the same paths
+(``reports/path_report_r23_m1500.txt``).
 
 The trial sign-off (sg_m2) passed every check but the record, which needs a ``--record`` run. Its
 frozen check from the base's final DEF gave cells added, removed, resized and moved 0 and 53 nets

@@ -50,6 +50,7 @@ b1    spares after repair buffers  placement   +25.5     0.0        n/a    n/a  
 b2    spares, seeded cover         sign-off    +49.3 (s) 0.0        +9.8   42       0     79,391            11,749 / 27,291 (67%)
 e1    1.3 ECO, mapped on patterns  sign-off    +49.5 (s) 0.0        +9.8   n/a      0     79,391            11,749 / 27,291 (67%)
 e2    1.3 ECO, every point proved  sign-off    +49.5 (s) 0.0        +9.8   n/a      0     79,391            11,749 / 27,291 (67%)
+r23   five layouts, whole run     sign-off    +49.5 (s) 0.0        +9.8   n/a      0     79,391            11,749 / 27,291 (67%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
@@ -80,6 +81,13 @@ modules, and e1 and e2 the metal-only ECO on b2 (``m1500.rst``). e1 failed equiv
 IRQ_ENABLE[2], whose mapping the patterns had passed; e2 is proved point by point and passed every
 check of its whole trial sign-off but the record. The ECO adds no cell, so the cell figures are
 the base's, and it routes only the touched nets, so no overflow figure applies.
+
+r23 is the whole run of all five layouts from a clean checkout of commit 027bfe5, 101 minutes. It
+rebuilt r20, r21, g2, b2 and e2 byte for byte in their DEFs, gave SIGNOFF PASS on the five
+configurations with every own check passing on each layout, and its row gives the ECO's figures;
+the base's are +49.3 ps of setup at SS and +9.8 ps of hold at FF. Its excerpts are in
+``reports/signoff_r23_1500s.txt``, ``reports/signoff_r23_1500m.txt`` and the two
+``reports/path_report_r23_*`` files.
 
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),

@@ -64,8 +64,9 @@ east                    4        east end outside the regions
 ======================  =======  =========================================
 
 Placement met with +34.4 ps (``s1500/classes_b2_place.txt``). The clock tree took the 98 spare flops
-as sinks: insertion 337.1 ps and skew 41.9 ps by the own clock report on the final layout
-(grade: 339.0 and 46.1 ps). The chains hold 831 to 844 core_clk flops and 215 and 212 on fab_clk. The
+as sinks: insertion 337.1 ps and skew 41.9 ps by the own clock report on the final layout with the
+router's extraction, and 343.5 ps and 42.5 ps with the sign-off run's extraction in the whole run
+r23 (grade: 339.0 and 46.1 ps, on the sign-off extraction of r22). The chains hold 831 to 844 core_clk flops and 215 and 212 on fab_clk. The
 16 buffers that synthesis gave the scan outputs are gone. The final layout's worst paths by class
 are in ``s1500/classes_b2_final.txt``, the worst at +44.5 ps on the router's extraction.
 
