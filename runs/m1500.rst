@@ -98,5 +98,20 @@ not start from a clean build folder, since no rule named the final DEF and netli
 and base stages write beside their databases; ``make signoff`` had not met this because it builds
 the layouts in turn. Both rules are added; the layouts are unchanged.
 
+DRC draws on the ECO layout
+---------------------------
+
+The deck judges 87 of the die's 435 windows in a run, and ``--seed N`` draws others. Each draw on
+the ECO layout ran as ``signoff run signoff/vber_1500m.toml --only drc --seed N -j 3 --out
+build/m_drc_N``, four at a time beside other work, and ``scripts/drc_windows.py --record`` wrote its
+record to ``m1500/drc/`` with the judged windows, the verdict and the MD5 of the final DEF
+(bcdb78d8c37c77df832e5ad407c34f9e, the layout of r23, which a clean build gives byte for byte).
+The release run's draw without a seed is recorded too. ``python3 scripts/drc_windows.py --records
+runs/m1500/drc`` counts them together: 37 draws, every one clean (0 markers), judged 326 of
+the 435 windows (75%). That is short of the 90% aimed at: the draws add fewer new windows each
+time, and those over the SRAM row come up rarely, so reaching 90% would take several times as many
+draws, which did not fit in the time of this release. Further draws with other seeds add up in
+the same folder.
+
 ``m1500/spares_taken.png`` shows the whole block with the spare cells in green and the taken ones
 in yellow, and ``m1500/east_taken.png`` the east end, where most of them stand.

@@ -10,14 +10,16 @@ ASAP7 with a 1.35 GHz core clock, a 400 MHz AHB-Lite register port, a 64-bit sam
 a 64-bit tally stream out. Release 1.1 adds a check of the sector and codeword settings, which
 refuses a command whose settings the block does not support. Release 1.2 adds a 1.5 GHz speed
 grade of the 1.1 block, laid out anew in the same die and pins, so that an integrator swaps one
-abstract for the other.
+abstract for the other. Release 1.3 lays the grade out again with spare cells, and then adds an
+interrupt for refused settings on them as a change of the metal masks M1 to M5 alone.
 
 ![Routed layout](runs/vber_routed.png)
 
 The routed layout of r20: the ten sample SRAMs along the south edge in facing pairs, the four
 lanes with their histogram SRAMs across the north band, the registers and extrapolator at the
 east end. The power grid on M8 and M9 is not drawn. The speed grade's layout is
-`runs/g1500/g1500_routed.png`.
+`runs/g1500/g1500_routed.png`, and release 1.3 with its spare and taken cells
+`runs/m1500/spares_taken.png`.
 
 ## Targets and results
 
@@ -29,39 +31,45 @@ the r20 figures again exactly. The speed grade of release 1.2 is the layout g2 (
 figures are from the whole run r22 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
 commit 8a006db), which rebuilt 1.0 and 1.1 byte for byte with their figures and g2 byte for byte,
 against the grade's limits: those of the block but a core period of 666.6 ps
-and the SRAM power estimates scaled to it. The SRAMs have only a typical timing view, so every
+and the SRAM power estimates scaled to it. Release 1.3 is the spare base b2 (`runs/s1500.rst`) and
+the metal-only ECO e2 on it (`runs/m1500.rst`), both against the grade's limits, with figures from
+the whole run r23 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 027bfe5),
+which rebuilt 1.0, 1.1 and the grade byte for byte with their figures. The SRAMs have only a typical timing view, so every
 figure on a path through an SRAM, the power and the drop are estimates.
 
-| Target | Limit | 1.0 (r20, 231fcbb) | 1.1 (r21, ed6a9b5) | 1.2 grade (r22, 8a006db) | Source | Met |
-|---|---|---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps; 666.6 ps for the grade | setup +17.8 ps at SS, hold +7.4 ps at FF, both modes, every corner | setup +17.6 ps, hold +7.4 ps | setup +28.0 ps at 666.6 ps, hold +9.9 ps | sign-off slack | yes |
-| fab_clk | 2.5 ns | met in the same check | met; the check's own paths keep at least +666 ps of setup and +11.7 ps of hold | met | sign-off slack, ECO path report | yes |
-| scan shift | 10 ns | met in the shift mode | met | met | sign-off slack | yes |
-| setup / hold uncertainty | 22 and 60 / 8 ps | in the SDC | the same SDC | the grade's SDC, which differs in the core period alone | sign-off sdc, CI | yes |
-| port budgets | 40%, 45%, 50% | in the SDC against the mean clock arrival, port registers within 17 ps of it | the same | the same shares of 666.6 ps, port registers within 21.4 ps | sign-off sdc, clocks | yes |
-| core_clk insertion at SS | 380 ps | 355.6 ps (latest sink) | 355.6 ps | 339.0 ps | own clock report | yes |
-| core_clk skew | 60 ps | 47.8 ps, and the sign-off clocks check passes | 47.8 ps | 46.1 ps (51.6 ps after the tree, 42.4 ps routed) | own clock report, sign-off clocks | yes |
-| SLVT share | 28% of cells | 12.05% | 12.00% | 10.58% | own SLVT count | yes |
-| outline | 2:1, 62% start, die at most 41,710 um2 | die 287.66 x 144.99 um (41,708 um2, aspect 1.98), 62.0% at the floorplan, 65.7% routed | the same die, 65.8% | the same die from the 1.1 DEF, 65.9% | sign-off goals, floorplan check | yes |
-| pins | clock SW, samples W, results and AHB N | as planned | unchanged (frozen ports, pins, pin order) | every pin from the 1.1 DEF; the LEF's pins equal 1.1's | floorplan check, own LEF check, sign-off frozen | yes |
-| routing layers | signals M1 to M7, power M8 and M9 | as planned | as planned | as planned | floorplan check, sign-off routing | yes |
-| static IR drop | 3% per rail | 2.15% on VDD, 2.06% on VSS (estimate) | 2.15% and 2.06% (estimate) | 2.32% and 2.52% (estimate) | sign-off ir | yes |
-| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | clean in nine draws of the deck, which judged 224 of the 435 windows | clean in ten draws of the deck, which judged 231 of the 435 windows (53%; 90% would take about 70 draws and was not tried, `runs/g1500.rst`) | sign-off drc, full-die V1 run on t7, seeds | yes |
-| LVS, routing | clean | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | sign-off lvs, routing | yes |
-| full scan | chains of at most 1,500 | 16 chains, the longest 831 flops, shift simulated through all | the same; fab_clk chain 15 holds 223 flops with the 24 new ones | 16 chains, the longest 831 flops | own scan shift | yes |
-| clock gating | throughout | 1,771 clock gates, 14 of them for the SRAMs | 1,775, with the check's 4 | 1,775 | final area report, ECO netlist | yes |
-| pass length | 41,032 cycles | 41,010 | 41,010 | 41,010 (27.3 us at 1.5 GHz) | bench workload | yes |
-| replay turnaround | 72 cycles | 53 | 53 | 53 | bench workload | yes |
-| backpressure | histograms equal the unstalled run | equal bit for bit, with the beat stream, on RTL and both netlists | the same | the same | bench and gate simulation, backpressure runs | yes |
-| stall and broadcast paths | reported apart | worst stall +71.3 ps, root to lane +230.8 ps, farthest lane 101 um | unchanged cells | worst stall +79.6 ps, root to lane +273.1 ps, farthest lane 140 um | own path report | yes |
-| size | about 80,000 placed cells and 14 SRAMs | 75,635 placed cells (59,706 synthesized) with 4 lanes and the 14 SRAMs; planned size corrected at freeze to about 72,000 for 4 lanes (`runs/rtl_freeze.rst`) | 75,929 placed cells | 75,774 placed cells (60,790 synthesized) | sign-off placement, size | yes, within 6% of the estimate |
-| ECO (1.1) | no 1.0 cell moved; at most 450 added, 400 removed, 600 nets rerouted | | 0 moved, 0 resized, 301 added, 7 removed, 451 nets rerouted | | sign-off frozen, goals | yes |
-| settings check (1.1) | refused commands, STATUS[4], wait bound | | every refused case of the interface, the wait states for k = 0 to 16, two odd codeword lengths compared with the model | the same RTL and bench | bench `registers`, `settings` | yes |
-| power (workload, TT) | none | 90.4 mW (estimate) | 90.4 mW (estimate) | 98.7 mW (estimate) | sign-off power | |
-| gate simulation, equivalence | all runs, proof | 24 of 24 runs on both netlists, equivalence and RTL checks pass | the same, on the patched RTL | 24 of 24 runs; the RTL check passes with 49 of 37,851 compare points on random cycles | sign-off gatesim, equiv, rtl | yes, see weaknesses |
-| coverage, mutants | 90%, 85% and 70% | 98.4% lines, 98.5% branches, 27 of 30 mutants (26 of 30 at the release, which counts the main bench alone), 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 mutants with the extra benches and 27 of 30 (90.0%) by the main bench alone, which binds at a release, 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 and 27 of 30 by the main bench, 18 of 20 in control | sign-off coverage, mutants | yes |
-| hand-off views | checked as an integrator would | LEF pins, supply pins and obstructions as planned; the Liberty in a test top within 21.4 ps (pessimistic) and 2.0 ps (optimistic) of the flat block's port slacks | the same LEF; 22.0 ps and 2.0 ps | the 1.1 outline, pins and pin shapes; port slacks and latencies agree with the flat block at every corner | own view checks, sign-off rebuilt | yes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed on each configuration, with all 7 own checks passing on each layout | SIGNOFF PASS, 30 checks passed, with all 7 own checks passing in the same run | `make signoff` | yes |
+| Target | Limit | 1.0 (r20, 231fcbb) | 1.1 (r21, ed6a9b5) | 1.2 grade (r22, 8a006db) | 1.3 base (b2, r23, 027bfe5) | 1.3 ECO (e2, r23, 027bfe5) | Source | Met |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps; 666.6 ps for the grade | setup +17.8 ps at SS, hold +7.4 ps at FF, both modes, every corner | setup +17.6 ps, hold +7.4 ps | setup +28.0 ps at 666.6 ps, hold +9.9 ps | setup +49.3 ps at 666.6 ps, hold +9.8 ps | setup +49.5 ps, hold +9.8 ps | sign-off slack | yes |
+| fab_clk | 2.5 ns | met in the same check | met; the check's own paths keep at least +666 ps of setup and +11.7 ps of hold | met | met | met; the taken cells keep at least +403.7 ps of setup and +20.0 ps of hold | sign-off slack, ECO path report | yes |
+| scan shift | 10 ns | met in the shift mode | met | met | met | met | sign-off slack | yes |
+| setup / hold uncertainty | 22 and 60 / 8 ps | in the SDC | the same SDC | the grade's SDC, which differs in the core period alone | the grade's SDC | the grade's SDC | sign-off sdc, CI | yes |
+| port budgets | 40%, 45%, 50% | in the SDC against the mean clock arrival, port registers within 17 ps of it | the same | the same shares of 666.6 ps, port registers within 21.4 ps | the shares of 666.6 ps, port registers within 15.1 ps | the same, within 15.1 ps | sign-off sdc, clocks | yes |
+| core_clk insertion at SS | 380 ps | 355.6 ps (latest sink) | 355.6 ps | 339.0 ps | 343.5 ps | 343.5 ps | own clock report | yes |
+| core_clk skew | 60 ps | 47.8 ps, and the sign-off clocks check passes | 47.8 ps | 46.1 ps (51.6 ps after the tree, 42.4 ps routed) | 42.5 ps, with the 98 spare flops as sinks | 42.5 ps, tree unchanged (frozen) | own clock report, sign-off clocks | yes |
+| SLVT share | 28% of cells | 12.05% | 12.00% | 10.58% | 11.41% | 11.41% | own SLVT count | yes |
+| outline | 2:1, 62% start, die at most 41,710 um2 | die 287.66 x 144.99 um (41,708 um2, aspect 1.98), 62.0% at the floorplan, 65.7% routed | the same die, 65.8% | the same die from the 1.1 DEF, 65.9% | the 1.2 die, 66.9% | the same, cells unchanged (frozen) | sign-off goals, floorplan check | yes |
+| pins | clock SW, samples W, results and AHB N | as planned | unchanged (frozen ports, pins, pin order) | every pin from the 1.1 DEF; the LEF's pins equal 1.1's | every pin from the 1.2 DEF (frozen) | frozen; the LEF's outline, pins, shapes and obstructions equal 1.2's | floorplan check, own LEF check, sign-off frozen | yes |
+| routing layers | signals M1 to M7, power M8 and M9 | as planned | as planned | as planned | as planned | M1 to M5 and V1 to V4 changed, M6 to M9 and V5 to V8 as the base (frozen) | floorplan check, sign-off routing | yes |
+| static IR drop | 3% per rail | 2.15% on VDD, 2.06% on VSS (estimate) | 2.15% and 2.06% (estimate) | 2.32% and 2.52% (estimate) | 2.44% on VDD, 2.25% on VSS (estimate) | 2.44% and 2.25% (estimate) | sign-off ir | yes |
+| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | clean in nine draws of the deck, which judged 224 of the 435 windows | clean in ten draws of the deck, which judged 231 of the 435 windows (53%; 90% would take about 70 draws and was not tried, `runs/g1500.rst`) | clean in the deck's draw of 87 windows | clean in 37 draws of the deck, which judged 326 of the 435 windows (75%; 90% not reached, `runs/m1500.rst`) | sign-off drc, full-die V1 run on t7, seeds | yes |
+| LVS, routing | clean | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | sign-off lvs, routing | yes |
+| full scan | chains of at most 1,500 | 16 chains, the longest 831 flops, shift simulated through all | the same; fab_clk chain 15 holds 223 flops with the 24 new ones | 16 chains, the longest 831 flops | 16 chains, the longest 844 flops, with the spare flops | the same chains | own scan shift | yes |
+| clock gating | throughout | 1,771 clock gates, 14 of them for the SRAMs | 1,775, with the check's 4 | 1,775 | 1,775 | 1,775 | final area report, ECO netlist | yes |
+| pass length | 41,032 cycles | 41,010 | 41,010 | 41,010 (27.3 us at 1.5 GHz) | 41,010 | 41,010 | bench workload | yes |
+| replay turnaround | 72 cycles | 53 | 53 | 53 | 53 | 53 | bench workload | yes |
+| backpressure | histograms equal the unstalled run | equal bit for bit, with the beat stream, on RTL and both netlists | the same | the same | the same | the same | bench and gate simulation, backpressure runs | yes |
+| stall and broadcast paths | reported apart | worst stall +71.3 ps, root to lane +230.8 ps, farthest lane 101 um | unchanged cells | worst stall +79.6 ps, root to lane +273.1 ps, farthest lane 140 um | worst stall +130.1 ps, root to lane +326.6 ps, farthest lane 145 um on its worst path | unchanged cells | own path report | yes |
+| size | about 80,000 placed cells and 14 SRAMs | 75,635 placed cells (59,706 synthesized) with 4 lanes and the 14 SRAMs; planned size corrected at freeze to about 72,000 for 4 lanes (`runs/rtl_freeze.rst`) | 75,929 placed cells | 75,774 placed cells (60,790 synthesized) | 79,391 placed cells with 784 spares (60,790 synthesized) | 79,391 placed cells (60,886 synthesized) | sign-off placement, size | yes, within 6% of the estimate |
+| ECO (1.1) | no 1.0 cell moved; at most 450 added, 400 removed, 600 nets rerouted |  | 0 moved, 0 resized, 301 added, 7 removed, 451 nets rerouted |  |  |  | sign-off frozen, goals | yes |
+| settings check (1.1) | refused commands, STATUS[4], wait bound |  | every refused case of the interface, the wait states for k = 0 to 16, two odd codeword lengths compared with the model | the same RTL and bench | the same RTL and bench | the same, with bit 2 of IRQ_STATUS | bench `registers`, `settings` | yes |
+| spare cells (1.3) | about 1%, every logic cell within 30 um, in every region | | | | 49 modules of 16 cells, 784 cells (0.99%) in the lanes, the root strip, the register block, the extrapolator and the east end; farthest logic cell 17.7 um | 21 gates and 2 flops taken, 749 cells left | own spare measure, ECO map report | yes |
+| ECO (1.3) | metal only: no cell added, removed, resized or moved, M6 and up unchanged, nets rerouted at most 80 | | | | | 0 added, 0 removed, 0 resized, 0 moved, 53 nets rerouted | sign-off frozen, goals | yes |
+| settings interrupt (1.3) | IRQ_STATUS[2], IRQ_ENABLE[2], irq, ID version 3 | | | | | set by settings refusals alone, cleared by one, masked, beside a completing command, reset values, ID; on the RTL and both netlists | bench `irq_settings`, `registers`, gate simulation | yes |
+| power (workload, TT) | none | 90.4 mW (estimate) | 90.4 mW (estimate) | 98.7 mW (estimate) | 105.0 mW (estimate) | 105.0 mW (estimate) | sign-off power |  |
+| gate simulation, equivalence | all runs, proof | 24 of 24 runs on both netlists, equivalence and RTL checks pass | the same, on the patched RTL | 24 of 24 runs; the RTL check passes with 49 of 37,851 compare points on random cycles | 24 of 24 runs; equivalence passes, the RTL check with 52 of 37,919 points on random cycles | 24 of 24 runs; equivalence with the resynthesized 1.3 RTL proved; the RTL check with 52 of 37,923 points on random cycles | sign-off gatesim, equiv, rtl | yes, see weaknesses |
+| coverage, mutants | 90%, 85% and 70% | 98.4% lines, 98.5% branches, 27 of 30 mutants (26 of 30 at the release, which counts the main bench alone), 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 mutants with the extra benches and 27 of 30 (90.0%) by the main bench alone, which binds at a release, 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 and 27 of 30 by the main bench, 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 and 27 of 30 by the main bench | the same on the 1.3 RTL | sign-off coverage, mutants | yes |
+| hand-off views | checked as an integrator would | LEF pins, supply pins and obstructions as planned; the Liberty in a test top within 21.4 ps (pessimistic) and 2.0 ps (optimistic) of the flat block's port slacks | the same LEF; 22.0 ps and 2.0 ps | the 1.1 outline, pins and pin shapes; port slacks and latencies agree with the flat block at every corner | built for the own view checks, which pass; not released | views/1.3: the LEF equals 1.2's in content; port slacks agree with the flat block | own view checks, sign-off rebuilt | yes |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed on each configuration, with all 7 own checks passing on each layout | SIGNOFF PASS, 30 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed, with all 7 own checks and the spare measure passing in the same run | SIGNOFF PASS, 30 checks passed, with all 7 own checks passing in the same run, and the release run passed | `make signoff` | yes |
 
 ## Backpressure
 
@@ -83,10 +91,16 @@ The 1.5 GHz speed grade of release 1.2 is **signed off** on the whole run r22: i
 closed every class (`runs/g1500.rst`), and r22 gave SIGNOFF PASS on `signoff/vber.toml`,
 `signoff/vber_eco1.toml` and `signoff/vber_1500.toml`, with every own check passing on all three
 layouts, in 72.8 minutes. Then `signoff run signoff/vber_1500.toml --release` passed on the build
-of r22 at commit 48375cb, with 31 checks, the lock and the record included (`runs/g1500.rst`). The pending list
+of r22 at commit 48375cb, with 31 checks, the lock and the record included (`runs/g1500.rst`). Release 1.3 is **signed off** on the whole run r23 (`make signoff SIGNOFF_FLAGS=--record` on
+a clean checkout of commit 027bfe5, 101 minutes): SIGNOFF PASS on all five configurations, the
+spare base `signoff/vber_1500s.toml` (29 checks) and the metal-only ECO `signoff/vber_1500m.toml`
+(30 checks) among them, with every own check passing on each of the five layouts and the spare
+measure passing on the base; r23 rebuilt 1.0, 1.1 and the grade byte for byte with their figures.
+Then `signoff run signoff/vber_1500m.toml --release` passed on the build of r23 at commit 778b98f,
+with 31 checks, the lock and the record included (`runs/reports/release_r23_1500m.txt`). The pending list
 is `tb/pending`, which came with the locked testbench with the one row `*`; no check failed, so the
 row was dropped and the list is empty.
-The layout gate of CI judges the final databases of all three layouts. The path report's rest
+The layout gate of CI judges the final databases of all five layouts. The path report's rest
 group gave +15.6 ps where the sign-off slack gave +17.8 ps on the 1.0 extraction, because the
 router's timer lets the inputs of a gate that share one net switch together by default; with them
 taken one at a time, as the sign-off timer does, the report gives +17.8 ps (`tools/README.rst`).
@@ -121,8 +135,18 @@ Known weaknesses, each listed in its record:
 - On the grade, ten draws of the deck judged 231 of the 435 windows (53%), not the 90% aimed at:
   the draws favour windows with standard cells and pick those over the SRAM row rarely, so 90%
   would take about 70 draws (`runs/g1500.rst`).
-- Every release keeps the 16 buffers that synthesis gives the scan outputs, which drive no net once
-  the chains are stitched to the ports.
+- Releases 1.0 to 1.2 keep the 16 buffers that synthesis gives the scan outputs, which drive no net
+  once the chains are stitched to the ports. The base of release 1.3 removes them when it stitches
+  its chains.
+- The 1.3 mapping accepts a changed point only when z3 proves it. Its first mapping, checked on
+  patterns alone, had a wrong hold term for IRQ_ENABLE[2] that sign-off's equivalence and gate
+  simulation caught (`runs/m1500.rst`, e1); the flow's own proof now stands before sign-off.
+- In 1.3 the old ahb_hrdata[2] and [8] nets keep their M6 and M7 wiring as stubs that lead to no
+  pin, since those layers are held, and two parts of the fabric reset net meet in a loop. The
+  inverter `_2488_` still drives one of the stubs and nothing else; CI's layout gate names it in a
+  note (`runs/m1500.rst`).
+- The base's scan chains differ from those of 1.2, so the SoC's 1.2 scan patterns don't carry over
+  to it (`doc/integration.rst`, Release 1.3).
 
 ## Release 1.0
 
@@ -180,19 +204,66 @@ under `build/g1500/views/`; the LEF and Liberty are committed in `views/1.2/`. `
 rebuilds 1.0, 1.1 and the grade from a clean build folder, runs the three sign-off configurations
 and the own checks on the three layouts.
 
+## Release 1.3
+
+Release 1.3 prepares the grade for changes after its masks are made. Its base
+(`signoff/vber_1500s.toml`) is the grade laid out again from its floorplan with 49 spare modules,
+each of two inverters, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AO22, AO21, OA21, a buffer, two scan
+flops and its own ties (784 cells, 0.99% of the placed cells). A stage of the placement script
+places them by a cover of the placed logic, after the port and repair buffers, so that every logic
+cell lies within 17.7 um of one, and every region gets its share: the four lanes, the buffer read
+and broadcast strip with campaign control, the register block (with flops on fab_clk), the
+extrapolator and the east end. The spare flops are sinks of the clock tree and members of the scan
+chains. The base keeps the 1.2 die, pins and pin order and meets every target of the grade.
+
+On that base, the first change is made in metal alone (`signoff/vber_1500m.toml`): IRQ_STATUS[2]
+is set by each COMMAND write that the settings check refuses and cleared by writing 1 to it,
+IRQ_ENABLE[2] is its enable, irq covers the three bits, and the ID version reads 3
+(`doc/interface.rst`, Release 1.3). The RTL, model and bench change by patches in `m1500/` on the
+1.1 sources. `scripts/eco_map.py` compares the resynthesized 1.3 netlist with the base's, maps the
+changed cones onto free spares, and accepts the result only when z3 proves every changed point; the
+change took 21 gates and two flops. `flow/metal_eco.tcl` routes the 53 touched nets on M1 to M5
+while every other net's wiring is held, and keeps the touched nets' own wiring on M6 and up. The
+frozen check against the base's final DEF passes with the base layers, the clock tree and M6 to M9
+and V5 to V8 unchanged, so only the M1 to M5 and V1 to V4 masks change. The plan is in
+`doc/plan.rst` (Release 1.3), its review in `doc/design_review.rst`, the runs in `runs/s1500.rst`
+and `runs/m1500.rst`, and the integration notes, with the spares left for the next change, in
+`doc/integration.rst`.
+
+Signed off on r23 and the release run: every check of the sign-off command on
+`signoff/vber_1500s.toml` (the base) and `signoff/vber_1500m.toml` (the ECO), in both modes at
+every corner, with the frozen check of the ECO against the base, and the project's own checks on
+both layouts. Masks: the ECO changes M1 to M5 and V1 to V4 against the base; the base itself is a
+new layout, so a chip that takes 1.3 takes its base layers and every mask of the base. Not signed
+off: anything that rests on the SRAMs' real views. Open: the deck's draws on the ECO layout judged
+326 of the 435 windows (75%) in 37 clean draws of the die's windows, not the 90% aimed at (`runs/m1500.rst`).
+
+To rebuild each release from a clean build folder: 1.0 with `make views`, 1.1 with
+`make eco-views` after it, the grade with `make g1500-views`, the 1.3 base with `make s1500-views`
+and the 1.3 ECO with `make m1500-views`; each make target builds what it needs before it.
+
+`make s1500-final` builds the base from the grade's grid, `make m1500-final` the ECO on it, and
+`make m1500-views` its views under `build/m1500/views/`; the LEF and Liberty are committed in
+`views/1.3/`. `make signoff` rebuilds all five layouts from a clean build folder.
+
 ## Building
 
 The flow runs from a clean checkout with the installed tools. `make ci` is the test command: it
 runs the model's unit tests of both releases, the extrapolator unit testbench, the check that the
 grade's constraints are written from the block's, the sign-off groups that need no layout (lock,
-design, bench, coverage, mutants) for the three configurations, the flow at full size through the
-ECO round and the 1.1 ECO, the grade's flow through its timing round, the floorplan check, the
-early sign-off in both modes, the layout gate on the three final databases and the equivalence
-proof. `.ci/run` installs what it needs and calls it. On a clean clone of commit ababcf9, with an
-empty HOME, CI took 22.1 minutes: model tests 13 s, extrapolator testbench and its bad case and
-the constraints check under 2 s, sign-off groups without layout 166 s for 1.0, 193 s for 1.1 and
-188 s for the grade, flow through the ECO round and the 1.1 ECO 166 s, the grade's flow 171 s,
-floorplan check and early sign-off 114 s, layout gates 98 s, 104 s and 97 s, equivalence 14 s.
+design, bench, coverage, mutants) for 1.0, 1.1, the grade and the 1.3 ECO, the flow at full size
+through the ECO round and the 1.1 ECO, the grade's flow through its timing round, the 1.3 base's
+flow through its timing round, the 1.3 ECO (mapping, metal-only route, timing) with the mapper's
+own comparison and its bad case, the floorplan check, the early sign-off in both modes, the layout
+gate on the five final databases with the bad case of the ECO's gate, the spare measure with its
+bad case, and the equivalence proof, in three lanes side by side. `.ci/run` installs what it needs
+and calls it. On a clean clone of commit d5b4eaf, with an empty HOME, CI took 21.2 minutes: the
+1.0 flow and 1.1 ECO 175 s first; then lane 1, model tests 18 s, extrapolator testbench, its bad
+case and the constraints check under 2 s, sign-off groups without layout 190 s, 210 s, 206 s and
+217 s; lane 2, floorplan check and early sign-off 135 s, layout gates of 1.0 and 1.1 102 s and
+114 s, equivalence 14 s; lane 3, the grade's flow 238 s, the base's flow 256 s, the 1.3 ECO 181 s,
+the mapper's comparison 43 s, layout gates of the grade, the base and the ECO 98 s, 90 s and 93 s,
+the ECO gate's bad case 90 s, the spare measure 6 s.
 
 | Target | Result |
 |---|---|
@@ -202,14 +273,17 @@ floorplan check and early sign-off 114 s, layout gates 98 s, 104 s and 97 s, equ
 | `make eco-patch`, `make eco-final`, `make eco-gds`, `make eco-views` | the release 1.1 ECO on the 1.0 final database: the patch laid in and routed, the timing round and fill, GDS, and its views under `build/eco/views/` |
 | `make g1500-src`, `make g1500-synth`, `make g1500-place` to `make g1500-final`, `make g1500-gds`, `make g1500-views` | the speed grade: its copy of the 1.1 sources, synthesis, the layout stages in the 1.1 footprint, GDS and its views under `build/g1500/views/` |
 | `make g1500-classes`, `make g1500-checks`, `make g1500-image`, `make g1500-equiv` | the grade's worst paths by class, its own checks, its layout picture and its equivalence run |
-| `make signoff` | every stage of all three layouts rebuilt from a clean start, the sign-off command on the three configurations, the project's own checks on the three layouts, and the ECO's path report |
+| `make signoff` | every stage of all five layouts rebuilt from a clean start, the sign-off command on the five configurations, the project's own checks on each layout, the spare measure, and the paths of both ECOs |
 | `make own-checks`, `make eco-checks` | scan shift through every chain, the four-state reset check, SLVT share, clock insertion and skew, stall and broadcast path report, and the view checks, on 1.0 or on 1.1 |
 | `make eco-paths`, `make eco-images` | the worst paths through the ECO's cells, and pictures of the register block before and after it |
 | `make equiv` | equivalence of the last netlist with the RTL |
+| `make s1500-place` to `make s1500-final`, `make s1500-spares`, `make s1500-checks`, `make s1500-image` | the spare base: its layout stages from the grade's grid, the spare measure, its own checks and its picture |
+| `make m1500-src`, `make m1500-synth`, `make m1500-bench`, `make m1500-eco-map` | the 1.3 sources, their synthesis, the 1.3 bench, and the mapping of the change onto the base's spares |
+| `make m1500-final`, `make m1500-gds`, `make m1500-views`, `make m1500-checks`, `make m1500-paths`, `make m1500-image` | the metal-only ECO routed on the base, GDS, views, own checks, the paths of the taken cells and the pictures |
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis,
 layout, simulation and equivalence tools listed with their versions in `tools/README.rst`, plus
-OpenROAD, Verilator, KLayout and Python 3 with NumPy. Only `SIGNOFF PASS` from `make signoff`
+OpenROAD, Verilator, KLayout, z3 and Python 3 with NumPy. Only `SIGNOFF PASS` from `make signoff`
 signs the block off.
 
 ## Layout of the repository
@@ -225,8 +299,10 @@ signs the block off.
 | `scripts/` | the project's own checks and the CI gates |
 | `eco/` | the release 1.1 patches of the RTL, model and testbench, and the ECO's make include |
 | `g1500/` | the speed grade's make include and design description |
-| `signoff/` | the sign-off configurations of the three layouts and the specification's limits |
-| `views/` | the released LEF and Liberty of 1.0, of 1.1 in `views/1.1/` and of the grade in `views/1.2/` |
+| `s1500/` | the spare base's make include |
+| `m1500/` | the release 1.3 patches of the RTL, model and testbench, the mapping and the ECO's make includes |
+| `signoff/` | the sign-off configurations of the five layouts and the specification's limits |
+| `views/` | the released LEF and Liberty of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/1.2/` and of release 1.3 in `views/1.3/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | the specification (`plan.rst`), the interface, integration notes and the design review |
 | `runs/` | the table of runs, the run records and the layout pictures |
