@@ -816,8 +816,10 @@ with its best figure.
 Corrections
 ~~~~~~~~~~~
 
-The reading of this plan (:doc:`design_review`, Release 1.3 review) and the first trials changed
-it as follows.
+This section was first committed (080537e) after the base's first placement trials had started,
+not before the first layout as the release asked; the trials b0 and b1 were judged at placement
+only. The reading of this plan (:doc:`design_review`, Release 1.3 review) and the first trials
+changed it as follows.
 
 - The spare stage runs after buffer_ports and repair_design, not after the first global placement
   (P7, trial b0), because the buffers that those steps add at the south-east edge stood 31.8 um
