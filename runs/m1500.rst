@@ -107,8 +107,8 @@ build/m_drc_N``, four at a time beside other work, and ``scripts/drc_windows.py 
 record to ``m1500/drc/`` with the judged windows, the verdict and the MD5 of the final DEF
 (bcdb78d8c37c77df832e5ad407c34f9e, the layout of r23, which a clean build gives byte for byte).
 The release run's draw without a seed is recorded too. ``python3 scripts/drc_windows.py --records
-runs/m1500/drc`` counts them together: 56 draws, every one clean (0 markers), judged 361 of
-the 435 windows (83%). That is short of the 90% aimed at: the draws add fewer new windows each
+runs/m1500/drc`` counts them together: 61 draws, every one clean (0 markers), judged 369 of
+the 435 windows (85%). That is short of the 90% aimed at: the draws add fewer new windows each
 time, and those over the SRAM row come up rarely, so reaching 90% would take several times as many
 draws, which did not fit in the time of this release. Further draws with other seeds add up in
 the same folder.

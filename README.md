@@ -51,7 +51,7 @@ figure on a path through an SRAM, the power and the drop are estimates.
 | pins | clock SW, samples W, results and AHB N | as planned | unchanged (frozen ports, pins, pin order) | every pin from the 1.1 DEF; the LEF's pins equal 1.1's | every pin from the 1.2 DEF (frozen) | frozen; the LEF's outline, pins, shapes and obstructions equal 1.2's | floorplan check, own LEF check, sign-off frozen | yes |
 | routing layers | signals M1 to M7, power M8 and M9 | as planned | as planned | as planned | as planned | M1 to M5 and V1 to V4 changed, M6 to M9 and V5 to V8 as the base (frozen) | floorplan check, sign-off routing | yes |
 | static IR drop | 3% per rail | 2.15% on VDD, 2.06% on VSS (estimate) | 2.15% and 2.06% (estimate) | 2.32% and 2.52% (estimate) | 2.44% on VDD, 2.25% on VSS (estimate) | 2.44% and 2.25% (estimate) | sign-off ir | yes |
-| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | clean in nine draws of the deck, which judged 224 of the 435 windows | clean in ten draws of the deck, which judged 231 of the 435 windows (53%; 90% would take about 70 draws and was not tried, `runs/g1500.rst`) | clean in the deck's draw of 87 windows | clean in 56 draws of the deck, which judged 361 of the 435 windows (83%; 90% not reached, `runs/m1500.rst`) | sign-off drc, full-die V1 run on t7, seeds | yes |
+| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | clean in nine draws of the deck, which judged 224 of the 435 windows | clean in ten draws of the deck, which judged 231 of the 435 windows (53%; 90% would take about 70 draws and was not tried, `runs/g1500.rst`) | clean in the deck's draw of 87 windows | clean in 61 draws of the deck, which judged 369 of the 435 windows (85%; 90% not reached, `runs/m1500.rst`) | sign-off drc, full-die V1 run on t7, seeds | yes |
 | LVS, routing | clean | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | sign-off lvs, routing | yes |
 | full scan | chains of at most 1,500 | 16 chains, the longest 831 flops, shift simulated through all | the same; fab_clk chain 15 holds 223 flops with the 24 new ones | 16 chains, the longest 831 flops | 16 chains, the longest 844 flops, with the spare flops | the same chains | own scan shift | yes |
 | clock gating | throughout | 1,771 clock gates, 14 of them for the SRAMs | 1,775, with the check's 4 | 1,775 | 1,775 | 1,775 | final area report, ECO netlist | yes |
@@ -135,7 +135,7 @@ Known weaknesses, each listed in its record:
 - On the grade, ten draws of the deck judged 231 of the 435 windows (53%), not the 90% aimed at:
   the draws favour windows with standard cells and pick those over the SRAM row rarely, so 90%
   would take about 70 draws (`runs/g1500.rst`).
-- On the 1.3 ECO layout the deck's draws judged 361 of the 435 windows (83%) in 56 clean draws, again short of 90%
+- On the 1.3 ECO layout the deck's draws judged 369 of the 435 windows (85%) in 61 clean draws, again short of 90%
   (`runs/m1500.rst`); the base was judged by its own run's draw alone (87 windows).
 - Releases 1.0 to 1.2 keep the 16 buffers that synthesis gives the scan outputs, which drive no net
   once the chains are stitched to the ports. The base of release 1.3 removes them when it stitches
@@ -238,7 +238,7 @@ every corner, with the frozen check of the ECO against the base, and the project
 both layouts. Masks: the ECO changes M1 to M5 and V1 to V4 against the base; the base itself is a
 new layout, so a chip that takes 1.3 takes its base layers and every mask of the base. Not signed
 off: anything that rests on the SRAMs' real views. Open: the deck's draws on the ECO layout judged
-361 of the 435 windows (83%) in 56 clean draws, not the 90% aimed at (`runs/m1500.rst`).
+369 of the 435 windows (85%) in 61 clean draws, not the 90% aimed at (`runs/m1500.rst`).
 
 To rebuild each release from a clean build folder: 1.0 with `make views`, 1.1 with
 `make eco-views` after it, the grade with `make g1500-views`, the 1.3 base with `make s1500-views`
