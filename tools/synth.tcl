@@ -45,10 +45,21 @@ if {[info exists ::env(SYNTH_STAGES)]} {
 if {[info exists ::env(SYNTH_GOAL)]} {
   lappend stage_options -goal $::env(SYNTH_GOAL)
 }
+
+# power weight, judged on the block's ports at work in the workload run
+if {[info exists ::env(SYNTH_ACTIVITY)]} {
+  read_activity -scope activity/bench/dut -clock core_clk $::env(SYNTH_ACTIVITY)
+}
+if {[info exists ::env(SYNTH_POWER)]} {
+  lappend stage_options -power $::env(SYNTH_POWER)
+}
 synthesize -effort $::env(SYNTH_EFFORT) {*}$stage_options
 if {[info exists ::env(SYNTH_HINTS)]} {
   write_hints $::env(SYNTH_HINTS)
 }
 report_results
+if {[info exists ::env(SYNTH_POWER)]} {
+  report_power
+}
 report_cell_usage > $::env(SYNTH_REPORT)
 write_netlist -flat -paths $::env(SYNTH_NETLIST)

@@ -24,3 +24,12 @@ sim_command = $(POPPY) sim
 G1500_SYNTH_SETTINGS := SYNTH_EFFORT=high SYNTH_GOAL=speed
 G1500_PNR_OPTIONS := tools/pnr_options_g1500.tcl
 g1500_pnr_command = env PNR_OPTIONS=$(G1500_PNR_OPTIONS) $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit
+
+# the low-power layout: a weight of power in synthesis, judged on the workload's port activity.
+# From a weight of 0.5 up, synthesis left twelve noise-source registers that 1.1 gates on the free
+# clock, so the weight stays below that.
+LP_SYNTH_SETTINGS := SYNTH_POWER=0.2
+
+# the testbench with the block's ports dumped, for that activity
+activity_build_command = $(POPPY) verilate --binary --timing --trace --trace-depth 3 -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique
