@@ -146,10 +146,11 @@ SIGNOFF_FLAGS ?=
 
 # Release 1.1 follows: its ECO on the 1.0 final database, its own configuration and the own checks
 # on its layout; then the 1.5 GHz speed grade of release 1.2, laid out in the 1.1 footprint; then
-# release 1.3, the grade's base with spare cells and the metal-only ECO on it.
+# release 1.3, the grade's base with spare cells and the metal-only ECO on it; last the low-power
+# layout of release 1.4.
 signoff:
 	rm -rf $(FLOW) $(VIEWS) build/signoff/vber build/eco build/signoff/vber_eco1 build/g1500 build/signoff/vber_1500 \
-	  build/s1500 build/signoff/vber_1500s build/m1500 build/signoff/vber_1500m
+	  build/s1500 build/signoff/vber_1500s build/m1500 build/signoff/vber_1500m build/lp build/signoff/vber_lp
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -168,6 +169,10 @@ signoff:
 	signoff run signoff/vber_1500m.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) m1500-checks || status=1; \
 	$(MAKE) m1500-paths || status=1; \
+	$(MAKE) lp-views || status=1; \
+	signoff run signoff/vber_lp.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) lp-checks || status=1; \
+	$(MAKE) lp-gated lp-lef-same || status=1; \
 	exit $$status
 
 # the testbench on the RTL
@@ -175,7 +180,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
 clean:
-	rm -rf $(FLOW) $(VIEWS) build/model build/signoff build/eco build/g1500 build/s1500 build/m1500
+	rm -rf $(FLOW) $(VIEWS) build/model build/signoff build/eco build/g1500 build/s1500 build/m1500 build/lp
 
 include scripts/checks.mk
 include tools/equiv.mk
@@ -186,3 +191,4 @@ include m1500/m1500.mk
 include s1500/s1500.mk
 include m1500/eco_map.mk
 include m1500/layout.mk
+include lp/lp.mk

@@ -847,3 +847,94 @@ at FF, and the whole run r23 gave 343.5 ps of insertion and 42.5 ps of skew on t
 extraction (``runs/s1500.rst``). The change took 21 spare
 gates and two spare flops and rerouted 53 nets, against 15 to 25 gates and 40 to 60 nets planned
 (``runs/m1500.rst``).
+
+Release 1.4: power recovery
+---------------------------
+
+Release 1.4 is the function of release 1.1 laid out again at 1.35 GHz for power: the same sources,
+the same die, pins, pin order and pin shapes as the 1.1 final layout, and every target of 1.1, with
+at least a tenth of the cells' own power taken off. The 1.1 block drew 90.44 mW on the workload
+(r21), of which 34.0 mW are the SRAM estimates of the limits, so the goal is at most 84.8 mW. The
+layout is built in ``build/lp`` (``lp/lp.mk``) and judged by ``signoff/vber_lp.toml``, whose
+[frozen] table keeps ports, pins, pin order and outline of the 1.1 final DEF.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check on the rebuilt 1.1 layout (``runs/power_eco1.rst``) gives the figures
+below. The clock figure holds the clock buffers, the clock gates and the clock pins of the flops;
+the sequential figure holds the rest of the flops' power.
+
+==========================  ========  ======================================================
+Part                        mW        Cause
+==========================  ========  ======================================================
+Clock                       17.55     1,771 clock gates, one for every seven flops, each
+                                      clocked in every cycle, and the tree above them
+Sequential                  19.51     12,034 flops, most of it internal power at the clock
+                                      pin while the gate is open
+Combinational               17.21     the lanes' detectors and noise sources
+SRAM Liberty and estimates  36.18     34.0 mW fixed by the limits
+Leakage (in the above)      2.04      a Vt swap alone gains little
+Total                       90.44
+==========================  ========  ======================================================
+
+Synthesis gives each enable at most seven registers a gate, so the 199 enables of the block have
+1,769 inferred gates (``ICGx1``), each of which switches its clock pin and latch in every cycle of
+core_clk whether it opens or not. The detectors' enables alone have 1,220 gates.
+
+Measures
+~~~~~~~~
+
+=====  ==================================================  =========  ================================
+No.    Measure                                             Expected   Cost
+=====  ==================================================  =========  ================================
+L1     Synthesis with a weight of power (0.2), judged on   1 to 2 mW  the synthesis estimate misses
+       the workload's port activity: gates that open only             the clock by 46 ps (28 ps
+       where the data differ, sizes chosen by toggle rate             without), so placement repair
+                                                                      has more to do
+L2     Gates of one enable merged into one gate for each   5 to 8 mW  insertion up to about 30 ps
+       cluster of at most 64 registers, placed at the                  later behind the gates, enable
+       cluster's centre; the tree builder builds the tree              paths lose that time; skew
+       behind each gate, and that tree stops with it                  must be balanced again
+=====  ==================================================  =========  ================================
+
+L1 is set in the synthesis settings (``LP_SYNTH_SETTINGS``). At a weight of 0.5 and above synthesis
+merges most gates of one enable itself, but then leaves the three valid registers of each lane's
+noise source on the free clock with a multiplexer, and every register that 1.1 gates must keep a
+gate. At 0.2 it keeps all of them, so the merging is done in layout.
+
+L2 runs at the start of the tree stage (``flow/gate_merge.tcl``, ``FLOW_GATE_GROUP``). The enable
+of each gate is followed back through the buffers and inverter pairs that placement put on it, so
+gates of one enable are found again after placement. The registers behind the gates of one enable
+are split by recursive bisection of their locations into clusters of at most 64, each cluster keeps
+one gate at its centre, and the gates left without registers are removed. A cluster of 64 registers
+needs a small tree behind its gate, which switches only while the gate is open. No register changes
+its gate's enable, so the set of gated registers is that of synthesis.
+
+Set aside: one gate for each enable (trial t2 below) takes 1.1 mW more off but places the gates at
+the top of deep trees, and its insertion came within 15 ps of the 380 ps target. Leakage recovery by
+Vt swap gains at most a fraction of the 2.0 mW of leakage. No change of the RTL is made, because the
+two measures reach the goal without one.
+
+Budget
+~~~~~~
+
+===============================  ========
+Item                             mW
+===============================  ========
+1.1 (r21, sign-off)              90.44
+L1, L2 expected                  -6 to -10
+Goal                             84.8
+===============================  ========
+
+The clock part carries nearly all of the expected saving. A margin of at least 2 mW under the goal
+is kept for the differences between trials and the final run.
+
+Checks
+~~~~~~
+
+Every target of 1.1: setup at SS and hold at FF in both modes at 740.7 ps, insertion at most 380 ps
+and skew at most 60 ps by the own clock report, SLVT at most 28%, drop at most 3% per rail, chains
+of at most 1,500 flops, the cycle goals and the die. The locked bench passes on the RTL and both
+netlists. The share of flops behind a gate is counted for 1.1 and 1.4 (``scripts/gated_share.py``),
+and the check fails if any register that 1.1 gates is ungated in 1.4.

@@ -6,6 +6,12 @@ source flow/report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# gates of one enable merged, where the setting asks for it
+if {[info exists ::env(FLOW_GATE_GROUP)]} {
+  source flow/gate_merge.tcl
+  detailed_placement
+}
+
 # SRAM clock gates
 # Each SRAM clock pin loads its gate with 25 fF, on which ICGx2 gave over 100 ps of slew, so these gates take ICGx4.
 foreach gate [get_cells -filter "ref_name==ICGx2_ASAP7_75t_R" *] {

@@ -4,14 +4,14 @@ include tools/unit.mk
 CI := build/ci
 CI_PREPARE := eco-src g1500-src m1500-src
 CI_FIRST := ci-flow
-CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff ci-signoff-eco1 ci-signoff-g1500 ci-signoff-m1500
-CI_LANE_2 := ci-floorplan route-gate route-gate-eco1 equiv
+CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff ci-signoff-eco1 ci-signoff-g1500 ci-signoff-m1500 ci-signoff-lp
+CI_LANE_2 := ci-floorplan route-gate route-gate-eco1 equiv ci-flow-lp route-gate-lp ci-lp-checks
 CI_LANE_3 := ci-flow-g1500 ci-flow-s1500 ci-eco-m1500 ci-eco-map route-gate-g1500 route-gate-s1500 route-gate-m1500 route-gate-m1500-bad ci-spares
 CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 # The sources that every lane reads and the 1.0 and 1.1 layouts, whose final DEF gives the grade its
 # footprint, come first. Then three lanes run side by side: the sign-off groups without layout, the
-# checks of 1.0 and 1.1, and the layouts of the grade and release 1.3. Each step runs in a make of its
+# checks of 1.0 and 1.1 and the low-power layout, and the layouts of the grade and release 1.3. Each step runs in a make of its
 # own, so that it sees the files of the steps before it in its lane. CI fails if any step failed. Step
 # times go to build/ci/times.txt and each step's output to build/ci/logs.
 ci_lane = for step in $(2); do \
@@ -74,6 +74,10 @@ ci-signoff-g1500: g1500-src
 ci-signoff-m1500: m1500-src
 	signoff run signoff/vber_1500m.toml --only lock,design,bench,coverage,mutants
 
+# the low-power layout has the 1.1 sources, whose bench runs above, and limits of its own
+ci-signoff-lp: eco-src
+	signoff run signoff/vber_lp.toml --only lock,design
+
 # the ECO mapping's comparison: the grade's layout against its own synthesis, and a changed gate found
 ci-eco-map:
 	$(MAKE) --no-print-directory m1500-eco-map-same m1500-eco-map-bad
@@ -85,6 +89,14 @@ ci-flow:
 # the speed grade's flow through its timing ECO round, in the 1.1 footprint
 ci-flow-g1500:
 	$(MAKE) --no-print-directory g1500-final
+
+# release 1.4: the low-power layout through its timing round, in the 1.1 footprint
+ci-flow-lp:
+	$(MAKE) --no-print-directory lp-final
+
+# the low-power layout's gated registers and abstract against 1.1's, with their bad cases
+ci-lp-checks:
+	$(MAKE) --no-print-directory lp-gated lp-gated-bad lp-lef-same lp-lef-same-bad
 
 # release 1.3: the spare base through its timing round, and the metal-only ECO on it
 ci-flow-s1500:
@@ -122,6 +134,11 @@ route-gate-g1500:
 	python3 scripts/route_gate.py --def $(G_FLOW)/final.def --spef-slow $(G_FLOW)/final_slow.spef \
 	  --spef-fast $(G_FLOW)/final_fast.spef --drc $(G_FLOW)/reports/eco_drc.rpt --sdc-func $(G_SDC) --pending tb/pending \
 	  --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_g1500
+
+route-gate-lp:
+	python3 scripts/route_gate.py --def $(LP_FLOW)/final.def --spef-slow $(LP_FLOW)/final_slow.spef \
+	  --spef-fast $(LP_FLOW)/final_fast.spef --drc $(LP_FLOW)/reports/eco_drc.rpt --pending tb/pending \
+	  --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_lp
 
 # the routed DEF with the irq net's wiring taken out must fail on that net
 route-gate-bad:
