@@ -183,6 +183,8 @@ clean:
 	rm -rf $(FLOW) $(VIEWS) build/model build/signoff build/eco build/g1500 build/s1500 build/m1500 build/lp
 
 include scripts/checks.mk
+include tools/power.mk
+include scripts/power.mk
 include tools/equiv.mk
 include scripts/ci.mk
 include eco/eco.mk
