@@ -53,6 +53,8 @@ foreach inst [$block getInsts] {
 set gates_before 0
 set gates_after 0
 set sinks_moved 0
+set buffers_removed 0
+set loadless {}
 dict for {key gates} $gate_groups {
   incr gates_before [llength $gates]
   set sinks {}
@@ -69,31 +71,61 @@ dict for {key gates} $gate_groups {
     continue
   }
 
-  foreach cluster $clusters gate [lrange $gates 0 [expr {[llength $clusters] - 1}]] {
-    set net [[$gate findITerm GCLK] getNet]
-    set xs {}
-    set ys {}
+  # Each cluster keeps the free gate nearest its centre. The gates of one enable can lie in several
+  # lane regions, and the legalizer holds a gate in its own region, so a gate taken in netlist order
+  # could serve a cluster in another lane.
+  set free $gates
+  foreach cluster $clusters {
+    set xs [lmap sink $cluster { lindex $sink 1 }]
+    set ys [lmap sink $cluster { lindex $sink 2 }]
+    set x [expr {round(double([::tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set y [expr {round(double([::tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    set best ""
+    foreach gate $free {
+      lassign [$gate getLocation] gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $gate
+        set best_distance $distance
+      }
+    }
+    set free [lsearch -all -inline -not -exact $free $best]
+    set net [[$best findITerm GCLK] getNet]
     foreach sink $cluster {
-      lassign $sink iterm x y
-      lappend xs $x
-      lappend ys $y
+      set iterm [lindex $sink 0]
       if {[$iterm getNet] ne $net} {
         $iterm disconnect
         $iterm connect $net
         incr sinks_moved
       }
     }
-    set x [expr {round(double([::tcl::mathop::+ {*}$xs]) / [llength $xs])}]
-    set y [expr {round(double([::tcl::mathop::+ {*}$ys]) / [llength $ys])}]
-    $gate setLocation $x $y
+    $best setLocation $x $y
     incr gates_after
   }
 
-  # gates left without registers
-  foreach gate [lrange $gates [llength $clusters] end] {
+  # gates left without registers, and the enable buffers that only they loaded
+  foreach gate $free {
     set net [[$gate findITerm GCLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
     odb::dbInst_destroy $gate
     odb::dbNet_destroy $net
+    lappend loadless [$enable getName]
   }
 }
-puts "gate merge: $gates_before gates of [dict size $gate_groups] enables into $gates_after, $sinks_moved clock pins moved, at most $gate_limit registers a gate"
+
+set loadless [lsort -unique $loadless]
+while {[llength $loadless]} {
+  set net [$block findNet [lindex $loadless 0]]
+  set loadless [lrange $loadless 1 end]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set cell [$driver getInst]
+  if {![string match {[BI][UN][FV]*} [[$cell getMaster] getName]]} continue
+  set input [[$cell findITerm A] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  incr buffers_removed
+  lappend loadless [$input getName]
+}
+puts "gate merge: $gates_before gates of [dict size $gate_groups] enables into $gates_after, $sinks_moved clock pins moved, at most $gate_limit registers a gate, $buffers_removed enable buffers removed"

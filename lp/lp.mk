@@ -3,8 +3,10 @@ LP := build/lp
 LP_FLOW := $(LP)/flow
 LP_FOOTPRINT := $(ECO_FLOW)/final.def
 LP_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-# most flops behind one clock gate, once the gates of one enable are merged
+# most flops behind one clock gate, once the gates of one enable are merged, and one more balancing
+# pass of the tree after its repairs, which moved the earliest leaves 29 ps earlier (runs/lp.rst)
 LP_GATE_GROUP ?= 64
+LP_SETTINGS = FLOW_GATE_GROUP=$(LP_GATE_GROUP) FLOW_CLOCK_FINISH=1
 
 .PHONY: lp-activity lp-synth lp-floorplan lp-pdn lp-place lp-cts lp-route lp-final lp-gds lp-views lp-image
 
@@ -35,15 +37,15 @@ $(LP)/synth.v: $(LP)/stamps/synth.sum
 
 lp-synth: $(LP)/synth.v
 
-# the setting as a file, so that the tree stage is redone when it changes
-$(LP)/gate_group.txt: FORCE
+# the settings as a file, so that the tree stage is redone when they change
+$(LP)/settings.txt: FORCE
 	@mkdir -p $(LP)
-	@echo $(LP_GATE_GROUP) > $@.new
+	@echo $(LP_SETTINGS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # layout stages in the low-power folder, each from the one before
 LP_ENV = env FLOW_RESULTS=$(LP_FLOW) FLOW_SDC=constraints/func.sdc FLOW_FOOTPRINT=$(LP_FOOTPRINT) \
-  FLOW_GATE_GROUP=$(LP_GATE_GROUP) FLOW_SIGNOFF_PARASITICS=build/signoff/vber_lp/parasitics SYNTH_NETLIST=$(LP)/synth.v
+  $(LP_SETTINGS) FLOW_SIGNOFF_PARASITICS=build/signoff/vber_lp/parasitics SYNTH_NETLIST=$(LP)/synth.v
 LP_COMMON := flow/setup.tcl constraints/func.sdc tools/tools.mk
 
 define lp_stage
@@ -60,7 +62,7 @@ endef
 $(eval $(call lp_stage,floorplan,floorplan,$(LP)/synth.v $(LP_FOOTPRINT),$(LP)/synth.v $(LP_FOOTPRINT) flow/scan.tcl))
 $(eval $(call lp_stage,pdn,pdn,$(LP_FLOW)/floorplan.odb,$(LP_FLOW)/floorplan.odb))
 $(eval $(call lp_stage,place,place,$(LP_FLOW)/pdn.odb,$(LP_FLOW)/pdn.odb flow/scan.tcl))
-$(eval $(call lp_stage,cts,cts,$(LP_FLOW)/place.odb $(LP)/gate_group.txt,$(LP_FLOW)/place.odb $(LP)/gate_group.txt flow/gate_merge.tcl flow/clock_balance.tcl flow/report.tcl))
+$(eval $(call lp_stage,cts,cts,$(LP_FLOW)/place.odb $(LP)/settings.txt,$(LP_FLOW)/place.odb $(LP)/settings.txt flow/gate_merge.tcl flow/clock_balance.tcl flow/report.tcl))
 $(eval $(call lp_stage,route,route,$(LP_FLOW)/cts.odb,$(LP_FLOW)/cts.odb flow/report.tcl flow/grid_v1.tcl))
 $(eval $(call lp_stage,final,eco,$(LP_FLOW)/route.odb,$(LP_FLOW)/route.odb flow/clock_balance.tcl flow/report.tcl flow/grid_v1.tcl))
 
@@ -154,3 +156,9 @@ lp-lef-same-bad: $(LP_VIEWS)/vber_ss.lib
 	  echo "lp-lef-same-bad: the check passed a moved pin"; exit 1; fi
 	@grep "^FAIL lp-lef-same" $(LP)/checks/lef_bad.log
 	@echo "lp-lef-same-bad: the moved pin was caught"
+
+# equivalence of the low-power final netlist, whose gates were merged after synthesis, with the 1.1 RTL
+.PHONY: lp-equiv
+lp-equiv: $(LP_FLOW)/final.odb
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LP_FLOW)/final.v EQUIV_HINTS=$(LP)/synth_hints \
+	  EQUIV_NAME=lp_final RTL_FILES="$(ECO_RTL_FILES)"
