@@ -735,3 +735,148 @@ as a fault of the plan, a risk or a question, with the test or run that settles 
      - power and IR checks of sign-off on the base
      - Base (sg_s1): 105.0 mW and 2.44% drop, against 98.75 mW for the grade; the spares' own share
        is about 0.2 mW, the rest comes from the new placement (``runs/s1500.rst``).
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4 (:doc:`plan`, Release 1.4: power recovery) was read by a reader who had no
+part in it, with the requirements, the limits of 1.1 and of the low-power layout, its sign-off
+configuration, the make include of the layout, the merge and balancing scripts, the hook of the
+tree stage, the synthesis settings and the gated-register check. The cases were worked on the trial
+layout g64 (64 registers a gate), whose final layout and views are the ones committed. Its placed
+and tree databases were read with short read-only scripts, and its tree logs, own clock report and
+sign-off slack and power reports were read beside those of g9999 (one gate for each enable) and
+gnone (no merge). No layout, sign-off, bench, equivalence or drop analysis was run for this reading.
+The run records (``runs/lp.rst``) name these trials p1 (g64), p2 (g9999) and p0 (gnone); the
+views then committed were p1's, and the layout of release 1.4 is the later p4, whose results
+stand in the last column.
+
+Several cases hold. In g64 the enable trace through buffers and inverter pairs finds exactly the
+199 enables of synthesis, every one of the 1,769 gates traces its test enable to scan_en, and its
+clock to core_clk (1,694 gates) or fab_clk (75), so gates of different clocks or test enables are
+never merged. No bank gate stands behind another gate, and the 14 SRAM gates (ICGx2_ASAP7_75t_R)
+are left alone by the merge. Every cluster gets a gate, since a group is merged only when it gives
+fewer clusters than gates, and a group without sinks stops the stage with an error rather than
+passing. Every sink of a removed gate moves to a kept gate of the same enable, reset and stall
+terms included, so the gated set is that of synthesis (11,701 of 12,058 flops, against 11,686 in
+1.1). The balancing of the ECO stage treats a merged gate as a leaf, as before. The views in
+views/1.4 equal a fresh build, and the LEF equals 1.1's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix proposed
+     - Covered by
+   * - L1
+     - The merge keeps the first gates of a group in netlist order, whatever their region.
+       Enable ``_0131_`` (the hold enable of the lanes and of the broadcast's lane registers) has
+       131 gates in lane_0 to lane_3 and root and gives 16 clusters, and all 16 kept gates are lane
+       0's (clockgate$_8 to $_23). They belong to lane_0's guide region, so the legalization after
+       the merge keeps them there. In g64, 12 of them stand at x = 72 to 74 um, 61 to 191 um from
+       the centres of their clusters in lanes 1 to 3, and the plan's gate at the cluster's centre
+       does not hold for them. The worst setup path of g64 (+16.5 ps at SS, into
+       g_lane[3].u_lane.u_sova.rho_q[13]) is captured through clockgate$_23, whose output net
+       carries 26.8 fF and 66 ps of slew. The worst hold path (+3.8 ps at FF in both modes, against
+       +7.4 ps in 1.1) is a scan hop from u_broadcast.lane_sample[22], launched through
+       clockgate$_16, into lane 2.
+     - serious
+     - Give each cluster the gate of its group nearest its centre and in the region of most of its
+       registers, or move the kept gate into that region before legalizing, as join_regions does
+       for clock buffers.
+     - Fixed in ``flow/gate_merge.tcl``: each cluster keeps the free gate of its enable nearest
+       its centre (trial p3, ``runs/lp.rst``). Covered by: sign-off slack and clocks on p4 (setup
+       +16.9 ps, hold +9.2 ps, the worst paths in lane 2 clocked by lane 2's gates). Open: a check
+       at the tree stage that every gate stands within a stated distance of its registers' centre,
+       with a bad case, was not written.
+   * - L2
+     - The merge rewires 10,558 clock pins and removes 1,413 gates after synthesis, yet CI does not
+       prove the low-power netlist equal to the RTL. CI gives the layout lock, design, the route
+       gate and the gated and LEF checks. The ``equiv`` target takes the base flow's netlist, hints
+       and RTL, and no target takes build/lp. The trials ran slack and power alone, so equiv, rtl,
+       gatesim and structure have never judged a merged netlist.
+     - serious
+     - An equivalence target for the low-power layout with its own netlist, its synthesis hints
+       (whose job asks for clock gates as enables) and the 1.1 RTL, run in CI.
+     - Covered by: equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24) of sign-off on p4. Open:
+       ``make lp-equiv``, the project's own run, gives no answer (exit 2 after 1,024 s, the 356
+       bank gates paired with nothing), so it is a listed miss and not in CI.
+   * - L3
+     - ``scripts/gated_share.py`` shows that some gate stands above each flop, not that it is a
+       gate of the same enable. A merge fault that moved a register behind a gate of another enable
+       would pass it, and only the checks of L2 would see it. The 14 SRAM clock pins are not
+       counted.
+     - minor
+     - Compare, flop by flop, the traced enable of its gate at the placement stage with that of
+       the final layout, and count the SRAM pins behind a gate.
+     - Covered by: lp-gated and lp-gated-bad for the gated set. Open: the enable comparison.
+   * - L4
+     - The merge removes gates but not the buffers and inverters that fed only them. The tree stage
+       of g64 leaves six more cells that drive nothing (rebuffer3728, a BUFx2, and rebuffer3738,
+       3746 and 5034 to 5036, INVx1), which stay in the final layout beside the 16 such cells of
+       synthesis.
+     - minor
+     - Remove cells left without loads after the merge.
+     - Fixed: the merge removes the enable buffers and inverters that only removed gates loaded
+       (3 in p3 and p4). Covered by: structure check of sign-off on p4 (7 of 7). Open: a count of
+       all cells without loads after the merge.
+   * - L5
+     - The plan takes its table of where the power goes from ``runs/power_eco1.rst``, which was not
+       committed when the plan was, and sets one gate for each enable aside by a "trial t2 below" that does
+       not exist. The trials g64 (81.21 mW, +16.5 ps, +3.8 ps) and g9999 (80.12 mW, insertion
+       365.3 ps) have no record and no rows in the run table.
+     - minor
+     - Records of the 1.1 power run and of gnone, g64 and g9999, with their sign-off lines, and
+       the plan citing them.
+     - Covered by: ``runs/power_eco1.rst`` and ``runs/lp.rst`` (p0 to p4) and their rows in the
+       run table; the plan cites trial p2 there.
+   * - L6
+     - The budget expects 6 to 10 mW and keeps a margin of 2 mW, which needs at least 7.64 mW, so
+       the low end leaves 0.36 mW. The share of L1 is unmeasured, because gnone never reached
+       sign-off power, although synthesis accepts an estimated miss of 46 ps for it. The limit
+       calls 56.4 mW the cells' own power, yet it holds the SRAMs' 2.18 mW of Liberty power that
+       the plan's table counts apart, so the cells must lose 5.64 of 54.27 mW (10.4%). The bar is
+       stricter than a tenth, so only the wording is wrong.
+     - minor
+     - Budget at the low end with the margin, the L1 share measured, the wording of the limit's
+       comment matched to the table.
+     - Covered by: p4 sign-off power, 81.725 mW, 3.1 mW under the goal, and the plan's
+       corrected wording. Open: gnone's (p0's) power; its run was cut off at the tree stage.
+   * - L7
+     - Synthesis weighs power by the port activity of the workload at seed 1, which is also the
+       run that sign-off judges for both 1.1 and 1.4. The saving is therefore shown on the
+       stimulus that tuned it, and not on another traffic pattern.
+     - minor
+     - None needed for the goal. State it where the figure is given.
+     - Covered by: g64 and the 1.1 power run, both on ``+test=workload`` at seed 1.
+   * - L8
+     - The project's checks of the layout itself (scan shift through every chain, SLVT share,
+       clock report, views) run in make signoff alone. Shift mode through the merged gates, the
+       1,500-flop chains and the 60 ps skew are therefore never judged in CI. ``ci-lp-checks``
+       builds the GDS and three timing views for the LEF comparison beside a whole layout in one
+       lane, and the CI time of a landing has not been measured against the 30 minutes.
+     - minor
+     - ``lp-checks`` and ``signoff run --early`` on the low-power placement in CI, with the LEF
+       check moved after them, and the lane's time recorded.
+     - Covered by: ``make lp-checks`` on p4 and in the whole run (scan shift through 16 chains,
+       SLVT 7.86%, clock report on the tree, routed and final databases). Open: lp-checks are not
+       in CI; the CI time with the low-power lane is in the README.
+   * - L9
+     - The layout is a drop-in for the abstract only. Its chains are stitched anew by placement,
+       and its clock latencies differ from 1.1's (core_clk sinks at 302.6 to 349.4 ps late with
+       derate at SS in g64), so the SoC's 1.1 scan patterns and latency budgets do not carry over.
+       The integration notes have no 1.4 figures.
+     - minor
+     - Integration notes for 1.4 with chains, polarities and latencies.
+     - Covered by: integration notes, Release 1.4, with the chains and latencies of p4.
+   * - L10
+     - The trial left the drop, frozen, DRC, LVS, antenna and structure checks unrun on a layout
+       that places 12 gates of type ICGx5_ASAP7_75t_SL within 2 by 4 um (L1). One DRC draw of the
+       layout (87 of 435 windows) passed.
+     - minor
+     - None beyond the release run.
+     - Covered by: the whole sign-off of vber_lp on p4 (drop, frozen, DRC, LVS and structure
+       passed; antenna not applicable, as for 1.1).

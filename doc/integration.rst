@@ -382,3 +382,52 @@ Chains         Clock  Flops
 14             fab    215
 15             fab    212
 =============  =====  ==========
+
+Release 1.4: the low-power layout
+---------------------------------
+
+Release 1.4 is the 1.1 block laid out again for power at 1.35 GHz: the function, registers, ID
+version (2), ports, port budgets, clocks and resets of release 1.1. Its views are in
+``views/1.4``. The LEF is the 1.1 LEF byte for byte (outline 287.658 by 144.990 um, every pin,
+pin shape, supply pin and obstruction), which ``make lp-lef-same`` checks, so the SoC's floorplan,
+routing and grid connection stay as for 1.1. The figures below come from the final layout p4
+(``runs/lp.rst``), measured as the 1.1 figures above, with the router's extraction unless the
+sign-off extraction is named. What changes for the SoC:
+
+- Power. The block takes 81.725 mW at TT over the bench's workload, against 90.442 mW for 1.1,
+  and drops 12.2 mV (1.75%) on VDD and 11.4 mV (1.63%) on VSS from the strap ends, so the SoC may
+  add 8.8 mV on VDD and 9.6 mV on VSS up to those ends. Both rest on the SRAMs' typical-only views
+  and the limits' SRAM figures, so they are estimates.
+- Clock trees. The clock gates of one enable were merged into bank gates, each with a small tree
+  behind it, so the models' trees differ from 1.1's, most for fab_clk, whose tree is about 35 ps
+  longer. The SoC balances its trees against the 1.4 models:
+
+======  =================  =================  =================  =================
+Corner  core_clk tree      core_clk           fab_clk tree       fab_clk
+        1.1 / 1.4 (ps)     reference 1.1 /    1.1 / 1.4 (ps)     reference 1.1 /
+                           1.4 (ps)                              1.4 (ps)
+======  =================  =================  =================  =================
+SS      269.9 to 325.2 /   264.2 to 307.0 /   193.7 to 213.3 /   180.3 to 208.8 /
+        270.5 to 328.1     268.2 to 309.9     232.1 to 245.0     215.6 to 247.0
+TT      212.6 to 265.6 /   209.7 to 241.6 /   156.8 to 170.9 /   145.1 to 167.0 /
+        212.6 to 256.1     209.4 to 241.0     188.7 to 199.4     173.9 to 199.1
+FF      182.4 to 237.4 /   180.6 to 207.9 /   137.6 to 149.7 /   126.5 to 145.1 /
+        180.1 to 217.8     178.1 to 204.5     166.5 to 176.3     152.8 to 174.1
+======  =================  =================  =================  =================
+
+- Minimum period of core_clk in the models: 730.6 ps at SS (731.2 ps in 1.1), 535.1 ps at TT
+  (541.5 ps) and 487.8 ps at FF (463.7 ps), each below the 740.7 ps period. The sign-off
+  extraction gives +16.9 ps of setup slack at SS and +9.2 ps of hold at FF. The figures at TT and
+  FF rest on paths through SRAMs and are estimates.
+- Model against the flat block: ``make lp-checks`` passed at every corner. The models are
+  pessimistic by up to 16.0 ps at SS (ahb_hrdata[9] hold), 10.3 ps at TT and 7.6 ps at FF, and at
+  most 2.1 ps optimistic; their trees agree with the flat block's register sinks within 10 ps.
+- Scan. 16 chains of the same clocks and flop type, stitched anew by placement: chains 0 to 12
+  hold 831 flops and invert, chain 13 holds 828 and does not invert, chain 14 on fab_clk holds
+  212 (not inverting) and chain 15 on fab_clk 211 (inverting). The SoC's 1.1 patterns for the two
+  fab_clk chains don't carry over.
+
+Nothing else changes for the SoC. For release 1.4 it provides what is listed under What the SoC
+provides, with its trees balanced to the 1.4 latencies, at most 8.8 mV of drop on VDD and 9.6 mV
+on VSS up to the strap ends, and a test controller that shifts chain 14 through 212 flops and
+chain 15 through 211.

@@ -911,7 +911,7 @@ one gate at its centre, and the gates left without registers are removed. A clus
 needs a small tree behind its gate, which switches only while the gate is open. No register changes
 its gate's enable, so the set of gated registers is that of synthesis.
 
-Set aside: one gate for each enable (trial t2 below) takes 1.1 mW more off but places the gates at
+Set aside: one gate for each enable (trial p2, ``runs/lp.rst``) takes 1.1 mW more off but places the gates at
 the top of deep trees, and its insertion came within 15 ps of the 380 ps target. Leakage recovery by
 Vt swap gains at most a fraction of the 2.0 mW of leakage. No change of the RTL is made, because the
 two measures reach the goal without one.
@@ -938,3 +938,36 @@ and skew at most 60 ps by the own clock report, SLVT at most 28%, drop at most 3
 of at most 1,500 flops, the cycle goals and the die. The locked bench passes on the RTL and both
 netlists. The share of flops behind a gate is counted for 1.1 and 1.4 (``scripts/gated_share.py``),
 and the check fails if any register that 1.1 gates is ungated in 1.4.
+
+Corrections
+~~~~~~~~~~~
+
+This section was first committed (f5da897) with the layout itself, after the trials p1 and p2
+had been routed and judged, not before the first layout as the release asked. The reading of the
+plan (:doc:`design_review`, Release 1.4 review) and the later trials changed it as follows
+(``runs/lp.rst``).
+
+- Each cluster keeps the free gate of its enable nearest its centre, not the first gates in
+  netlist order, and the enable buffers and inverters that only the removed gates loaded are
+  removed (L1, L4; trial p3). In p1 the first gates of one enable were all lane 0's, and the
+  legalizer held them in lane 0's region, up to 191 um from their registers in the other lanes.
+- The repairs and legalizing after the tree moved its earliest leaves 29 ps earlier, so that the
+  own clock report gave 69.6 ps of skew on the tree database of p3. The tree stage therefore ends
+  with one more balancing pass (``FLOW_CLOCK_FINISH=1``, as for the 1.5 GHz grade), which 107
+  buffers took (p4). The clock report holds insertion and skew on the tree, routed and final
+  databases, not on the final one alone.
+- The limit's 56.4 mW of the cells' own power holds the SRAMs' 2.18 mW of Liberty power, which the
+  table above counts apart; the saving asked is 5.64 mW either way (L6).
+- The share of L1 alone was not measured: p0, the weighted synthesis without the merge, reached
+  the tree stage only (L6).
+
+Outcome
+~~~~~~~
+
+p4 draws 81.725 mW in sign-off's power check, 3.1 mW under the goal of 84.8 mW and 8.72 mW under
+1.1: the cells and SRAM Liberty went from 56.442 to 47.725 mW (15.4% less). The clock gates lost
+5.25 mW and the clock buffers 2.60 mW, against the 5 to 8 mW expected of L2, and the flops 1.14 mW;
+the combinational logic gained 0.27 mW. Setup is +16.9 ps at SS and hold +9.2 ps at FF, and the
+own clock report gives 346.0 ps of insertion and 46.3 ps of skew on the final database. The 1,769
+inferred gates went to 356 bank gates, and 11,702 of the 12,058 flops stand behind a gate, every
+one that 1.1 gates among them.

@@ -157,7 +157,8 @@ lp-lef-same-bad: $(LP_VIEWS)/vber_ss.lib
 	@grep "^FAIL lp-lef-same" $(LP)/checks/lef_bad.log
 	@echo "lp-lef-same-bad: the moved pin was caught"
 
-# equivalence of the low-power final netlist, whose gates were merged after synthesis, with the 1.1 RTL
+# equivalence of the low-power final netlist, whose gates were merged after synthesis, with the 1.1 RTL;
+# it gives no answer on p4 (runs/lp.rst), a listed miss, so CI does not run it
 .PHONY: lp-equiv
 lp-equiv: $(LP_FLOW)/final.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LP_FLOW)/final.v EQUIV_HINTS=$(LP)/synth_hints \

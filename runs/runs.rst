@@ -51,6 +51,11 @@ b2    spares, seeded cover         sign-off    +49.3 (s) 0.0        +9.8   42   
 e1    1.3 ECO, mapped on patterns  sign-off    +49.5 (s) 0.0        +9.8   n/a      0     79,391            11,749 / 27,291 (67%)
 e2    1.3 ECO, every point proved  sign-off    +49.5 (s) 0.0        +9.8   n/a      0     79,391            11,749 / 27,291 (67%)
 r23   five layouts, whole run     sign-off    +49.5 (s) 0.0        +9.8   n/a      0     79,391            11,749 / 27,291 (67%)
+p0    1.4, synthesis weight alone clock tree  -399.8    n/a        n/a    n/a      n/a   n/a               n/a
+p1    1.4, gates merged, first    sign-off    +16.5 (s) 0.0        +3.8   n/a      0     n/a               n/a
+p2    1.4, one gate an enable     sign-off    +14.1 (s) 0.0        +9.5   n/a      n/a   n/a               n/a
+p3    1.4, nearest gate kept      sign-off    +14.4 (s) 0.0        +9.0   n/a      0     n/a               n/a
+p4    1.4, tree balanced again    sign-off    +16.9 (s) 0.0        +9.2   26       0     76,967            10,893 / 26,342 (65%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
@@ -98,7 +103,7 @@ sign-off run), ``grid_trials.rst`` (t1 to t7), ``signoff_final.rst`` (r20 and
 release 1.0), ``eco1.rst`` (r21, the release 1.1 ECO and its release run) and ``g1500.rst``
 (g0 to g2, the speed grade, with its class reports and layout picture in ``g1500/``), ``s1500.rst``
 (b0 to b2, the spare base, with ``s1500/``) and ``m1500.rst`` (e1, e2, the metal-only ECO, with
-``m1500/``).
+``m1500/``) and ``lp.rst`` (p0 to p4, the low-power layout of release 1.4, with ``lp/``).
 ``pdn_ir.rst`` records the grid trial pdn_1, which was not adopted, and ``bench_survivors.rst``
 the tests for the mutants that survived at freeze. ``vber_routed.png`` is the layout of r20, and
 ``eco1_regs_before.png`` and ``eco1_regs_after.png`` show the register block around the ECO's
