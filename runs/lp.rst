@@ -92,7 +92,8 @@ gated (11,702 of 12,058 flops, 97.05%, against 11,686, 96.91%, in 1.1) and the L
 checker gave no answer (exit 2) after 1,024 s, with the 356 merged gates paired with nothing in
 the RTL's reference (``build/equiv/lp_final/report.json``). Two more runs of the same job were
 tried by hand: without the synthesis hints (no answer after about 1,000 s) and with both resets
-named and held for four cycles (no answer after 1,463 s, the search's share used up). The
+named and held for four cycles (no answer after 1,463 s, the search's share used up), and with
+registers that no reset sets chosen after the reset as well (no answer after 1,417 s). The
 checker's messages are in ``tools/README.rst``. The sign-off command's equivalence, RTL and
 gate-simulation checks passed on the same netlist. This is a listed miss, and ``lp-equiv`` is not
 in CI.
