@@ -789,9 +789,10 @@ views/1.4 equal a fresh build, and the LEF equals 1.1's byte for byte.
        for clock buffers.
      - Fixed in ``flow/gate_merge.tcl``: each cluster keeps the free gate of its enable nearest
        its centre (trial p3, ``runs/lp.rst``). Covered by: sign-off slack and clocks on p4 (setup
-       +16.9 ps, hold +9.2 ps, the worst paths in lane 2 clocked by lane 2's gates). Open: a check
-       at the tree stage that every gate stands within a stated distance of its registers' centre,
-       with a bad case, was not written.
+       +16.9 ps, hold +9.2 ps, the worst paths in lane 2 clocked by lane 2's gates), and
+       ``make lp-gate-distance`` with its bad case, in CI: every bank gate of the final layout
+       within 40 um of its registers' centre (p4: median 0.5 um, worst 28.3 um). It reads the
+       final layout, not the tree stage's.
    * - L2
      - The merge rewires 10,558 clock pins and removes 1,413 gates after synthesis, yet CI does not
        prove the low-power netlist equal to the RTL. CI gives the layout lock, design, the route

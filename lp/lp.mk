@@ -163,3 +163,22 @@ lp-lef-same-bad: $(LP_VIEWS)/vber_ss.lib
 lp-equiv: $(LP_FLOW)/final.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LP_FLOW)/final.v EQUIV_HINTS=$(LP)/synth_hints \
 	  EQUIV_NAME=lp_final RTL_FILES="$(ECO_RTL_FILES)"
+
+# every bank gate of the final layout near the centre of its registers (review L1): at most 40 um,
+# two thirds of the 61 um at which the first merge's gates stood in another lane's region
+LP_GATE_DISTANCE_UM := 40
+.PHONY: lp-gate-distance lp-gate-distance-bad
+lp-gate-distance: $(LP_FLOW)/final.odb
+	@mkdir -p $(LP)/checks
+	python3 scripts/gate_distance.py --netlist $(LP_FLOW)/final.v --def $(LP_FLOW)/final.def \
+	  --limit $(LP_GATE_DISTANCE_UM) --report $(LP)/checks/gate_distance.tsv
+
+# one lane's detector gate moved 100 um must fail the check
+lp-gate-distance-bad: $(LP_FLOW)/final.odb
+	@mkdir -p $(LP)/checks
+	python3 tests/cases/gate_distance/move_gate.py $(LP_FLOW)/final.def $(LP)/checks/gate_moved.def
+	@if python3 scripts/gate_distance.py --netlist $(LP_FLOW)/final.v --def $(LP)/checks/gate_moved.def \
+	    --limit $(LP_GATE_DISTANCE_UM) > $(LP)/checks/gate_distance_bad.log 2>&1; then \
+	  cat $(LP)/checks/gate_distance_bad.log; echo "lp-gate-distance-bad: the check passed a moved gate"; exit 1; fi
+	@grep "^FAIL gate_distance" $(LP)/checks/gate_distance_bad.log
+	@echo "lp-gate-distance-bad: the moved gate was caught"

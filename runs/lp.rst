@@ -98,6 +98,14 @@ checker's messages are in ``tools/README.rst``. The sign-off command's equivalen
 gate-simulation checks passed on the same netlist. This is a listed miss, and ``lp-equiv`` is not
 in CI.
 
+``make lp-gate-distance`` (``scripts/gate_distance.py``), written after the review, traces each
+bank gate's registers in the final netlist and measures, in the final DEF, the Manhattan distance
+from the gate to their centre; the SRAMs' own gates are left out. On p4 the 356 gates stand at a
+median of 0.5 um and at most 28.3 um (g_lane[1].u_lane.u_symcount.clockgate$_13, 4 registers),
+within the check's 40 um. On the 1.1 layout, whose gates synthesis and placement put, the same
+script gives a median of 2.8 um and at most 61.0 um. ``make lp-gate-distance-bad`` moves one
+detector gate of lane 0 by 100 um and the check fails on it (101.7 um).
+
 Power by class
 --------------
 

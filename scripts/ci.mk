@@ -94,9 +94,9 @@ ci-flow-g1500:
 ci-flow-lp:
 	$(MAKE) --no-print-directory lp-final
 
-# the low-power layout's gated registers and abstract against 1.1's, with their bad cases
+# the low-power layout's gated registers and abstract against 1.1's, and its gates near their registers, with their bad cases
 ci-lp-checks:
-	$(MAKE) --no-print-directory lp-gated lp-gated-bad lp-lef-same lp-lef-same-bad
+	$(MAKE) --no-print-directory lp-gated lp-gated-bad lp-lef-same lp-lef-same-bad lp-gate-distance lp-gate-distance-bad
 
 # release 1.3: the spare base through its timing round, and the metal-only ECO on it
 ci-flow-s1500:
