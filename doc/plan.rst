@@ -968,6 +968,7 @@ p4 draws 81.725 mW in sign-off's power check, 3.1 mW under the goal of 84.8 mW a
 1.1: the cells and SRAM Liberty went from 56.442 to 47.725 mW (15.4% less). The clock gates lost
 5.25 mW and the clock buffers 2.60 mW, against the 5 to 8 mW expected of L2, and the flops 1.14 mW;
 the combinational logic gained 0.27 mW. Setup is +16.9 ps at SS and hold +9.2 ps at FF, and the
-own clock report gives 346.0 ps of insertion and 46.3 ps of skew on the final database. The 1,769
+own clock report gives 356.1 ps of insertion and 45.5 ps of skew on the final database with the
+sign-off extraction (r24). The 1,769
 inferred gates went to 356 bank gates, and 11,702 of the 12,058 flops stand behind a gate, every
 one that 1.1 gates among them.

@@ -30,12 +30,14 @@ p1     gates of one enable merged, at most 64      81.21     +16.5     +3.8    3
 p2     one gate for each enable                    80.12     +14.1     +9.5    365.3 / 42.8   213
 p3     each cluster keeps the gate nearest its     81.553    +14.4     +9.0    357.4 / 48.6   370
        centre, loadless enable buffers removed
-p4     p3 and one more balancing pass of the tree  81.725    +16.9     +9.2    346.0 / 46.3   370
+p4     p3 and one more balancing pass of the tree  81.725    +16.9     +9.2    356.1 / 45.5   370
        after its repairs
 =====  ==========================================  ========  ========  ======  =============  ========
 
 The clock report column gives insertion and skew of core_clk by the project's own clock report on
-the final database (insertion at most 380 ps, skew at most 60 ps). The gate count holds the 14
+the final database (insertion at most 380 ps, skew at most 60 ps): for 1.1 and p4 with the
+sign-off extraction of their whole runs (r21, r24); for p1 to p3 with the extraction at hand in
+each trial, which was not noted. With the router's extraction p4 gives 346.0 / 46.3 ps. The gate count holds the 14
 SRAM gates and the fab_clk gates, which the merge leaves alone.
 
 p0
@@ -70,7 +72,8 @@ p4
   p3 with the tree stage's finishing balance pass (``FLOW_CLOCK_FINISH=1``, a setting that the
   1.5 GHz grade already used): 107 buffers took the earliest leaves from 323.8 to 346.7 ps. The
   own clock report gives 372.9 / 47.5 ps at the tree stage, 345.8 / 47.3 ps routed and
-  346.0 / 46.3 ps final, every stage within the targets. This is the layout of release 1.4.
+  346.0 / 46.3 ps final with the router's extraction, 356.1 / 45.5 ps final with the sign-off
+  extraction (r24), every stage within the targets. This is the layout of release 1.4.
 
 The final DEF of p4 has MD5 ``c621ce15480ca8a508b29de228e71621``.
 
@@ -85,7 +88,8 @@ the row comes from the whole run from a clean checkout. Figures: power 81.725 mW
 on 20,000 random cycles (the noise sources' noise_2), as in 1.1. The project's own checks on the
 same build (``make lp-checks lp-gated lp-lef-same``) all passed: scan shift through the 16 chains
 (12,054 flops), the four-state reset check, SLVT 7.86% (6,046 of 76,953 logic cells), the clock
-report on the three databases above, the path report, both view checks, every 1.1-gated flop
+report on the three databases above (the final one with the router's extraction, since the
+checks ran beside the sign-off run), the path report, both view checks, every 1.1-gated flop
 gated (11,702 of 12,058 flops, 97.05%, against 11,686, 96.91%, in 1.1) and the LEF equal to 1.1's.
 
 ``make lp-equiv`` (the project's own equivalence run on the final netlist) did not pass: the
@@ -105,6 +109,35 @@ median of 0.5 um and at most 28.3 um (g_lane[1].u_lane.u_symcount.clockgate$_13,
 within the check's 40 um. On the 1.1 layout, whose gates synthesis and placement put, the same
 script gives a median of 2.8 um and at most 61.0 um. ``make lp-gate-distance-bad`` moves one
 detector gate of lane 0 by 100 um and the check fails on it (101.7 um).
+
+Whole run r24
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 47dc90b took 189.5 minutes,
+with two CI runs and DRC draws beside it on the same machine, and gave SIGNOFF PASS on all six
+configurations: vber 29 checks, vber_eco1 30, vber_1500 30, vber_1500s 29, vber_1500m 30 and
+vber_lp 30 (the lock check among them in each; the record check is not applicable in a run that
+writes the record). Every own check passed on each of the six layouts
+(``reports/own_checks_r24_lp.txt`` for 1.4, ``reports/signoff_r24_lp.txt`` for its sign-off run).
+The final DEFs have these MD5 sums, those of 1.0 and 1.1 as in the earlier builds, and the 1.3
+ECO's as recorded for r23, and p4's as in the trial build above:
+
+===========  ==================================
+Layout       final DEF MD5
+===========  ==================================
+1.0          f6edd9bf23a3dfc00994816e32ac6b5e
+1.1          a661e196d26673bf756c99864c894e72
+1.2 grade    119e201021560ea155932d8a33cab0e6
+1.3 base     55bec1311040cef7ae220af7e9235fb8
+1.3 ECO      bcdb78d8c37c77df832e5ad407c34f9e
+1.4          c621ce15480ca8a508b29de228e71621
+===========  ==================================
+
+The record (``signoff.csv``) gained the vber_lp rows and kept every other row unchanged, so the
+figures of 1.0 to 1.3 came out as before. The grade's and the base's DEF sums were not recorded
+before; the views check ([[rebuilt]]) of the grade and the frozen check of the 1.3 ECO against the
+base passed on them. The vber_lp figures equal those of the p4 build above; the own clock report
+on the final database gave 356.1 ps and 45.5 ps with the sign-off extraction.
 
 Power by class
 --------------

@@ -79,3 +79,19 @@ vber_eco1,setup_slack_ns,0.017551
 vber_eco1,synth_cells,60258
 vber_eco1,timed_endpoints,55092
 vber_eco1,wire_length_um,632000
+vber_lp,bench_pass_cycles,41010
+vber_lp,bench_turnaround_cycles,53
+vber_lp,cell_area_um2,10799.8
+vber_lp,core_area_um2,40777.7
+vber_lp,die_area_um2,41707.5
+vber_lp,die_aspect,1.98399
+vber_lp,excepted_endpoints,1448
+vber_lp,exceptions,15
+vber_lp,hold_slack_ns,0.009188
+vber_lp,max_delays_ns,13.2407
+vber_lp,period_ns,0.7407
+vber_lp,power_mw,81.7249
+vber_lp,setup_slack_ns,0.016923
+vber_lp,synth_cells,64712
+vber_lp,timed_endpoints,52282
+vber_lp,wire_length_um,614235
