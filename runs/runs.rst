@@ -56,6 +56,7 @@ p1    1.4, gates merged, first    sign-off    +16.5 (s) 0.0        +3.8   n/a   
 p2    1.4, one gate an enable     sign-off    +14.1 (s) 0.0        +9.5   n/a      n/a   n/a               n/a
 p3    1.4, nearest gate kept      sign-off    +14.4 (s) 0.0        +9.0   n/a      0     n/a               n/a
 p4    1.4, tree balanced again    sign-off    +16.9 (s) 0.0        +9.2   26       0     76,967            10,893 / 26,342 (65%)
+r24   six layouts, whole run      sign-off    +16.9 (s) 0.0        +9.2   26       0     76,967            10,893 / 26,342 (65%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
@@ -93,6 +94,15 @@ configurations with every own check passing on each layout, and its row gives th
 the base's are +49.3 ps of setup at SS and +9.8 ps of hold at FF. Its excerpts are in
 ``reports/signoff_r23_1500s.txt``, ``reports/signoff_r23_1500m.txt`` and the two
 ``reports/path_report_r23_*`` files.
+
+p0 to p4 are the low-power layout of release 1.4 (``lp.rst``), the 1.1 sources laid out again in
+the 1.1 footprint with the clock gates of one enable merged. p0 ended at the tree stage, and p1 to
+p3 were judged by sign-off's power and slack checks (p3 by its whole sign-off). r24 is the whole
+run of all six layouts from a clean checkout of commit 47dc90b, 189.5 minutes with CI runs beside
+it. It rebuilt r20, r21, g2, b2, e2 and p4 byte for byte in their DEFs (the sums are in
+``lp.rst``), gave SIGNOFF PASS on the six configurations with every own check passing on each
+layout, and its row gives p4's figures. Its excerpts for 1.4 are ``reports/signoff_r24_lp.txt``
+and ``reports/own_checks_r24_lp.txt``.
 
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),
