@@ -99,8 +99,9 @@ p0 to p4 are the low-power layout of release 1.4 (``lp.rst``), the 1.1 sources l
 the 1.1 footprint with the clock gates of one enable merged. p0 ended at the tree stage, and p1 to
 p3 were judged by sign-off's power and slack checks (p3 by its whole sign-off). r24 is the whole
 run of all six layouts from a clean checkout of commit 47dc90b, 189.5 minutes with CI runs beside
-it. It rebuilt r20, r21, g2, b2, e2 and p4 byte for byte in their DEFs (the sums are in
-``lp.rst``), gave SIGNOFF PASS on the six configurations with every own check passing on each
+it. It rebuilt r20, r21, e2 and p4 byte for byte in their DEFs, and g2 and b2 with their record
+figures unchanged and the grade's views check and the ECO's frozen check against b2 passing (the
+sums are in ``lp.rst``), gave SIGNOFF PASS on the six configurations with every own check passing on each
 layout, and its row gives p4's figures. Its excerpts for 1.4 are ``reports/signoff_r24_lp.txt``
 and ``reports/own_checks_r24_lp.txt``.
 

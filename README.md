@@ -11,7 +11,9 @@ a 64-bit tally stream out. Release 1.1 adds a check of the sector and codeword s
 refuses a command whose settings the block does not support. Release 1.2 adds a 1.5 GHz speed
 grade of the 1.1 block, laid out anew in the same die and pins, so that an integrator swaps one
 abstract for the other. Release 1.3 lays the grade out again with spare cells, and then adds an
-interrupt for refused settings on them as a change of the metal masks M1 to M5 alone.
+interrupt for refused settings on them as a change of the metal masks M1 to M5 alone. Release 1.4
+lays the 1.1 block out again for power, in the same die and pins at 1.35 GHz, with 9.6% less power
+on the workload.
 
 ![Routed layout](runs/vber_routed.png)
 
@@ -19,7 +21,7 @@ The routed layout of r20: the ten sample SRAMs along the south edge in facing pa
 lanes with their histogram SRAMs across the north band, the registers and extrapolator at the
 east end. The power grid on M8 and M9 is not drawn. The speed grade's layout is
 `runs/g1500/g1500_routed.png`, and release 1.3 with its spare and taken cells
-`runs/m1500/spares_taken.png`.
+`runs/m1500/spares_taken.png`. The low-power layout of release 1.4 is `runs/lp/lp_routed.png`.
 
 ## Targets and results
 
@@ -34,42 +36,64 @@ against the grade's limits: those of the block but a core period of 666.6 ps
 and the SRAM power estimates scaled to it. Release 1.3 is the spare base b2 (`runs/s1500.rst`) and
 the metal-only ECO e2 on it (`runs/m1500.rst`), both against the grade's limits, with figures from
 the whole run r23 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 027bfe5),
-which rebuilt 1.0, 1.1 and the grade byte for byte with their figures. The SRAMs have only a typical timing view, so every
+which rebuilt 1.0, 1.1 and the grade byte for byte with their figures. Release 1.4 is the
+low-power layout p4 (`runs/lp.rst`), against the block's limits with a power goal of at most
+84.8 mW; its figures are from the whole run r24 (`make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 47dc90b), which rebuilt 1.0 to 1.3 with their figures unchanged. The SRAMs have only a typical timing view, so every
 figure on a path through an SRAM, the power and the drop are estimates.
 
-| Target | Limit | 1.0 (r20, 231fcbb) | 1.1 (r21, ed6a9b5) | 1.2 grade (r22, 8a006db) | 1.3 base (b2, r23, 027bfe5) | 1.3 ECO (e2, r23, 027bfe5) | Source | Met |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps; 666.6 ps for the grade | setup +17.8 ps at SS, hold +7.4 ps at FF, both modes, every corner | setup +17.6 ps, hold +7.4 ps | setup +28.0 ps at 666.6 ps, hold +9.9 ps | setup +49.3 ps at 666.6 ps, hold +9.8 ps | setup +49.5 ps, hold +9.8 ps | sign-off slack | yes |
-| fab_clk | 2.5 ns | met in the same check | met; the check's own paths keep at least +666 ps of setup and +11.7 ps of hold | met | met | met; the taken cells keep at least +403.7 ps of setup and +20.0 ps of hold | sign-off slack, ECO path report | yes |
-| scan shift | 10 ns | met in the shift mode | met | met | met | met | sign-off slack | yes |
-| setup / hold uncertainty | 22 and 60 / 8 ps | in the SDC | the same SDC | the grade's SDC, which differs in the core period alone | the grade's SDC | the grade's SDC | sign-off sdc, CI | yes |
-| port budgets | 40%, 45%, 50% | in the SDC against the mean clock arrival, port registers within 17 ps of it | the same | the same shares of 666.6 ps, port registers within 21.4 ps | the shares of 666.6 ps, port registers within 15.1 ps | the same, within 15.1 ps | sign-off sdc, clocks | yes |
-| core_clk insertion at SS | 380 ps | 355.6 ps (latest sink) | 355.6 ps | 339.0 ps | 343.5 ps | 343.5 ps | own clock report | yes |
-| core_clk skew | 60 ps | 47.8 ps, and the sign-off clocks check passes | 47.8 ps | 46.1 ps (51.6 ps after the tree, 42.4 ps routed) | 42.5 ps, with the 98 spare flops as sinks | 42.5 ps, tree unchanged (frozen) | own clock report, sign-off clocks | yes |
-| SLVT share | 28% of cells | 12.05% | 12.00% | 10.58% | 11.41% | 11.41% | own SLVT count | yes |
-| outline | 2:1, 62% start, die at most 41,710 um2 | die 287.66 x 144.99 um (41,708 um2, aspect 1.98), 62.0% at the floorplan, 65.7% routed | the same die, 65.8% | the same die from the 1.1 DEF, 65.9% | the 1.2 die, 66.9% | the same, cells unchanged (frozen) | sign-off goals, floorplan check | yes |
-| pins | clock SW, samples W, results and AHB N | as planned | unchanged (frozen ports, pins, pin order) | every pin from the 1.1 DEF; the LEF's pins equal 1.1's | every pin from the 1.2 DEF (frozen) | frozen; the LEF's outline, pins, shapes and obstructions equal 1.2's | floorplan check, own LEF check, sign-off frozen | yes |
-| routing layers | signals M1 to M7, power M8 and M9 | as planned | as planned | as planned | as planned | M1 to M5 and V1 to V4 changed, M6 to M9 and V5 to V8 as the base (frozen) | floorplan check, sign-off routing | yes |
-| static IR drop | 3% per rail | 2.15% on VDD, 2.06% on VSS (estimate) | 2.15% and 2.06% (estimate) | 2.32% and 2.52% (estimate) | 2.44% on VDD, 2.25% on VSS (estimate) | 2.44% and 2.25% (estimate) | sign-off ir | yes |
-| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | clean in nine draws of the deck, which judged 224 of the 435 windows | clean in ten draws of the deck, which judged 231 of the 435 windows (53%; 90% would take about 70 draws and was not tried, `runs/g1500.rst`) | clean in the deck's draw of 87 windows | clean in 61 draws of the deck, which judged 369 of the 435 windows (85%; 90% not reached, `runs/m1500.rst`) | sign-off drc, full-die V1 run on t7, seeds | yes |
-| LVS, routing | clean | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | sign-off lvs, routing | yes |
-| full scan | chains of at most 1,500 | 16 chains, the longest 831 flops, shift simulated through all | the same; fab_clk chain 15 holds 223 flops with the 24 new ones | 16 chains, the longest 831 flops | 16 chains, the longest 844 flops, with the spare flops | the same chains | own scan shift | yes |
-| clock gating | throughout | 1,771 clock gates, 14 of them for the SRAMs | 1,775, with the check's 4 | 1,775 | 1,775 | 1,775 | final area report, ECO netlist | yes |
-| pass length | 41,032 cycles | 41,010 | 41,010 | 41,010 (27.3 us at 1.5 GHz) | 41,010 | 41,010 | bench workload | yes |
-| replay turnaround | 72 cycles | 53 | 53 | 53 | 53 | 53 | bench workload | yes |
-| backpressure | histograms equal the unstalled run | equal bit for bit, with the beat stream, on RTL and both netlists | the same | the same | the same | the same | bench and gate simulation, backpressure runs | yes |
-| stall and broadcast paths | reported apart | worst stall +71.3 ps, root to lane +230.8 ps, farthest lane 101 um | unchanged cells | worst stall +79.6 ps, root to lane +273.1 ps, farthest lane 140 um | worst stall +130.1 ps, root to lane +326.6 ps, farthest lane 145 um on its worst path | unchanged cells | own path report | yes |
-| size | about 80,000 placed cells and 14 SRAMs | 75,635 placed cells (59,706 synthesized) with 4 lanes and the 14 SRAMs; planned size corrected at freeze to about 72,000 for 4 lanes (`runs/rtl_freeze.rst`) | 75,929 placed cells | 75,774 placed cells (60,790 synthesized) | 79,391 placed cells with 784 spares (60,790 synthesized) | 79,391 placed cells (60,886 synthesized) | sign-off placement, size | yes, within 6% of the estimate |
-| ECO (1.1) | no 1.0 cell moved; at most 450 added, 400 removed, 600 nets rerouted |  | 0 moved, 0 resized, 301 added, 7 removed, 451 nets rerouted |  |  |  | sign-off frozen, goals | yes |
-| settings check (1.1) | refused commands, STATUS[4], wait bound |  | every refused case of the interface, the wait states for k = 0 to 16, two odd codeword lengths compared with the model | the same RTL and bench | the same RTL and bench | the same, with bit 2 of IRQ_STATUS | bench `registers`, `settings` | yes |
-| spare cells (1.3) | about 1%, every logic cell within 30 um, in every region | | | | 49 modules of 16 cells, 784 cells (0.99%) in the lanes, the root strip, the register block, the extrapolator and the east end; farthest logic cell 17.7 um | 21 gates and 2 flops taken, 749 cells left | own spare measure, ECO map report | yes |
-| ECO (1.3) | metal only: no cell added, removed, resized or moved, M6 and up unchanged, nets rerouted at most 80 | | | | | 0 added, 0 removed, 0 resized, 0 moved, 53 nets rerouted | sign-off frozen, goals | yes |
-| settings interrupt (1.3) | IRQ_STATUS[2], IRQ_ENABLE[2], irq, ID version 3 | | | | | set by settings refusals alone, cleared by one, masked, beside a completing command, reset values, ID; on the RTL and both netlists | bench `irq_settings`, `registers`, gate simulation | yes |
-| power (workload, TT) | none | 90.4 mW (estimate) | 90.4 mW (estimate) | 98.7 mW (estimate) | 105.0 mW (estimate) | 105.0 mW (estimate) | sign-off power |  |
-| gate simulation, equivalence | all runs, proof | 24 of 24 runs on both netlists, equivalence and RTL checks pass | the same, on the patched RTL | 24 of 24 runs; the RTL check passes with 49 of 37,851 compare points on random cycles | 24 of 24 runs; equivalence passes, the RTL check with 52 of 37,919 points on random cycles | 24 of 24 runs; equivalence with the resynthesized 1.3 RTL proved; the RTL check with 52 of 37,923 points on random cycles | sign-off gatesim, equiv, rtl | yes, see weaknesses |
-| coverage, mutants | 90%, 85% and 70% | 98.4% lines, 98.5% branches, 27 of 30 mutants (26 of 30 at the release, which counts the main bench alone), 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 mutants with the extra benches and 27 of 30 (90.0%) by the main bench alone, which binds at a release, 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 and 27 of 30 by the main bench, 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 and 27 of 30 by the main bench | the same on the 1.3 RTL | sign-off coverage, mutants | yes |
-| hand-off views | checked as an integrator would | LEF pins, supply pins and obstructions as planned; the Liberty in a test top within 21.4 ps (pessimistic) and 2.0 ps (optimistic) of the flat block's port slacks | the same LEF; 22.0 ps and 2.0 ps | the 1.1 outline, pins and pin shapes; port slacks and latencies agree with the flat block at every corner | built for the own view checks, which pass; not released | views/1.3: the LEF equals 1.2's in content; port slacks agree with the flat block | own view checks, sign-off rebuilt | yes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed on each configuration, with all 7 own checks passing on each layout | SIGNOFF PASS, 30 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed, with all 7 own checks and the spare measure passing in the same run | SIGNOFF PASS, 30 checks passed, with all 7 own checks passing in the same run, and the release run passed | `make signoff` | yes |
+| Target | Limit | 1.0 (r20, 231fcbb) | 1.1 (r21, ed6a9b5) | 1.2 grade (r22, 8a006db) | 1.3 base (b2, r23, 027bfe5) | 1.3 ECO (e2, r23, 027bfe5) | 1.4 low power (p4, r24, 47dc90b) | Source | Met |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps; 666.6 ps for the grade | setup +17.8 ps at SS, hold +7.4 ps at FF, both modes, every corner | setup +17.6 ps, hold +7.4 ps | setup +28.0 ps at 666.6 ps, hold +9.9 ps | setup +49.3 ps at 666.6 ps, hold +9.8 ps | setup +49.5 ps, hold +9.8 ps | setup +16.9 ps, hold +9.2 ps | sign-off slack | yes |
+| fab_clk | 2.5 ns | met in the same check | met; the check's own paths keep at least +666 ps of setup and +11.7 ps of hold | met | met | met; the taken cells keep at least +403.7 ps of setup and +20.0 ps of hold | met | sign-off slack, ECO path report | yes |
+| scan shift | 10 ns | met in the shift mode | met | met | met | met | met | sign-off slack | yes |
+| setup / hold uncertainty | 22 and 60 / 8 ps | in the SDC | the same SDC | the grade's SDC, which differs in the core period alone | the grade's SDC | the grade's SDC | the 1.1 SDC | sign-off sdc, CI | yes |
+| port budgets | 40%, 45%, 50% | in the SDC against the mean clock arrival, port registers within 17 ps of it | the same | the same shares of 666.6 ps, port registers within 21.4 ps | the shares of 666.6 ps, port registers within 15.1 ps | the same, within 15.1 ps | the 1.1 shares, port registers within 11.6 ps | sign-off sdc, clocks | yes |
+| core_clk insertion at SS | 380 ps | 355.6 ps (latest sink) | 355.6 ps | 339.0 ps | 343.5 ps | 343.5 ps | 356.1 ps (372.9 ps at the tree stage, 345.8 ps routed) | own clock report | yes |
+| core_clk skew | 60 ps | 47.8 ps, and the sign-off clocks check passes | 47.8 ps | 46.1 ps (51.6 ps after the tree, 42.4 ps routed) | 42.5 ps, with the 98 spare flops as sinks | 42.5 ps, tree unchanged (frozen) | 45.5 ps (47.5 ps at the tree stage, 47.3 ps routed), and the sign-off clocks check passes | own clock report, sign-off clocks | yes |
+| SLVT share | 28% of cells | 12.05% | 12.00% | 10.58% | 11.41% | 11.41% | 7.86% | own SLVT count | yes |
+| outline | 2:1, 62% start, die at most 41,710 um2 | die 287.66 x 144.99 um (41,708 um2, aspect 1.98), 62.0% at the floorplan, 65.7% routed | the same die, 65.8% | the same die from the 1.1 DEF, 65.9% | the 1.2 die, 66.9% | the same, cells unchanged (frozen) | the 1.1 die from its DEF (frozen), 65% | sign-off goals, floorplan check | yes |
+| pins | clock SW, samples W, results and AHB N | as planned | unchanged (frozen ports, pins, pin order) | every pin from the 1.1 DEF; the LEF's pins equal 1.1's | every pin from the 1.2 DEF (frozen) | frozen; the LEF's outline, pins, shapes and obstructions equal 1.2's | every pin from the 1.1 DEF (frozen); the LEF equals 1.1's byte for byte | floorplan check, own LEF check, sign-off frozen | yes |
+| routing layers | signals M1 to M7, power M8 and M9 | as planned | as planned | as planned | as planned | M1 to M5 and V1 to V4 changed, M6 to M9 and V5 to V8 as the base (frozen) | as planned | floorplan check, sign-off routing | yes |
+| static IR drop | 3% per rail | 2.15% on VDD, 2.06% on VSS (estimate) | 2.15% and 2.06% (estimate) | 2.32% and 2.52% (estimate) | 2.44% on VDD, 2.25% on VSS (estimate) | 2.44% and 2.25% (estimate) | 1.75% on VDD, 1.63% on VSS (estimate) | sign-off ir | yes |
+| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | clean in nine draws of the deck, which judged 224 of the 435 windows | clean in ten draws of the deck, which judged 231 of the 435 windows (53%; 90% would take about 70 draws and was not tried, `runs/g1500.rst`) | clean in the deck's draw of 87 windows | clean in 61 draws of the deck, which judged 369 of the 435 windows (85%; 90% not reached, `runs/m1500.rst`) | @DRC@ | sign-off drc, full-die V1 run on t7, seeds | yes |
+| LVS, routing | clean | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | sign-off lvs, routing | yes |
+| full scan | chains of at most 1,500 | 16 chains, the longest 831 flops, shift simulated through all | the same; fab_clk chain 15 holds 223 flops with the 24 new ones | 16 chains, the longest 831 flops | 16 chains, the longest 844 flops, with the spare flops | the same chains | 16 chains, the longest 831 flops, shift simulated through all | own scan shift | yes |
+| clock gating | throughout | 1,771 clock gates, 14 of them for the SRAMs | 1,775, with the check's 4 | 1,775 | 1,775 | 1,775 | 370: 356 bank gates of the 199 enables and the 14 for the SRAMs; 11,702 of 12,058 flops (97.05%) behind a gate, against 11,686 (96.91%) in 1.1, and every flop that 1.1 gates among them | final area report, ECO netlist, own gated-flop check (1.4) | yes |
+| pass length | 41,032 cycles | 41,010 | 41,010 | 41,010 (27.3 us at 1.5 GHz) | 41,010 | 41,010 | 41,010 | bench workload | yes |
+| replay turnaround | 72 cycles | 53 | 53 | 53 | 53 | 53 | 53 | bench workload | yes |
+| backpressure | histograms equal the unstalled run | equal bit for bit, with the beat stream, on RTL and both netlists | the same | the same | the same | the same | the same | bench and gate simulation, backpressure runs | yes |
+| stall and broadcast paths | reported apart | worst stall +71.3 ps, root to lane +230.8 ps, farthest lane 101 um | unchanged cells | worst stall +79.6 ps, root to lane +273.1 ps, farthest lane 140 um | worst stall +130.1 ps, root to lane +326.6 ps, farthest lane 145 um on its worst path | unchanged cells | worst stall +110.6 ps, root to lane +449.0 ps (sign-off extraction) | own path report | yes |
+| size | about 80,000 placed cells and 14 SRAMs | 75,635 placed cells (59,706 synthesized) with 4 lanes and the 14 SRAMs; planned size corrected at freeze to about 72,000 for 4 lanes (`runs/rtl_freeze.rst`) | 75,929 placed cells | 75,774 placed cells (60,790 synthesized) | 79,391 placed cells with 784 spares (60,790 synthesized) | 79,391 placed cells (60,886 synthesized) | 76,967 placed cells (64,712 synthesized) | sign-off placement, size | yes, within 6% of the estimate |
+| ECO (1.1) | no 1.0 cell moved; at most 450 added, 400 removed, 600 nets rerouted |  | 0 moved, 0 resized, 301 added, 7 removed, 451 nets rerouted |  |  |  | | sign-off frozen, goals | yes |
+| settings check (1.1) | refused commands, STATUS[4], wait bound |  | every refused case of the interface, the wait states for k = 0 to 16, two odd codeword lengths compared with the model | the same RTL and bench | the same RTL and bench | the same, with bit 2 of IRQ_STATUS | the 1.1 RTL and bench | bench `registers`, `settings` | yes |
+| spare cells (1.3) | about 1%, every logic cell within 30 um, in every region | | | | 49 modules of 16 cells, 784 cells (0.99%) in the lanes, the root strip, the register block, the extrapolator and the east end; farthest logic cell 17.7 um | 21 gates and 2 flops taken, 749 cells left | | own spare measure, ECO map report | yes |
+| ECO (1.3) | metal only: no cell added, removed, resized or moved, M6 and up unchanged, nets rerouted at most 80 | | | | | 0 added, 0 removed, 0 resized, 0 moved, 53 nets rerouted | | sign-off frozen, goals | yes |
+| settings interrupt (1.3) | IRQ_STATUS[2], IRQ_ENABLE[2], irq, ID version 3 | | | | | set by settings refusals alone, cleared by one, masked, beside a completing command, reset values, ID; on the RTL and both netlists | | bench `irq_settings`, `registers`, gate simulation | yes |
+| power (workload, TT) | none; at most 84.8 mW for 1.4 | 90.4 mW (estimate) | 90.4 mW (estimate) | 98.7 mW (estimate) | 105.0 mW (estimate) | 105.0 mW (estimate) | 81.7 mW (estimate) | sign-off power | 1.4: yes, 3.1 mW under the goal |
+| gate simulation, equivalence | all runs, proof | 24 of 24 runs on both netlists, equivalence and RTL checks pass | the same, on the patched RTL | 24 of 24 runs; the RTL check passes with 49 of 37,851 compare points on random cycles | 24 of 24 runs; equivalence passes, the RTL check with 52 of 37,919 points on random cycles | 24 of 24 runs; equivalence with the resynthesized 1.3 RTL proved; the RTL check with 52 of 37,923 points on random cycles | 24 of 24 runs; equivalence and RTL checks pass, the RTL check with 51 of 37,851 points on random cycles; the own equivalence run gives no answer | sign-off gatesim, equiv, rtl | yes, see weaknesses |
+| coverage, mutants | 90%, 85% and 70% | 98.4% lines, 98.5% branches, 27 of 30 mutants (26 of 30 at the release, which counts the main bench alone), 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 mutants with the extra benches and 27 of 30 (90.0%) by the main bench alone, which binds at a release, 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 and 27 of 30 by the main bench, 18 of 20 in control | 98.8% lines, 98.8% branches, 28 of 30 and 27 of 30 by the main bench | the same on the 1.3 RTL | 98.8% lines, 98.8% branches, 28 of 30 mutants and 27 of 30 by the main bench, 18 of 20 in control | sign-off coverage, mutants | yes |
+| hand-off views | checked as an integrator would | LEF pins, supply pins and obstructions as planned; the Liberty in a test top within 21.4 ps (pessimistic) and 2.0 ps (optimistic) of the flat block's port slacks | the same LEF; 22.0 ps and 2.0 ps | the 1.1 outline, pins and pin shapes; port slacks and latencies agree with the flat block at every corner | built for the own view checks, which pass; not released | views/1.3: the LEF equals 1.2's in content; port slacks agree with the flat block | views/1.4: the LEF equals 1.1's byte for byte; port slacks and latencies agree with the flat block at every corner | own view checks, sign-off rebuilt | yes |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed on each configuration, with all 7 own checks passing on each layout | SIGNOFF PASS, 30 checks passed, with all 7 own checks passing in the same run | SIGNOFF PASS, 29 checks passed, with all 7 own checks and the spare measure passing in the same run | SIGNOFF PASS, 30 checks passed, with all 7 own checks passing in the same run, and the release run passed | @SIGNOFF@ | `make signoff` | yes |
+
+## Power by class: 1.1 and 1.4
+
+Both columns are the sign-off command's power check on the workload run (`+test=workload`, seed 1,
+func mode, TT), split by `scripts/power_classes.py` from the check's instance table and the
+layout's netlist: 1.1 on its rebuilt layout (`runs/power_eco1.rst`), 1.4 on p4 (`runs/lp.rst`).
+Each adds the limits' 34.0 mW of SRAM estimates to reach the sign-off figure, so both totals are
+estimates.
+
+| Class (mW) | 1.1 | 1.4 | Change |
+| --- | --- | --- | --- |
+| clock buffers | 11.108 | 8.511 | -2.597 |
+| clock gates | 6.446 | 1.200 | -5.246 |
+| flops | 19.506 | 18.362 | -1.144 |
+| combinational logic | 17.206 | 17.477 | +0.271 |
+| SRAMs (Liberty) | 2.175 | 2.175 | 0 |
+| cells and SRAM Liberty | 56.442 | 47.725 | -8.717 (-15.4%) |
+| leakage, in the above | 2.035 | 1.968 | -0.067 |
+| sign-off power_mw | 90.442 | 81.725 | -8.717 (-9.6%) |
 
 ## Backpressure
 
@@ -97,7 +121,13 @@ spare base `signoff/vber_1500s.toml` (29 checks) and the metal-only ECO `signoff
 (30 checks) among them, with every own check passing on each of the five layouts and the spare
 measure passing on the base; r23 rebuilt 1.0, 1.1 and the grade byte for byte with their figures.
 Then `signoff run signoff/vber_1500m.toml --release` passed on the build of r23 at commit 778b98f,
-with 31 checks, the lock and the record included (`runs/reports/release_r23_1500m.txt`). The pending list
+with 31 checks, the lock and the record included (`runs/reports/release_r23_1500m.txt`). Release
+1.4 is **signed off** on the whole run r24 (`make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 47dc90b, 189.5 minutes with CI runs beside it): SIGNOFF PASS on all six
+configurations, the low-power `signoff/vber_lp.toml` (30 checks) among them, with every own check
+passing on each of the six layouts; r24 rebuilt 1.0 to 1.3 with their figures unchanged, and the
+1.0, 1.1 and 1.3 ECO final DEFs byte for byte (`runs/lp.rst`).
+@RELEASE@ The pending list
 is `tb/pending`, which came with the locked testbench with the one row `*`; no check failed, so the
 row was dropped and the list is empty.
 The layout gate of CI judges the final databases of all five layouts. The path report's rest
@@ -149,6 +179,23 @@ Known weaknesses, each listed in its record:
   note (`runs/m1500.rst`).
 - The base's scan chains differ from those of 1.2, so the SoC's 1.2 scan patterns don't carry over
   to it (`doc/integration.rst`, Release 1.3).
+- In 1.4 the project's own equivalence run on the final netlist (`make lp-equiv`) gives no answer
+  (exit 2 after 1,024 s): the checker pairs none of the 356 bank gates with the RTL's enables, with
+  or without the synthesis hints, and with the resets named. It is a listed miss and not in CI; the sign-off command's
+  equivalence, RTL and gate-simulation checks pass on that netlist, and 51 of the RTL check's
+  37,851 compare points rest on random cycles, as in 1.1 (`runs/lp.rst`).
+- The share of power-weighted synthesis alone (trial p0) is not measured: its run stopped at the
+  tree stage. The weight was chosen on the workload at seed 1, the same run that sign-off's power
+  check judges, so the saving is shown on the stimulus that tuned it (design review L7).
+- The project's own power estimate needs a 56-minute simulation of the netlist, so the trials were
+  judged by sign-off's power check on routed layouts (6 to 10 minutes a layout) instead of the
+  estimate at placement or after the tree. The estimate was set beside sign-off once, on 1.1
+  (+0.76% with the typical SPEF, `runs/power_eco1.rst`), and not run on a 1.4 layout, so the
+  flops of 1.4 are not split into clock pin and data.
+- The gated-flop check shows that a gate stands above each 1.1-gated flop, not that it is a gate
+  of the same enable (design review L3); the sign-off equivalence and gate simulation cover the
+  function. `make lp-gate-distance` (every bank gate within 40 um of its registers' centre, p4's
+  worst 28.3 um) came after the whole run r24 and runs in CI, not in `make signoff`.
 
 ## Release 1.0
 
@@ -248,6 +295,42 @@ and the 1.3 ECO with `make m1500-views`; each make target builds what it needs b
 `make m1500-views` its views under `build/m1500/views/`; the LEF and Liberty are committed in
 `views/1.3/`. `make signoff` rebuilds all five layouts from a clean build folder.
 
+## Release 1.4
+
+Release 1.4 is the 1.1 block laid out again for power: the 1.1 sources unchanged, the 1.1 die,
+pins, pin order and pin shapes (the sign-off frozen check keeps them from the 1.1 final DEF), core_clk
+at 1.35 GHz and every 1.1 target, built in `build/lp` by `lp/lp.mk` and judged by
+`signoff/vber_lp.toml`. The analysis of the 1.1 layout (`runs/power_eco1.rst`) found that the
+1,771 clock gates, one for every seven flops and each clocked in every cycle, with the tree above
+them, drew 17.6 mW. Two measures answer it (`doc/plan.rst`, Release 1.4): synthesis weighs power
+on the workload's port activity (weight 0.2, which keeps every gate of 1.1), and at the start of
+the tree stage `flow/gate_merge.tcl` merges the gates of one enable into one bank gate for each
+cluster of at most 64 registers, the gate nearest the cluster's centre, so that 1,769 gates
+became 356 and the 1,413 leaf nets of the removed gates became small trees that switch only while
+their gate is open. The tree stage ends with one more balancing pass. The clock gates lost
+5.25 mW and the clock buffers 2.60 mW: 81.725 mW in all, against 90.442 mW and the goal of
+84.8 mW. No register that 1.1 gates is ungated, which `make lp-gated` checks. The plan's review
+is in `doc/design_review.rst` (Release 1.4 review), the trials p0 to p4 in `runs/lp.rst`, and what
+changes for the SoC (power, drop, the models' clock trees and minimum periods, the fab_clk chain
+lengths) in `doc/integration.rst`, Release 1.4. The LEF in `views/1.4` is 1.1's byte for byte.
+
+Signed off on r24: every check of the sign-off command on `signoff/vber_lp.toml`, in both modes
+at every corner, with the frozen check of ports, pins, pin order and outline against the 1.1 final
+DEF, and the project's own checks on the layout (scan shift through the 16 chains, the four-state
+reset check, SLVT 7.86%, the clock report on the tree, routed and final databases, the path
+report, the view checks, every 1.1-gated flop gated, the LEF equal to 1.1's). @RELEASE@ Not signed
+off: anything that rests on the SRAMs' real views. Open: the deck's draws on the 1.4 layout
+@DRCOPEN@; the project's own equivalence run on the final netlist gives no answer (the sign-off
+command's equivalence passes); the share of the power-weighted synthesis alone is not measured.
+
+`make lp-views` rebuilds the low-power layout and its views under `build/lp/views/` (after the
+1.1 layout that gives its footprint); the LEF and Liberty are committed in `views/1.4/`.
+`make lp-checks`, `make lp-gated` and `make lp-lef-same` run its own checks, `make lp-classes` its
+worst paths by class, and `make lp-image` its picture. To rebuild each release from a clean build
+folder: 1.0 with `make views`, 1.1 with `make eco-views`, the grade with `make g1500-views`, the
+1.3 base with `make s1500-views`, the 1.3 ECO with `make m1500-views` and 1.4 with
+`make lp-views`; `make signoff` rebuilds all six layouts and signs each off.
+
 ## Building
 
 The flow runs from a clean checkout with the installed tools. `make ci` is the test command: it
@@ -258,8 +341,14 @@ through the ECO round and the 1.1 ECO, the grade's flow through its timing round
 flow through its timing round, the 1.3 ECO (mapping, metal-only route, timing) with the mapper's
 own comparison and its bad case, the floorplan check, the early sign-off in both modes, the layout
 gate on the five final databases with the bad case of the ECO's gate, the spare measure with its
-bad case, and the equivalence proof, in three lanes side by side. `.ci/run` installs what it needs
-and calls it. On a clean clone of commit d5b4eaf, with an empty HOME, CI took 21.2 minutes: the
+bad case, the equivalence proof, and the 1.4 low-power flow through its timing round with the layout
+gate of its final database and its gated-flop, LEF and gate distance checks with their bad cases, in three lanes
+side by side. `.ci/run` installs what it needs and calls it. On a clean clone of commit aa3236d,
+with an empty HOME and a whole sign-off run beside it on the same machine, CI passed in 39.1
+minutes; its low-power steps took 372 s (flow), 164 s (layout gate), 62 s (gated-flop, LEF and
+gate distance checks with their bad cases) and 26 s (sign-off lock and design groups). An earlier
+run on commit adccce9, before the gate distance check, passed in 43.4 minutes. The earlier timing below is of commit
+d5b4eaf. On a clean clone of commit d5b4eaf, with an empty HOME, CI took 21.2 minutes: the
 1.0 flow and 1.1 ECO 175 s first; then lane 1, model tests 18 s, extrapolator testbench, its bad
 case and the constraints check under 2 s, sign-off groups without layout 190 s, 210 s, 206 s and
 217 s; lane 2, floorplan check and early sign-off 135 s, layout gates of 1.0 and 1.1 102 s and
@@ -275,13 +364,16 @@ the ECO gate's bad case 90 s, the spare measure 6 s.
 | `make eco-patch`, `make eco-final`, `make eco-gds`, `make eco-views` | the release 1.1 ECO on the 1.0 final database: the patch laid in and routed, the timing round and fill, GDS, and its views under `build/eco/views/` |
 | `make g1500-src`, `make g1500-synth`, `make g1500-place` to `make g1500-final`, `make g1500-gds`, `make g1500-views` | the speed grade: its copy of the 1.1 sources, synthesis, the layout stages in the 1.1 footprint, GDS and its views under `build/g1500/views/` |
 | `make g1500-classes`, `make g1500-checks`, `make g1500-image`, `make g1500-equiv` | the grade's worst paths by class, its own checks, its layout picture and its equivalence run |
-| `make signoff` | every stage of all five layouts rebuilt from a clean start, the sign-off command on the five configurations, the project's own checks on each layout, the spare measure, and the paths of both ECOs |
+| `make signoff` | every stage of all six layouts rebuilt from a clean start, the sign-off command on the six configurations, the project's own checks on each layout, the spare measure, the paths of both ECOs, and the gated-flop and LEF checks of 1.4 |
 | `make own-checks`, `make eco-checks` | scan shift through every chain, the four-state reset check, SLVT share, clock insertion and skew, stall and broadcast path report, and the view checks, on 1.0 or on 1.1 |
 | `make eco-paths`, `make eco-images` | the worst paths through the ECO's cells, and pictures of the register block before and after it |
 | `make equiv` | equivalence of the last netlist with the RTL |
 | `make s1500-place` to `make s1500-final`, `make s1500-spares`, `make s1500-checks`, `make s1500-image` | the spare base: its layout stages from the grade's grid, the spare measure, its own checks and its picture |
 | `make m1500-src`, `make m1500-synth`, `make m1500-bench`, `make m1500-eco-map` | the 1.3 sources, their synthesis, the 1.3 bench, and the mapping of the change onto the base's spares |
 | `make m1500-final`, `make m1500-gds`, `make m1500-views`, `make m1500-checks`, `make m1500-paths`, `make m1500-image` | the metal-only ECO routed on the base, GDS, views, own checks, the paths of the taken cells and the pictures |
+| `make lp-synth`, `make lp-place` to `make lp-final`, `make lp-gds`, `make lp-views` | release 1.4: the workload activity and power-weighted synthesis, the layout stages in the 1.1 footprint with the gate merge, GDS and its views under `build/lp/views/` |
+| `make lp-checks`, `make lp-gated`, `make lp-lef-same`, `make lp-classes`, `make lp-image`, `make lp-equiv` | its own checks, the gated-flop check against 1.1, the LEF against 1.1's, the worst paths by class, the picture, and its equivalence run (which gives no answer) |
+| `make power-estimate` | the project's own power estimate of a DEF on the workload run (`scripts/power.mk`) |
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis,
 layout, simulation and equivalence tools listed with their versions in `tools/README.rst`, plus
@@ -301,10 +393,11 @@ signs the block off.
 | `scripts/` | the project's own checks and the CI gates |
 | `eco/` | the release 1.1 patches of the RTL, model and testbench, and the ECO's make include |
 | `g1500/` | the speed grade's make include and design description |
+| `lp/` | the low-power layout's make include and the workload activity wrapper of its synthesis |
 | `s1500/` | the spare base's make include |
 | `m1500/` | the release 1.3 patches of the RTL, model and testbench, the mapping and the ECO's make includes |
-| `signoff/` | the sign-off configurations of the five layouts and the specification's limits |
-| `views/` | the released LEF and Liberty of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/1.2/` and of release 1.3 in `views/1.3/` |
+| `signoff/` | the sign-off configurations of the six layouts and the specification's limits |
+| `views/` | the released LEF and Liberty of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/1.2/`, of release 1.3 in `views/1.3/` and of release 1.4 in `views/1.4/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | the specification (`plan.rst`), the interface, integration notes and the design review |
 | `runs/` | the table of runs, the run records and the layout pictures |
