@@ -139,6 +139,15 @@ before; the views check ([[rebuilt]]) of the grade and the frozen check of the 1
 base passed on them. The vber_lp figures equal those of the p4 build above; the own clock report
 on the final database gave 356.1 ps and 45.5 ps with the sign-off extraction.
 
+Release run
+-----------
+
+``signoff run signoff/vber_lp.toml --release`` on the build of r24 (commit 47dc90b with the r24
+record rows, committed in 3ed0bcd) gave SIGNOFF PASS with 31 checks, the lock and the record
+included; at the release bars the mutants check counts the main bench alone, which caught 27 of 30
+(``reports/release_r24_lp.txt``). Its DRC draw judged the same 87 windows as the default draw of
+the sign-off runs, so it is not counted as a draw of its own.
+
 Power by class
 --------------
 
