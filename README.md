@@ -130,14 +130,15 @@ passing on each of the six layouts; r24 rebuilt 1.0 to 1.3 with their figures un
 Then `signoff run signoff/vber_lp.toml --release` passed on the build of r24 at commit 47dc90b, with the r24 record rows, with 31 checks, the lock and the record included, and 27 of 30 mutants caught by the main bench (`runs/reports/release_r24_lp.txt`). The pending list
 is `tb/pending`, which came with the locked testbench with the one row `*`; no check failed, so the
 row was dropped and the list is empty.
-The layout gate of CI judges the final databases of all five layouts. The path report's rest
+The layout gate of CI judges the final databases of all six layouts. The path report's rest
 group gave +15.6 ps where the sign-off slack gave +17.8 ps on the 1.0 extraction, because the
 router's timer lets the inputs of a gate that share one net switch together by default; with them
 taken one at a time, as the sign-off timer does, the report gives +17.8 ps (`tools/README.rst`).
 The RTL of 1.0 is frozen (`runs/rtl_freeze.rst`), 1.1 changes it only by the patches in `eco/`,
 and the grade uses the 1.1 sources unchanged. The specification (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the integration notes and the design review (`doc/design_review.rst`,
-with the power grid review, the release 1.1 reading and the speed grade review) are written, and
+with the power grid review, the release 1.1 reading, the speed grade review and the release 1.4
+review) are written, and
 every review finding has its test or run, or says why not.
 
 Known weaknesses, each listed in its record:
@@ -296,7 +297,7 @@ and the 1.3 ECO with `make m1500-views`; each make target builds what it needs b
 
 `make s1500-final` builds the base from the grade's grid, `make m1500-final` the ECO on it, and
 `make m1500-views` its views under `build/m1500/views/`; the LEF and Liberty are committed in
-`views/1.3/`. `make signoff` rebuilds all five layouts from a clean build folder.
+`views/1.3/`. `make signoff` rebuilds these layouts, and that of 1.4, from a clean build folder.
 
 ## Release 1.4
 
@@ -343,7 +344,7 @@ design, bench, coverage, mutants) for 1.0, 1.1, the grade and the 1.3 ECO, the f
 through the ECO round and the 1.1 ECO, the grade's flow through its timing round, the 1.3 base's
 flow through its timing round, the 1.3 ECO (mapping, metal-only route, timing) with the mapper's
 own comparison and its bad case, the floorplan check, the early sign-off in both modes, the layout
-gate on the five final databases with the bad case of the ECO's gate, the spare measure with its
+gate on the six final databases with the bad case of the ECO's gate, the spare measure with its
 bad case, the equivalence proof, and the 1.4 low-power flow through its timing round with the layout
 gate of its final database and its gated-flop, LEF and gate distance checks with their bad cases, in three lanes
 side by side. `.ci/run` installs what it needs and calls it. On a clean clone of commit aa3236d,
