@@ -219,3 +219,17 @@ build/lp_drc/lp_drc_N`` on the p4 layout, two at a time beside other work, recor
 ``scripts/drc_windows.py --record runs/lp/drc --layout build/lp/flow/final.def`` with the
 judged windows, the verdict and the MD5 of the final DEF. ``python3 scripts/drc_windows.py
 --records runs/lp/drc`` counts them together.
+
+A draw's windows depend on its seed as well as on the layout: the first two seeds picked 45 and 42
+of their 87 windows as the same seeds had on the 1.3 ECO layout, and about 18 as other seeds had.
+After seeds 1 and 2, the seeds were therefore taken in the order in which they added most windows
+to the 1.3 ECO's count (181, 182, 77, 61, 126, 72, 14, 15, 5, 184, 65, 127, 73, 188, 242, 74,
+124, 128, 7, 19, ...). ``vber_lp.txt`` is the draw without a seed of the sign-off runs, whose
+windows the release run's draw repeated. Every draw was clean (0 markers).
+
+``python3 scripts/drc_windows.py --records runs/lp/drc`` counts 23 clean draws of the p4 layout, which
+judged 317 of the die's 435 windows together (73%).
+
+85% of the windows was not reached in the time of this release: on the 1.3 ECO layout the same
+count took 61 draws, since the draws pick windows with standard cells far more often than those
+over the SRAM row. The draws go on from the next seed of the list above.
