@@ -347,11 +347,12 @@ own comparison and its bad case, the floorplan check, the early sign-off in both
 gate on the six final databases with the bad case of the ECO's gate, the spare measure with its
 bad case, the equivalence proof, and the 1.4 low-power flow through its timing round with the layout
 gate of its final database and its gated-flop, LEF and gate distance checks with their bad cases, in three lanes
-side by side. `.ci/run` installs what it needs and calls it. On a clean clone of commit aa3236d,
-with an empty HOME and a whole sign-off run beside it on the same machine, CI passed in 39.1
-minutes; its low-power steps took 372 s (flow), 164 s (layout gate), 62 s (gated-flop, LEF and
-gate distance checks with their bad cases) and 26 s (sign-off lock and design groups). An earlier
-run on commit adccce9, before the gate distance check, passed in 43.4 minutes. The earlier timing below is of commit
+side by side. `.ci/run` installs what it needs and calls it. On a clean clone of commit 77d701e,
+with an empty HOME and two DRC draws ending beside it, CI passed in 22.9 minutes; its low-power
+steps took 188 s (flow), 107 s (layout gate), 46 s (gated-flop, LEF and gate distance checks with
+their bad cases) and 21 s (sign-off lock and design groups). Beside the whole run r24 it passed in
+39.1 minutes on commit aa3236d and in 43.4 minutes on adccce9, before the gate distance check.
+Later commits change documents and run records only. The earlier timing below is of commit
 d5b4eaf. On a clean clone of commit d5b4eaf, with an empty HOME, CI took 21.2 minutes: the
 1.0 flow and 1.1 ECO 175 s first; then lane 1, model tests 18 s, extrapolator testbench, its bad
 case and the constraints check under 2 s, sign-off groups without layout 190 s, 210 s, 206 s and
