@@ -880,4 +880,5 @@ views/1.4 equal a fresh build, and the LEF equals 1.1's byte for byte.
      - minor
      - None beyond the release run.
      - Covered by: the whole sign-off of vber_lp on p4 (drop, frozen, DRC, LVS and structure
-       passed; antenna not applicable, as for 1.1).
+       passed; antenna not applicable, as for 1.1), and 61 clean DRC draws of p4 that judged 372
+       of the 435 windows (``runs/lp.rst``, DRC draws).

@@ -215,7 +215,7 @@ DRC draws
 ---------
 
 Each draw is ``signoff run signoff/vber_lp.toml --only drc --seed N -j 3 --out
-build/lp_drc/lp_drc_N`` on the p4 layout, two at a time beside other work, recorded by
+build/lp_drc/lp_drc_N`` on the p4 layout, two to five at a time, recorded by
 ``scripts/drc_windows.py --record runs/lp/drc --layout build/lp/flow/final.def`` with the
 judged windows, the verdict and the MD5 of the final DEF. ``python3 scripts/drc_windows.py
 --records runs/lp/drc`` counts them together.
@@ -227,9 +227,11 @@ to the 1.3 ECO's count (181, 182, 77, 61, 126, 72, 14, 15, 5, 184, 65, 127, 73, 
 124, 128, 7, 19, ...). ``vber_lp.txt`` is the draw without a seed of the sign-off runs, whose
 windows the release run's draw repeated. Every draw was clean (0 markers).
 
-``python3 scripts/drc_windows.py --records runs/lp/drc`` counts 23 clean draws of the p4 layout, which
-judged 317 of the die's 435 windows together (73%).
-
-85% of the windows was not reached in the time of this release: on the 1.3 ECO layout the same
-count took 61 draws, since the draws pick windows with standard cells far more often than those
-over the SRAM row. The draws go on from the next seed of the list above.
+``python3 scripts/drc_windows.py --records runs/lp/drc`` counts 61 clean draws of the p4 layout
+(the default draw and seeds 1 to 9, 11 to 19, 21 to 26, 30, 31, 61 to 65, 67, 68, 71 to 74, 76 to
+80, 121, 123 to 128, 181 to 188, 241, 242 and 244), which judged 372 of the die's 435 windows
+together (85.5%), against 369 (85%) in the 61 draws of the 1.3 ECO layout. The first 23 draws judged
+317 windows (73%); draws 24 to 61 ran five at a time with nothing else on the machine, about 11
+minutes each. The last 38 draws added 55 windows, the last 18 of them only 13: the draws pick
+windows with standard cells far more often than the rest. The 63 windows that no draw judged are
+unchecked; the layout's DRC rests on the judged 85.5% and the router's clean final report.

@@ -56,7 +56,7 @@ figure on a path through an SRAM, the power and the drop are estimates.
 | pins | clock SW, samples W, results and AHB N | as planned | unchanged (frozen ports, pins, pin order) | every pin from the 1.1 DEF; the LEF's pins equal 1.1's | every pin from the 1.2 DEF (frozen) | frozen; the LEF's outline, pins, shapes and obstructions equal 1.2's | every pin from the 1.1 DEF (frozen); the LEF equals 1.1's byte for byte | floorplan check, own LEF check, sign-off frozen | yes |
 | routing layers | signals M1 to M7, power M8 and M9 | as planned | as planned | as planned | as planned | M1 to M5 and V1 to V4 changed, M6 to M9 and V5 to V8 as the base (frozen) | as planned | floorplan check, sign-off routing | yes |
 | static IR drop | 3% per rail | 2.15% on VDD, 2.06% on VSS (estimate) | 2.15% and 2.06% (estimate) | 2.32% and 2.52% (estimate) | 2.44% on VDD, 2.25% on VSS (estimate) | 2.44% and 2.25% (estimate) | 1.75% on VDD, 1.63% on VSS (estimate) | sign-off ir | yes |
-| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | clean in nine draws of the deck, which judged 224 of the 435 windows | clean in ten draws of the deck, which judged 231 of the 435 windows (53%; 90% would take about 70 draws and was not tried, `runs/g1500.rst`) | clean in the deck's draw of 87 windows | clean in 61 draws of the deck, which judged 369 of the 435 windows (85%; 90% not reached, `runs/m1500.rst`) | clean in 23 draws of the deck, which judged 317 of the 435 windows (73%; 85% not reached, `runs/lp.rst`) | sign-off drc, full-die V1 run on t7, seeds | yes |
+| DRC | no class beyond a stock block's | clean in the deck's sample, and no V1 spacing marker over the whole die | clean in nine draws of the deck, which judged 224 of the 435 windows | clean in ten draws of the deck, which judged 231 of the 435 windows (53%; 90% would take about 70 draws and was not tried, `runs/g1500.rst`) | clean in the deck's draw of 87 windows | clean in 61 draws of the deck, which judged 369 of the 435 windows (85%; 90% not reached, `runs/m1500.rst`) | clean in 61 draws of the deck (the default draw and 60 seeds), which judged 372 of the 435 windows (85.5%, `runs/lp.rst`) | sign-off drc, full-die V1 run on t7, seeds | yes |
 | LVS, routing | clean | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | clean, router violations 0 | sign-off lvs, routing | yes |
 | full scan | chains of at most 1,500 | 16 chains, the longest 831 flops, shift simulated through all | the same; fab_clk chain 15 holds 223 flops with the 24 new ones | 16 chains, the longest 831 flops | 16 chains, the longest 844 flops, with the spare flops | the same chains | 16 chains, the longest 831 flops, shift simulated through all | own scan shift | yes |
 | clock gating | throughout | 1,771 clock gates, 14 of them for the SRAMs | 1,775, with the check's 4 | 1,775 | 1,775 | 1,775 | 370: 356 bank gates of the 199 enables and the 14 for the SRAMs; 11,702 of 12,058 flops (97.05%) behind a gate, against 11,686 (96.91%) in 1.1, and every flop that 1.1 gates among them | final area report, ECO netlist, own gated-flop check (1.4) | yes |
@@ -180,9 +180,8 @@ Known weaknesses, each listed in its record:
   note (`runs/m1500.rst`).
 - The base's scan chains differ from those of 1.2, so the SoC's 1.2 scan patterns don't carry over
   to it (`doc/integration.rst`, Release 1.3).
-- On the 1.4 layout the deck's draws judged 317 of the 435 windows (73%) in 23 clean draws, not the 85% asked, in the
-  time of this release. The seeds were taken in the order in which they added most windows on the 1.3
-  ECO layout, since the draws pick alike on layouts of one floorplan (`runs/lp.rst`).
+- On the 1.4 layout the deck's draws judged 372 of the 435 windows (85.5%) in 61 clean draws; the
+  other 63 windows were judged by no draw, so a marker there would not have been seen (`runs/lp.rst`).
 - In 1.4 the project's own equivalence run on the final netlist (`make lp-equiv`) gives no answer
   (exit 2 after 1,024 s): the checker pairs none of the 356 bank gates with the RTL's enables, with
   or without the synthesis hints, and with the resets named. It is a listed miss and not in CI; the sign-off command's
@@ -323,8 +322,8 @@ at every corner, with the frozen check of ports, pins, pin order and outline aga
 DEF, and the project's own checks on the layout (scan shift through the 16 chains, the four-state
 reset check, SLVT 7.86%, the clock report on the tree, routed and final databases, the path
 report, the view checks, every 1.1-gated flop gated, the LEF equal to 1.1's). Then `signoff run signoff/vber_lp.toml --release` passed on the build of r24 at commit 47dc90b, with the r24 record rows, with 31 checks, the lock and the record included, and 27 of 30 mutants caught by the main bench (`runs/reports/release_r24_lp.txt`). Not signed
-off: anything that rests on the SRAMs' real views. Open: the deck's draws on the 1.4 layout
-judged 317 of the 435 windows (73%) in 23 clean draws, not the 85% asked; the project's own equivalence run on the final netlist gives no answer (the sign-off
+off: anything that rests on the SRAMs' real views. The deck's draws on the 1.4 layout
+judged 372 of the 435 windows (85.5%) in 61 clean draws, the default draw and 60 seeds (`runs/lp/drc`). Open: the project's own equivalence run on the final netlist gives no answer (the sign-off
 command's equivalence passes); the share of the power-weighted synthesis alone is not measured.
 
 `make lp-views` rebuilds the low-power layout and its views under `build/lp/views/` (after the
