@@ -351,7 +351,8 @@ with an empty HOME and two DRC draws ending beside it, CI passed in 22.9 minutes
 steps took 188 s (flow), 107 s (layout gate), 46 s (gated-flop, LEF and gate distance checks with
 their bad cases) and 21 s (sign-off lock and design groups). Beside the whole run r24 it passed in
 39.1 minutes on commit aa3236d and in 43.4 minutes on adccce9, before the gate distance check.
-Later commits change documents and run records only. The earlier timing below is of commit
+On a clean clone of commit 8177cb1, with an empty HOME and nothing else running, CI passed in 29.1
+minutes of wall time, from the creation of its log to its last line. Later commits change documents only. The earlier timing below is of commit
 d5b4eaf. On a clean clone of commit d5b4eaf, with an empty HOME, CI took 21.2 minutes: the
 1.0 flow and 1.1 ECO 175 s first; then lane 1, model tests 18 s, extrapolator testbench, its bad
 case and the constraints check under 2 s, sign-off groups without layout 190 s, 210 s, 206 s and
