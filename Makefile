@@ -59,7 +59,7 @@ $(1): $(FLOW)/$(1).odb
 endef
 
 $(STAMPS)/floorplan.sum $(STAMPS)/pdn.sum $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/route.sum: | $(FLOW)/synth.v
-$(eval $(call layout_stage,floorplan,$(FLOW)/synth.v flow/scan.tcl))
+$(eval $(call layout_stage,floorplan,$(FLOW)/synth.v flow/scan.tcl flow/floorplan_procs.tcl))
 $(STAMPS)/pdn.sum: | $(FLOW)/floorplan.odb
 $(eval $(call layout_stage,pdn,$(FLOW)/floorplan.odb))
 $(STAMPS)/place.sum: | $(FLOW)/pdn.odb
@@ -194,3 +194,7 @@ include s1500/s1500.mk
 include m1500/eco_map.mk
 include m1500/layout.mk
 include lp/lp.mk
+include compact/compact.mk
+include scripts/lef_pins.mk
+include scripts/fab_reset.mk
+include scripts/area.mk

@@ -66,7 +66,7 @@ $(G_FLOW)/$(1).odb: $(G)/stamps/$(1).sum
 g1500-$(1): $(G_FLOW)/$(1).odb
 endef
 
-$(eval $(call g1500_stage,floorplan,floorplan,$(G)/synth.v $(G_FOOTPRINT),$(G)/synth.v $(G_FOOTPRINT) flow/scan.tcl))
+$(eval $(call g1500_stage,floorplan,floorplan,$(G)/synth.v $(G_FOOTPRINT),$(G)/synth.v $(G_FOOTPRINT) flow/scan.tcl flow/floorplan_procs.tcl))
 $(eval $(call g1500_stage,pdn,pdn,$(G_FLOW)/floorplan.odb,$(G_FLOW)/floorplan.odb))
 $(eval $(call g1500_stage,place,place,$(G_FLOW)/pdn.odb,$(G_FLOW)/pdn.odb flow/scan.tcl))
 $(eval $(call g1500_stage,cts,cts,$(G_FLOW)/place.odb,$(G_FLOW)/place.odb flow/clock_balance.tcl flow/report.tcl $(PNR_OPTIONS)))

@@ -59,7 +59,7 @@ $(LP_FLOW)/$(1).odb: $(LP)/stamps/$(1).sum
 lp-$(1): $(LP_FLOW)/$(1).odb
 endef
 
-$(eval $(call lp_stage,floorplan,floorplan,$(LP)/synth.v $(LP_FOOTPRINT),$(LP)/synth.v $(LP_FOOTPRINT) flow/scan.tcl))
+$(eval $(call lp_stage,floorplan,floorplan,$(LP)/synth.v $(LP_FOOTPRINT),$(LP)/synth.v $(LP_FOOTPRINT) flow/scan.tcl flow/floorplan_procs.tcl))
 $(eval $(call lp_stage,pdn,pdn,$(LP_FLOW)/floorplan.odb,$(LP_FLOW)/floorplan.odb))
 $(eval $(call lp_stage,place,place,$(LP_FLOW)/pdn.odb,$(LP_FLOW)/pdn.odb flow/scan.tcl))
 $(eval $(call lp_stage,cts,cts,$(LP_FLOW)/place.odb $(LP)/settings.txt,$(LP_FLOW)/place.odb $(LP)/settings.txt flow/gate_merge.tcl flow/clock_balance.tcl flow/report.tcl))
