@@ -146,11 +146,12 @@ SIGNOFF_FLAGS ?=
 
 # Release 1.1 follows: its ECO on the 1.0 final database, its own configuration and the own checks
 # on its layout; then the 1.5 GHz speed grade of release 1.2, laid out in the 1.1 footprint; then
-# release 1.3, the grade's base with spare cells and the metal-only ECO on it; last the low-power
-# layout of release 1.4.
+# release 1.3, the grade's base with spare cells and the metal-only ECO on it; then the low-power
+# layout of release 1.4, and last the compact layout of release 1.5.
 signoff:
 	rm -rf $(FLOW) $(VIEWS) build/signoff/vber build/eco build/signoff/vber_eco1 build/g1500 build/signoff/vber_1500 \
-	  build/s1500 build/signoff/vber_1500s build/m1500 build/signoff/vber_1500m build/lp build/signoff/vber_lp
+	  build/s1500 build/signoff/vber_1500s build/m1500 build/signoff/vber_1500m build/lp build/signoff/vber_lp \
+	  build/compact build/signoff/vber_compact
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -173,6 +174,10 @@ signoff:
 	signoff run signoff/vber_lp.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) lp-checks || status=1; \
 	$(MAKE) lp-gated lp-lef-same || status=1; \
+	$(MAKE) compact-views || status=1; \
+	signoff run signoff/vber_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) compact-checks || status=1; \
+	$(MAKE) compact-gated compact-gate-distance compact-lef-pins || status=1; \
 	exit $$status
 
 # the testbench on the RTL
@@ -180,7 +185,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
 clean:
-	rm -rf $(FLOW) $(VIEWS) build/model build/signoff build/eco build/g1500 build/s1500 build/m1500 build/lp
+	rm -rf $(FLOW) $(VIEWS) build/model build/signoff build/eco build/g1500 build/s1500 build/m1500 build/lp build/compact
 
 include scripts/checks.mk
 include tools/power.mk
@@ -198,3 +203,4 @@ include compact/compact.mk
 include scripts/lef_pins.mk
 include scripts/fab_reset.mk
 include scripts/area.mk
+include scripts/congestion.mk

@@ -972,3 +972,132 @@ own clock report gives 356.1 ps of insertion and 45.5 ps of skew on the final da
 sign-off extraction (r24). The 1,769
 inferred gates went to 356 bank gates, and 11,702 of the 12,058 flops stand behind a gate, every
 one that 1.1 gates among them.
+
+Release 1.5: area recovery
+--------------------------
+
+Release 1.5 is the low-power block of release 1.4 laid out again in a die a tenth smaller: the
+1.1 sources, the 1.4 synthesis netlist and its bank gates, at 1.35 GHz, in a 2:1 die of at most
+37,537 um2 (the 41,708 um2 of 1.1 less a tenth), with every target of 1.4 held, its power goal
+included. The layout is built in ``build/compact`` (``compact/compact.mk``) by
+``flow/floorplan_compact.tcl`` and the flow's other stages, and judged by
+``signoff/vber_compact.toml``, whose [frozen] table keeps the ports and the pin order of the 1.4
+final DEF: every port on its 1.4 edge and in its 1.4 order along the edge.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The area record of the 1.4 final layout (``runs/area/lp_area.rst``) splits its die as follows.
+
+==============================  =========  ======  ==========================================
+Part                            um2        % die   What holds it to its size
+==============================  =========  ======  ==========================================
+Sample and histogram SRAMs      15,449     37.0    fixed
+Pin channels (five, 12 um)      5,040      12.1    pin access of the facing sample SRAMs
+West strip (10 um)              839        2.0     the clock and reset entry
+Lane regions, rows              11,395     27.3    cells at 75 to 81% of their rows
+Root band (8 um), rows          1,380      3.3     cells at 55%
+East end, rows                  4,271      10.2    cells at 24%
+Edge room, rows                 857        2.1     port buffers, at 16%
+Core without rows, margin ring  2,458      5.9     rows stop at the SRAMs' halos
+==============================  =========  ======  ==========================================
+
+The lanes set the die: at the 63% for which their regions were sized they need 119 to 129% of
+their rows at the final stage. The pin channels, the west strip and the east end below the lanes
+hold 10,150 um2 of which about 1,000 um2 carry cells. The routed wires use at most 21% of any layer
+over the sample row (M6), so the wires of the SRAM pins do not need the 12 um channels.
+
+Die
+~~~
+
+The die is the largest 2:1 outline on whole rows and sites within the limit: 499 rows and 5,038
+sites make a core of 272.05 by 134.73 um, and the margin of four rows a die of 274.212 by
+136.890 um, 37,536.9 um2 with an aspect of 2.003. The 9,948 um2 of cells after scan insertion and
+the 15,449 um2 of macros fill 69.3% of the core. The floorplan derives the die from the limit
+(``FLOW_DIE_AREA``, read from the limits file).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow of 1.4 and packs it: capture from the west edge into the sample
+row, reads gathered at the root, broadcast to the lanes, the histograms beside each lane, and the
+registers and extrapolator under the AHB pins.
+
+- The sample row keeps its place along the south core edge, its facing pairs and its M4 track
+  alignment. Each SRAM has 267 signal pins on M4 at its inner edge and no obstruction above M4, so
+  the router reaches a pin from the channel and leaves on M5 and M6 over the macros. The channels
+  are 6 um, room for the pins' vias and a few wires, and the west strip 4 um, room for the clock and
+  reset wires from the southwest pins. The row ends at x = 202.28 um, 36 um earlier, which frees
+  3,000 um2.
+- The root band between the row and the lanes is 9 um (1.4: 8). It holds the buffer read control,
+  the broadcast root and campaign control, and the two read half buses, now 198 um long in all.
+- Two lanes take the band over the row (lanes 0 and 1, 38.71 um high) and two the column east of
+  the row (lanes 2 and 3, 70.86 um wide, lane 3 at the bottom). A histogram SRAM (42 um) is higher
+  than the band, so an SRAM in the band walls it off: between the band lanes or at the band's east
+  end, global routing overflowed beside it in trials c1 to c4 (``runs/compact.rst``). Lane 0's
+  SRAM therefore stands at the band's west end, up to the core's north edge and facing east, and
+  lane 1's in the die's north-east corner, above lane 2's and lane 3's on the east edge, 2 um
+  apart. Lane 1's histogram logic reaches its SRAM across the top of the column, 60 to 100 um.
+- The register block, the crossings and the extrapolator take the top of the column, under the AHB
+  pins, with no region. stall_q and the result port stand over the corner of lane 1 and the column,
+  about the middle of the four lanes.
+- Regions keep 3 um from the west and north edges for the port buffers, and the core reset's
+  asynchronous pair keeps its region beside its pin.
+
+================  ====================  ==========  ==========================================
+Region            Size (um)             Density     Holds
+================  ====================  ==========  ==========================================
+lane_0            103.63 x 38.71        52%         lane 0 with its SRAM
+lane_1            94.56 x 38.71         52%         lane 1; its SRAM stands in the corner
+lane_2, lane_3    70.86 x 51.16 each    58%         lanes 2 and 3 with their SRAMs
+root              198.20 x 9.00         34%         buffer read, broadcast root, control
+column top        70.86 x 32.4          about 40%   registers, crossings, extrapolator
+================  ====================  ==========  ==========================================
+
+Densities are of the cells after scan insertion over the region less its SRAM. The column lanes
+take the density at which the lanes of the first trials routed, and the band lanes share what the
+band leaves.
+
+Pins
+~~~~
+
+Every pin keeps its 1.4 edge, order, layer and shape. The clock and reset pins stay at the
+southwest corner and the sample pins at their 1.4 places above the row, and the result pins at
+their 1.4 places, now over lane 1. The AHB, irq and fab_rst_n pins move west with the east edge by
+13.44 um, a whole number of pin steps, and the scan pins close up along the shorter east edge,
+scaled to its height on the M4 tracks. ``make compact-lef-pins`` compares the abstract with
+1.4's.
+
+Power grid
+~~~~~~~~~~
+
+The grid of 1.4 is kept: 2.0 um straps on M9 and M8 every 6 um for each net, a stack from every
+rail to each strap, extra stacks at rail ends, fed at the strap ends on the north and south edges
+(91 straps, ``build/compact/flow/power_sources.txt``). 1.4 drew 81.7 mW (r24), 117 mA a net, and
+dropped 1.75% on VDD. The same current on a die 5.6% lower and 4.7% narrower raises the current per
+strap by about a tenth and shortens its path by 5.6%; the drop in a strap grows with the current and
+with the square of the length, so the drop stays near 1.75%. The hot spots are rail ends with a
+clock buffer beside a macro: a rail end can stand up to 5.9 um from its last stack, and in trial c2
+a cluster of tree buffers at the end of a rail beside a histogram SRAM in the band dropped 29 mV
+(4.2%). The floorplan keeps SRAMs out of the band's interior, and the drop is judged on each trial
+by the sign-off check.
+
+Clock tree
+~~~~~~~~~~
+
+The clock still enters at the southwest corner. The farthest register lies at about (249, 128) um,
+371 um from the pin along the axes, against about 400 um in 1.4, so the tree is no deeper, and the
+budget of 1.4 holds: at most 380 ps of insertion and 60 ps of skew at SS by the own clock report at
+the tree, routed and final stages. The SRAMs in the column and in the corner are the latest sinks
+the tree must balance; their gates are moved up one level as in 1.4.
+
+Stall and broadcast
+~~~~~~~~~~~~~~~~~~~
+
+stall_q stands at about (203, 106) um. Its farthest loads are the buffer read control at the west
+end of the root band, about 215 um along the axes, and lane 0's west end, about 200 um (1.4: about
+190 um). 1.4 kept 110.6 ps of setup slack on the stall enable (r24); a buffered wire at SS costs
+about 0.3 ps/um, so 25 um more take less than 10 ps. The broadcast root registers stand in the
+middle of the root band, and the farthest lane input registers, lane 3's on the column's west
+edge, lie about 143 um away at the top of lane 3's region (1.4: 101 um), against 449 ps of slack in 1.4. Both paths are
+timed apart in each stage's reports (``stall`` and ``broadcast``) and by the path report.

@@ -64,8 +64,8 @@ proc add_region {name boxes patterns} {
 proc blockage {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  return [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
 }
 
 # odb keeps the brackets of generate blocks escaped

@@ -4,8 +4,10 @@ include tools/unit.mk
 CI := build/ci
 CI_PREPARE := eco-src g1500-src m1500-src
 CI_FIRST := ci-flow
-CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff ci-signoff-eco1 ci-signoff-g1500 ci-signoff-m1500 ci-signoff-lp
-CI_LANE_2 := ci-floorplan route-gate route-gate-eco1 equiv ci-flow-lp route-gate-lp ci-lp-checks
+CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff ci-signoff-eco1 ci-signoff-g1500 ci-signoff-m1500 ci-signoff-lp \
+  ci-signoff-compact ci-unit-bad
+CI_LANE_2 := ci-floorplan route-gate route-gate-eco1 equiv ci-flow-lp route-gate-lp ci-lp-checks ci-flow-compact route-gate-compact \
+  ci-compact-checks
 CI_LANE_3 := ci-flow-g1500 ci-flow-s1500 ci-eco-m1500 ci-eco-map route-gate-g1500 route-gate-s1500 route-gate-m1500 route-gate-m1500-bad ci-spares
 CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
@@ -78,6 +80,14 @@ ci-signoff-m1500: m1500-src
 ci-signoff-lp: eco-src
 	signoff run signoff/vber_lp.toml --only lock,design
 
+ci-signoff-compact: eco-src
+	signoff run signoff/vber_compact.toml --only lock,design
+
+# the bad cases of the checks that need no layout: the fabric reset test on a late slave, and the
+# pin-order check of the compact abstract on faulty copies of 1.4's
+ci-unit-bad: eco-src
+	$(MAKE) --no-print-directory fab-reset-wait-bad compact-lef-pins-bad
+
 # the ECO mapping's comparison: the grade's layout against its own synthesis, and a changed gate found
 ci-eco-map:
 	$(MAKE) --no-print-directory m1500-eco-map-same m1500-eco-map-bad
@@ -97,6 +107,14 @@ ci-flow-lp:
 # the low-power layout's gated registers and abstract against 1.1's, and its gates near their registers, with their bad cases
 ci-lp-checks:
 	$(MAKE) --no-print-directory lp-gated lp-gated-bad lp-lef-same lp-lef-same-bad lp-gate-distance lp-gate-distance-bad
+
+# release 1.5: the compact layout through its timing round, its gated registers, gates near their
+# registers, and the area report with its bad case
+ci-flow-compact:
+	$(MAKE) --no-print-directory compact-final
+
+ci-compact-checks:
+	$(MAKE) --no-print-directory compact-gated compact-gate-distance area-use-bad
 
 # release 1.3: the spare base through its timing round, and the metal-only ECO on it
 ci-flow-s1500:
@@ -139,6 +157,11 @@ route-gate-lp:
 	python3 scripts/route_gate.py --def $(LP_FLOW)/final.def --spef-slow $(LP_FLOW)/final_slow.spef \
 	  --spef-fast $(LP_FLOW)/final_fast.spef --drc $(LP_FLOW)/reports/eco_drc.rpt --pending tb/pending \
 	  --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_lp
+
+route-gate-compact:
+	python3 scripts/route_gate.py --def $(COMPACT_FLOW)/final.def --spef-slow $(COMPACT_FLOW)/final_slow.spef \
+	  --spef-fast $(COMPACT_FLOW)/final_fast.spef --drc $(COMPACT_FLOW)/reports/eco_drc.rpt --pending tb/pending \
+	  --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_compact
 
 # the routed DEF with the irq net's wiring taken out must fail on that net
 route-gate-bad:
