@@ -177,7 +177,7 @@ signoff:
 	$(MAKE) compact-views || status=1; \
 	signoff run signoff/vber_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) compact-checks || status=1; \
-	$(MAKE) compact-gated compact-gate-distance compact-lef-pins || status=1; \
+	$(MAKE) compact-gated compact-gate-distance compact-lef-pins compact-check-floorplan || status=1; \
 	exit $$status
 
 # the testbench on the RTL
@@ -204,3 +204,4 @@ include scripts/lef_pins.mk
 include scripts/fab_reset.mk
 include scripts/area.mk
 include scripts/congestion.mk
+include scripts/check_floorplan_compact.mk

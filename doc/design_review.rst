@@ -882,3 +882,117 @@ views/1.4 equal a fresh build, and the LEF equals 1.1's byte for byte.
      - Covered by: the whole sign-off of vber_lp on p4 (drop, frozen, DRC, LVS and structure
        passed; antenna not applicable, as for 1.1), and 61 clean DRC draws of p4 that judged 372
        of the 435 windows (``runs/lp.rst``, DRC draws).
+
+Release 1.5 review
+------------------
+
+The plan of release 1.5 (:doc:`plan`, Release 1.5: area recovery) was read by a reader who had no
+part in it, with the requirements, the limits and sign-off configuration of the compact layout, the
+floorplan script and its shared steps, the make include, the floorplan and clock-report checks, the
+1.4 run and area records and the 1.4 abstract. The cases were worked on trial c7, the plan's layout
+at the time, with its logs, stage reports and final DEF, on trial c6 with its sign-off subset (slack,
+clocks, power, drop), on trial c2's sign-off and on the 1.4 final DEF, by short read-only scripts.
+No layout, sign-off, bench, timing or project check was run for this reading. The floorplan was
+changed again after c7 (strap-aligned channels, trial c9 and later), and the reading judged c7.
+
+Several cases hold. The die is 274.212 by 136.890 um, 37,536.88 um2 with an aspect of 2.003, and
+the floorplan stops if it is over the limit. The sample row keeps its facing pairs on the M4 tracks,
+and c7 routed with no DRC or antenna violation. The regions have the sizes the plan gives. Lane 1's
+distant SRAM times well in c6's sign-off at SS: the SRAM clock-gate enable keeps 289.6 ps, the SRAM
+inputs 303 ps, its read data into the lane 379.8 ps, and hold at FF into the SRAM 20.5 ps or more.
+Every edge keeps the 1.4 order (69 pins west, 167 north, 33 east) with the 1.4 layers and shapes,
+and the AHB group moves by exactly 140 pin steps. c6 drops 1.92% on VDD and 1.81% on VSS and draws
+79.93 mW, and c7's flow gives +10.2 ps of setup at SS, +10.2 ps of hold at FF and 7.6% SLVT. The
+stall enable keeps +95.4 ps and the broadcast +324.3 ps in c7's flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The west edge has no free rows above the SRAM row: the west strip is a hard blockage, the
+       core reset's region takes the edge room over the root band, and lane 0's SRAM with its halo
+       takes x 2.1 to 14.46 um from y 91.8 um up. In c7 the clock roots and 56 port buffers of the
+       sample and reset pins stand at x 14.5 to 22, y 132.8 to 135, 40 to 127 um from their pins,
+       and the core_clk net runs 142 um unbuffered from its pin to the root.
+     - major
+     - Rows of 14.5 um stay free between the west edge and lane 0's SRAM (14 um gave 259 sites,
+       under the 14 um at which a row piece is kept). In trial c12 the port buffers stand at
+       x 1.2 to 8 um beside their pins.
+     - ``make compact-check-floorplan``; the port buffers' places in the run record
+   * - C2
+     - "The tree is no deeper" is contradicted by c7: its core_clk arrivals are later than 1.4's at
+       every stage (383.1 against 370.6 ps final, by the router's timing), and the latest sink is
+       in lane 0, beside the clock's entry. The reach does not set the insertion; the corner root
+       of C1 and the depth behind the bank gates do.
+     - major
+     - The plan gives the own clock report's figures on the chosen layout's tree, routed and final
+       databases instead of the distance argument.
+     - ``make compact-checks`` (clock report on the three stages)
+   * - C3
+     - The floorplan-target check runs on the 1.0 layout alone, and on the compact layout it would
+       fail on utilization (69.3% against 62%) and on the histogram SRAMs' places.
+     - major
+     - The plan states that 1.5 starts at 69.3%, which the die goal gives. The check takes the
+       compact layout's rules (``CHECK_PLAN=compact``), with a bad case, in CI.
+     - ``make compact-check-floorplan compact-check-floorplan-bad``
+   * - C4
+     - The densities were of the cells before scan insertion (1,899 um2 a lane, 2,074 um2 after),
+       so the table understated them by about 9%.
+     - minor
+     - The floorplan counts the scan flops, and the column lanes are sized at 63% after scan
+       insertion (58% before, the same regions).
+     - floorplan log against the plan's table; ``make area-use`` on the final layout
+   * - C5
+     - stall_q's place came from c6 and moves between trials (c7: 156, 112 um; c8a: 124, 106 um),
+       and an uncommitted option moved the result pins east.
+     - minor
+     - The result pins stand as far east as the AHB group allows, over lane 1 and the column, by
+       rule. The stall reach is given as measured on the final layout.
+     - path report (stall) on the final layout
+   * - C6
+     - The drop estimate's arithmetic was off (the current per strap rises 5.5%, not a tenth, and a
+       strap's drop is linear in its length), and a rail at the column's west edge hung 4.82 um
+       from its first VDD stack beside the SRAM row's end, where c6 had its second worst drop and
+       c7 eight clock buffers.
+     - minor
+     - Derivation corrected. With the strap-aligned row the rails beside the row's end start under
+       a VDD strap, so the grid's end stack feeds them.
+     - sign-off drop check on the final layout
+   * - C7
+     - The broadcast reach was understated: 159 um from the root registers' mean and 182 um from
+       the farthest to lane 3's input registers in c7, not 143 um.
+     - minor
+     - The plan quotes the final layout's reach and slack.
+     - path report (broadcast)
+   * - C8
+     - The stacked east SRAMs are 2.016 and 6.672 um apart, lane 2's SRAM is not aligned with its
+       region, and the SRAMs face the east edge's scan pins, whose buffers stand 10 um or more from
+       them.
+     - minor
+     - Stated in the plan. The scan ports run at 10 ns.
+     - route DRC; ``make compact-check-floorplan``
+   * - C9
+     - Lane 1's SRAM interface and clock gate (47 cells) stood in lane 1's region, 62.5 um from
+       the SRAM, and the gate distance check leaves SRAM gates out.
+     - minor
+     - The 47 cells have a region of their own beside the SRAM.
+     - class report (SRAM read and write) on the final layout
+   * - C10
+     - The column top did not hold the register block alone: the registers spread along the north
+       edge room over the band lanes (u_regs from x 99.5 to 232.5 um).
+     - minor
+     - The register block, the crossings and the extrapolator have a region in the column's top
+       (trial c13), after c12's global route overflowed in that edge room.
+     - ``make area-use`` on the final layout; global route of the final layout
+   * - C11
+     - The plan and the floorplan drifted apart (channels, west strip), and the plan did not name
+       the views in views/1.5 that the configuration's [[rebuilt]] tables hold.
+     - minor
+     - The plan's numbers were settled after the last trial, and the views are named.
+     - ``signoff run`` (rebuilt); ``make compact-lef-pins``

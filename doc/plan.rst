@@ -1021,83 +1021,105 @@ Floorplan
 
 The floorplan follows the data flow of 1.4 and packs it: capture from the west edge into the sample
 row, reads gathered at the root, broadcast to the lanes, the histograms beside each lane, and the
-registers and extrapolator under the AHB pins.
+registers and extrapolator under the AHB pins. The cells after scan insertion, 9,948 um2 with
+15,449 um2 of macros, fill 69.3% of the core at the floorplan, against 62% in 1.1: the die comes
+from its area goal, not from a starting utilization.
 
 - The sample row keeps its place along the south core edge, its facing pairs and its M4 track
   alignment. Each SRAM has 267 signal pins on M4 at its inner edge and no obstruction above M4, so
-  the router reaches a pin from the channel and leaves on M5 and M6 over the macros. The channels
-  are 6 um, room for the pins' vias and a few wires, and the west strip 4 um, room for the clock and
-  reset wires from the southwest pins. The row ends at x = 202.28 um, 36 um earlier, which frees
-  3,000 um2.
+  the router reaches a pin from the channel and leaves on M5 and M6 over the macros. A pair stands
+  every 39 um, 13 strap pitches, so the channels are 5.56 um, and the 4.05 um west strip puts every
+  pin edge in a gap between M9 straps: where a strap crossed a pin edge, the stack from the SRAM's
+  supply stripes stood on the edge and global routing overflowed beside it (trial c9). The row ends
+  at x = 200.13 um, 38 um earlier than in 1.4, which frees 3,200 um2.
 - The root band between the row and the lanes is 9 um (1.4: 8). It holds the buffer read control,
-  the broadcast root and campaign control, and the two read half buses, now 198 um long in all.
+  the broadcast root and campaign control, and the two read half buses, now 195 um long in all.
+  Soft placement blockages 4 um deep over the channel mouths keep its cells off the wires that turn
+  there out of the channels.
 - Two lanes take the band over the row (lanes 0 and 1, 38.71 um high) and two the column east of
-  the row (lanes 2 and 3, 70.86 um wide, lane 3 at the bottom). A histogram SRAM (42 um) is higher
-  than the band, so an SRAM in the band walls it off: between the band lanes or at the band's east
-  end, global routing overflowed beside it in trials c1 to c4 (``runs/compact.rst``). Lane 0's
-  SRAM therefore stands at the band's west end, up to the core's north edge and facing east, and
-  lane 1's in the die's north-east corner, above lane 2's and lane 3's on the east edge, 2 um
-  apart. Lane 1's histogram logic reaches its SRAM across the top of the column, 60 to 100 um.
-- The register block, the crossings and the extrapolator take the top of the column, under the AHB
-  pins, with no region. stall_q and the result port stand over the corner of lane 1 and the column,
-  about the middle of the four lanes.
-- Regions keep 3 um from the west and north edges for the port buffers, and the core reset's
-  asynchronous pair keeps its region beside its pin.
+  the row (lane 2 above lane 3). A histogram SRAM (42 um) is higher than the band, so an SRAM in
+  the band walls it off: between the band lanes or at the band's east end, global routing overflowed
+  beside it (trials c1 to c4). Lane 0's SRAM therefore stands at the band's west end, up to the
+  core's north edge and facing east, and lane 1's in the die's north-east corner, above lane 2's
+  and lane 3's on the east edge, 2.016 and 6.672 um apart. Lane 1's SRAM interface and clock gate
+  (47 cells) have a small region beside that SRAM, 60 to 100 um from the rest of lane 1.
+- 14.5 um of rows stay free between the west edge and lane 0's SRAM, beside the sample and reset
+  pins, for their port buffers and the clock roots. With the SRAM at the band's west end they went
+  to the north-west corner, 127 um from the clock pins (design review C1).
+- The register block, the crossings and the extrapolator stand in the column's top under the AHB
+  pins, with no region; the placer also puts some of their cells in the north edge room over the
+  band lanes. A region for them (trial c13) moved the tree's latest sinks 30 ps later.
+- stall_q and the result port stand under the result pins, which take the north edge as far east
+  as the AHB group allows, over lane 1 and the corner of the column.
 
 ================  ====================  ==========  ==========================================
 Region            Size (um)             Density     Holds
 ================  ====================  ==========  ==========================================
-lane_0            103.63 x 38.71        52%         lane 0 with its SRAM
-lane_1            94.56 x 38.71         52%         lane 1; its SRAM stands in the corner
-lane_2, lane_3    70.86 x 51.16 each    58%         lanes 2 and 3 with their SRAMs
-root              198.20 x 9.00         34%         buffer read, broadcast root, control
-column top        70.86 x 32.4          about 40%   registers, crossings, extrapolator
+lane_0            95.80 x 38.71         62%         lane 0 with its SRAM
+lane_1            86.73 x 38.71         62%         lane 1 but its SRAM interface
+lane_2, lane_3    73.00 x 49.92 each    63%         lanes 2 and 3 with their SRAMs
+lane_1_sram       10.00 x 39.02         12%         lane 1's SRAM interface and clock gate
+root              196.05 x 9.00         34%         buffer read, broadcast root, control
+column top        73.00 x 34.9          about 40%   registers, crossings, extrapolator (no region)
 ================  ====================  ==========  ==========================================
 
-Densities are of the cells after scan insertion over the region less its SRAM. The column lanes
-take the density at which the lanes of the first trials routed, and the band lanes share what the
-band leaves.
+Densities are of the cells after scan insertion over the region less its SRAM. The column lanes are
+sized at 63%, about the density at which the lanes of the first trials routed, and the band lanes
+share what the band leaves.
 
 Pins
 ~~~~
 
 Every pin keeps its 1.4 edge, order, layer and shape. The clock and reset pins stay at the
-southwest corner and the sample pins at their 1.4 places above the row, and the result pins at
-their 1.4 places, now over lane 1. The AHB, irq and fab_rst_n pins move west with the east edge by
-13.44 um, a whole number of pin steps, and the scan pins close up along the shorter east edge,
-scaled to its height on the M4 tracks. ``make compact-lef-pins`` compares the abstract with
-1.4's.
+southwest corner and the sample pins at their 1.4 places above the row. The AHB, irq and fab_rst_n
+pins move west with the east edge by 13.44 um, a whole number of pin steps, and the result pins
+east by as much as keeps 2 um before the AHB group. The scan pins close up along the shorter east
+edge, scaled to its height on the M4 tracks; lanes 1 to 3's SRAMs stand 1.09 um inside that edge,
+so the scan ports' buffers stand 10 um or more from their pins, which the 10 ns shift clock allows.
+``make compact-lef-pins`` compares the abstract (views/1.5) with 1.4's, and
+``make compact-check-floorplan`` the floorplan with these rules.
 
 Power grid
 ~~~~~~~~~~
 
 The grid of 1.4 is kept: 2.0 um straps on M9 and M8 every 6 um for each net, a stack from every
 rail to each strap, extra stacks at rail ends, fed at the strap ends on the north and south edges
-(91 straps, ``build/compact/flow/power_sources.txt``). 1.4 drew 81.7 mW (r24), 117 mA a net, and
-dropped 1.75% on VDD. The same current on a die 5.6% lower and 4.7% narrower raises the current per
-strap by about a tenth and shortens its path by 5.6%; the drop in a strap grows with the current and
-with the square of the length, so the drop stays near 1.75%. The hot spots are rail ends with a
-clock buffer beside a macro: a rail end can stand up to 5.9 um from its last stack, and in trial c2
-a cluster of tree buffers at the end of a rail beside a histogram SRAM in the band dropped 29 mV
-(4.2%). The floorplan keeps SRAMs out of the band's interior, and the drop is judged on each trial
-by the sign-off check.
+(91 straps, ``build/compact/flow/power_sources.txt``). 1.4 drew 81.7 mW (r24) and dropped 1.75% on
+VDD. A strap fed at both ends under an even load drops in proportion to its current and its
+length. The same current over 45.5 straps a net instead of 48 raises the current of each by 5.5%,
+and the die is 5.6% lower, so the drop stays near 1.75%. The hot spots are rail ends with clock
+buffers beside a macro: a rail end can stand up to 5.9 um from its last stack, and in trial c2 a
+cluster of tree buffers at such an end beside a histogram SRAM in the band dropped 29 mV (4.2%).
+The floorplan keeps SRAMs out of the band's interior, and with the strap-aligned row the rails
+beside the row's east end start under a VDD strap, so the grid's end stack feeds them. The trials
+c3 and c6 dropped 2.11% and 1.92% on VDD in the sign-off check.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock still enters at the southwest corner. The farthest register lies at about (249, 128) um,
-371 um from the pin along the axes, against about 400 um in 1.4, so the tree is no deeper, and the
-budget of 1.4 holds: at most 380 ps of insertion and 60 ps of skew at SS by the own clock report at
-the tree, routed and final stages. The SRAMs in the column and in the corner are the latest sinks
-the tree must balance; their gates are moved up one level as in 1.4.
+The clock still enters at the southwest corner, and its roots stand in the free rows beside the
+west pins. The farthest register lies about 370 um from the pin along the axes, against about
+400 um in 1.4, but the reach does not set the insertion: the depth of the tree behind the bank
+gates and the place of its root do (design review C2). The budget of 1.4 holds, at most 380 ps of
+insertion and 60 ps of skew at SS by the own clock report at the tree, routed and final stages.
+The trials differed by up to 30 ps in the router's own arrivals for small changes of the floorplan,
+so the figure that counts is the own report on the chosen layout (``runs/compact.rst``).
 
 Stall and broadcast
 ~~~~~~~~~~~~~~~~~~~
 
-stall_q stands at about (203, 106) um. Its farthest loads are the buffer read control at the west
-end of the root band, about 215 um along the axes, and lane 0's west end, about 200 um (1.4: about
+stall_q stands under the result pins. Its farthest loads are the buffer read control at the west
+end of the root band and lane 0's west end, about 200 to 230 um away along the axes (1.4: about
 190 um). 1.4 kept 110.6 ps of setup slack on the stall enable (r24); a buffered wire at SS costs
-about 0.3 ps/um, so 25 um more take less than 10 ps. The broadcast root registers stand in the
-middle of the root band, and the farthest lane input registers, lane 3's on the column's west
-edge, lie about 143 um away at the top of lane 3's region (1.4: 101 um), against 449 ps of slack in 1.4. Both paths are
-timed apart in each stage's reports (``stall`` and ``broadcast``) and by the path report.
+about 0.3 ps/um, so 40 um more take about 12 ps. The broadcast root registers stand in the middle
+of the root band, and the farthest lane input registers, lane 3's on the column's west edge, lie
+150 to 180 um away (1.4: 101 um), against 449 ps of slack in 1.4. Both paths are timed apart in
+each stage's reports (``stall`` and ``broadcast``) and by the path report, whose figures on the
+final layout are in ``runs/compact.rst``.
+
+Views
+~~~~~
+
+The abstract and the timing models at SS, TT and FF of the final layout are committed in
+``views/1.5`` and held by the configuration's [[rebuilt]] tables; the integration notes give the
+new outline and pin places.

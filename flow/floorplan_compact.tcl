@@ -57,18 +57,24 @@ set lane_count [llength $hist_rams]
 if {$lane_count != 4} {
   error "floorplan: the compact floorplan places four lanes, not $lane_count"
 }
-set lane_area [expr {[lane_cell_area] / $lane_count}]
+set lane_area [expr {[lane_cell_area 1] / $lane_count}]
 set hist_width 8.36
 set hist_height 42.0
 set hist_area [expr {$hist_width * $hist_height}]
-set column_density 0.58
+set column_density 0.63
 set edge_room 3.0
 set root_band 9.0
 set band_west [expr {$margin + $edge_room}]
 set band_bottom [expr {$row_top + $root_band}]
 set region_top [expr {$core_top - $edge_room}]
 set band_height [expr {$region_top - $band_bottom}]
-set band_density [expr {2 * $lane_area / (($row_end - $band_west) * $band_height - $hist_area)}]
+# Rows at least 14 um wide stay free between the west edge and lane 0's SRAM, so that the sample and
+# reset pins' buffers and the clock roots stand beside their pins; with the SRAM at the band's west
+# end they went to the north-west corner, 127 um from the clock pins.
+set west_rows 14.5
+set hist_halo 2.0
+set lane0_west [expr {ceil(($margin + $west_rows + $hist_halo) / $site_width) * $site_width}]
+set band_density [expr {2 * $lane_area / (($row_end - $lane0_west) * $band_height - $hist_area)}]
 set band_lane_width [expr {$lane_area / $band_density / $band_height}]
 set column_width [expr {$core_right - $row_end}]
 set column_lane_height [expr {($lane_area / $column_density + $hist_area) / $column_width}]
@@ -77,7 +83,7 @@ puts [format "floorplan: lanes of %.0f um2 cells, band regions %.2f and %.2f x %
   $column_width $column_lane_height [expr {100 * $column_density}]]
 
 set lane_boxes [list \
-  [list $band_west $band_bottom [expr {$row_end - $band_lane_width}] $region_top] \
+  [list $lane0_west $band_bottom [expr {$row_end - $band_lane_width}] $region_top] \
   [list [expr {$row_end - $band_lane_width}] $band_bottom $row_end $region_top] \
   [list $row_end [expr {$margin + $column_lane_height}] $core_right [expr {$margin + 2 * $column_lane_height}]] \
   [list $row_end $margin $core_right [expr {$margin + $column_lane_height}]]]
@@ -86,10 +92,13 @@ set corner_hist_y [on_m4_tracks [expr {$core_top - $hist_height}] down]
 # stacked SRAMs keep the tap halo between them: abutting, a pin at one's edge broke M4 spacing to the other
 set hist_gap 2.0
 set hist_places [list \
-  [list [expr {ceil($band_west / $site_width) * $site_width}] $corner_hist_y MY] \
+  [list $lane0_west $corner_hist_y MY] \
   [list $east_hist_x $corner_hist_y R0] \
   [list $east_hist_x [on_m4_tracks [expr {$corner_hist_y - $hist_height - $hist_gap}] down] R0] \
   [list $east_hist_x [on_m4_tracks $margin up] R0]]
+# Lane 1's SRAM interface and clock gate stand at its SRAM, not in the lane's region 60 um away.
+add_region lane_1_sram [list [list [expr {$east_hist_x - $hist_halo - 10.0}] $corner_hist_y [expr {$east_hist_x - $hist_halo}] $region_top]] \
+  [list "g_lane\\\[1\\\].u_lane.u_hist.*"]
 foreach ram $hist_rams box $lane_boxes place $hist_places lane {0 1 2 3} {
   place_fixed $ram {*}$place
   add_region lane_$lane [list $box] [lane_patterns $lane]

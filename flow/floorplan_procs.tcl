@@ -105,14 +105,18 @@ proc place_sample_row {west_strip pin_channel} {
   return [list $x $row_top]
 }
 
-# the cell area of the lanes' logic
-proc lane_cell_area {} {
+# the cell area of the lanes' logic, optionally with the scan flops that will replace the plain ones
+proc lane_cell_area {{scan_twins 0}} {
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set lane_area 0.0
   foreach inst [$block getInsts] {
     if {[string match g_lane* [plain_name $inst]] && ![[$inst getMaster] isBlock]} {
       set master [$inst getMaster]
+      if {$scan_twins && [regexp {^DFFHQNx1_ASAP7_75t_(.*)$} [$master getName] -> vt]} {
+        set master [$db findMaster SDFHx1_ASAP7_75t_$vt]
+      }
       set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
   }

@@ -2,7 +2,13 @@
 set platform_dir $::env(PLATFORM_DIR)
 set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+# CHECK_PLAN compact holds the layout to the floorplan of release 1.5 instead
+set plan [expr {[info exists ::env(CHECK_PLAN)] ? $::env(CHECK_PLAN) : "base"}]
 set failures 0
+if {$plan ni {base compact}} {
+  puts "FAIL plan: no expectations for CHECK_PLAN $plan"
+  exit 1
+}
 
 proc report {ok item detail} {
   global failures
@@ -45,6 +51,74 @@ proc overlaps {a b} {
   return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
+# The compact floorplan's places, in um, from the die area limit and the floorplan's own rules, so
+# that a layout built from a wrong die or a changed rule does not set its own expectations.
+proc m4_track {y direction} {
+  set steps [expr {$y / 0.048}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {round($steps) * 0.048}]
+}
+proc compact_plan {} {
+  if {[info exists ::compact]} { return $::compact }
+  set limits [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : "signoff/vber_compact.limits.toml"}]
+  set channel [open $limits]
+  set text [read $channel]
+  close $channel
+  set area_limit ""
+  set figure ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\[} $line]} { set figure "" }
+    regexp {^\s*figure\s*=\s*"([^"]*)"} $line -> figure
+    if {$figure eq "die_area_um2" && [regexp {^\s*max\s*=\s*([0-9.]+)\s*$} $line -> area_limit]} break
+  }
+  if {$area_limit eq ""} { error "no die_area_um2 goal with a max in $limits" }
+
+  # the largest 2:1 die on whole rows and sites, with a margin of four rows
+  set site 0.054
+  set row 0.27
+  set margin [expr {4 * $row}]
+  set rows [expr {int(floor((sqrt($area_limit / 2.0) - 2 * $margin) / $row))}]
+  set core_height [expr {$rows * $row}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set sites [expr {int(floor(($area_limit / $die_height - 2 * $margin) / $site))}]
+  set core_width [expr {$sites * $site}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set core_right [expr {$margin + $core_width}]
+  set core_top [expr {$margin + $core_height}]
+
+  # M9 straps of 2 um every 3 um, centred on the die; pairs every 13 strap steps put each pin edge
+  # 0.22 um past a gap's centre, and the row starts at least 3 um into the core
+  set strap_count [expr {int(floor(($die_width - 2.0) / 3.0)) + 1}]
+  set strap_first [expr {($die_width - ($strap_count - 1) * 3.0) / 2.0}]
+  set sample_width 16.72
+  set pin_channel [expr {13 * 3.0 - 2 * $sample_width}]
+  set edge_phase [expr {$strap_first + 1.5 + 0.22 - $sample_width}]
+  set row_west [expr {$edge_phase + ceil(($margin + 3.0 - $edge_phase) / 3.0) * 3.0}]
+  set row_x [expr {round($row_west / $site) * $site}]
+  set sample_x {}
+  for {set index 0} {$index < 10} {incr index} {
+    lappend sample_x [expr {$row_x + $index * $sample_width + (($index + 1) / 2) * $pin_channel}]
+  }
+  set row_end [expr {$row_x + 10 * $sample_width + 5 * $pin_channel}]
+
+  # lane 0's histogram SRAM at the band's west end past 14.5 um of rows and its halo, up to the core's
+  # north edge; lanes 1 to 3 down the east edge, 2 um apart, lane 3 at the bottom
+  set lane0_x [expr {ceil(($margin + 14.5 + 2.0) / $site) * $site}]
+  set east_x [expr {floor(($core_right - 8.36) / $site) * $site}]
+  set top_y [m4_track [expr {$core_top - 42.0}] down]
+  set hist_places [list \
+    [list $lane0_x $top_y MY] \
+    [list $east_x $top_y R0] \
+    [list $east_x [m4_track [expr {$top_y - 42.0 - 2.0}] down] R0] \
+    [list $east_x [m4_track $margin up] R0]]
+
+  set ::compact [dict create area_limit $area_limit die [list $die_width $die_height] \
+    core [list $margin $margin $core_right $core_top] strap_first $strap_first strap_count $strap_count \
+    pin_channel $pin_channel west_strip [expr {$row_x - $margin}] sample_x $sample_x row_end $row_end \
+    hist_places $hist_places]
+  return $::compact
+}
+
 set sample_rams {}
 set hist_rams {}
 set cells {}
@@ -70,9 +144,29 @@ if {$stage eq "floorplan"} {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set utilization [expr {100.0 * $area / $core_area}]
-    set ratio [expr {double([$core dx]) / [$core dy]}]
-    report [expr {abs($utilization - 62.0) <= 0.5}] utilization [format "%.2f%% of %.0f um2 (62%% planned)" $utilization $core_area]
-    report [expr {abs($ratio - 2.0) <= 0.02}] outline [format "core %.2f x %.2f um, aspect %.3f (2:1 planned)" [um [$core dx]] [um [$core dy]] $ratio]
+    if {$plan eq "compact"} {
+      # The die is set by the area limit, so the starting utilization follows from it; the plan gives
+      # 69.3%. The aspect is the die's, which the limit bounds.
+      set expected [compact_plan]
+      report [expr {abs($utilization - 69.3) <= 0.5}] utilization [format "%.2f%% of %.0f um2 (69.3%% planned)" $utilization $core_area]
+      lassign [dict get $expected die] die_width die_height
+      set ratio [expr {double([$die dx]) / [$die dy]}]
+      set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+      set bad {}
+      foreach side {xMin yMin xMax yMax} value [list 0 0 $die_width $die_height] {
+        if {abs([$die $side] - round($value * $dbu)) > 1} { lappend bad [format "die %s at %.3f um where %.3f is planned" $side [um [$die $side]] $value] }
+      }
+      foreach side {xMin yMin xMax yMax} value [dict get $expected core] {
+        if {abs([$core $side] - round($value * $dbu)) > 1} { lappend bad [format "core %s at %.3f um where %.3f is planned" $side [um [$core $side]] $value] }
+      }
+      report [expr {![llength $bad] && $die_area <= [dict get $expected area_limit] && abs($ratio - 2.0) <= 0.02}] outline \
+        [format "die %.3f x %.3f um, %.1f um2 of %s allowed, aspect %.3f (planned %.3f x %.3f um, 2:1); %s" \
+        [um [$die dx]] [um [$die dy]] $die_area [dict get $expected area_limit] $ratio $die_width $die_height [join $bad {, }]]
+    } else {
+      set ratio [expr {double([$core dx]) / [$core dy]}]
+      report [expr {abs($utilization - 62.0) <= 0.5}] utilization [format "%.2f%% of %.0f um2 (62%% planned)" $utilization $core_area]
+      report [expr {abs($ratio - 2.0) <= 0.02}] outline [format "core %.2f x %.2f um, aspect %.3f (2:1 planned)" [um [$core dx]] [um [$core dy]] $ratio]
+    }
   }
   check scan_swap {
     set plain 0
@@ -104,7 +198,60 @@ check sample_row {
     if {[$inst getOrient] ne $expected} { lappend bad "[plain_name $inst] [$inst getOrient] where $expected faces its pair" }
     incr index
   }
-  report [expr {[llength $row] == 10 && ![llength $bad]}] sample_row "[llength $row] SRAMs; [join $bad {, }]"
+  if {$plan eq "compact"} {
+    # places from the plan, and each pin edge in a gap between the M9 straps of the plan and, once
+    # the grid is drawn, of the layout
+    set expected [compact_plan]
+    set straps {}
+    foreach net {VDD VSS} {
+      set supply [$block findNet $net]
+      if {$supply eq "NULL"} continue
+      foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} { lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+      }
+    }
+    if {$stage eq "place" && ![llength $straps]} { lappend bad "no M9 straps" }
+    set strap_first [dict get $expected strap_first]
+    set strap_last [expr {[dict get $expected strap_count] - 1}]
+    set clearances {}
+    set channels {}
+    set last_edge ""
+    foreach entry $row planned_x [dict get $expected sample_x] {
+      if {$entry eq "" || $planned_x eq ""} continue
+      set inst [lindex $entry 1]
+      set box [$inst getBBox]
+      if {abs([$box xMin] - round($planned_x * $dbu)) > 1} {
+        lappend bad [format "%s at x %.3f um where %.3f is planned" [plain_name $inst] [um [$box xMin]] $planned_x]
+      }
+      if {[$inst getOrient] eq "R0"} {
+        set pin_edge [$box xMin]
+        if {$last_edge ne ""} { lappend channels [format %.2f [um [expr {$pin_edge - $last_edge}]]] }
+      } else {
+        set pin_edge [$box xMax]
+        set last_edge $pin_edge
+      }
+      set strap [expr {min(max(round(([um $pin_edge] - $strap_first) / 3.0), 0), $strap_last)}]
+      set clearance [expr {abs([um $pin_edge] - ($strap_first + 3.0 * $strap)) - 1.0}]
+      lappend clearances $clearance
+      if {$clearance <= 0} { lappend bad [format "pin edge of %s at x %.3f um under a planned M9 strap" [plain_name $inst] [um $pin_edge]] }
+      foreach strap_box $straps {
+        lassign $strap_box x1 y1 x2 y2
+        if {$x1 <= $pin_edge && $pin_edge <= $x2 && $y1 < [$box yMax] && [$box yMin] < $y2} {
+          lappend bad [format "pin edge of %s at x %.3f um under the M9 strap at %.3f um" [plain_name $inst] [um $pin_edge] [um [expr {($x1 + $x2) / 2}]]]
+          break
+        }
+      }
+    }
+    set west_strip [expr {[llength $row] ? [um [expr {[[[lindex $row 0 1] getBBox] xMin] - [$core xMin]}]] : 0.0}]
+    set least [expr {[llength $clearances] ? [tcl::mathfunc::min {*}$clearances] : 0.0}]
+    report [expr {[llength $row] == 10 && ![llength $bad]}] sample_row [format \
+      "%d SRAMs, west strip %.3f um (%.3f planned), channels %s um (%.2f planned), pin edges %.2f um or more from the M9 straps; %s" \
+      [llength $row] $west_strip [dict get $expected west_strip] [lsort -unique $channels] [dict get $expected pin_channel] $least [join $bad {, }]]
+  } else {
+    report [expr {[llength $row] == 10 && ![llength $bad]}] sample_row "[llength $row] SRAMs; [join $bad {, }]"
+  }
 }
 check lane_rams {
   set bad {}
@@ -117,13 +264,33 @@ check lane_rams {
       lappend bad "no region lane_$lane"
       continue
     }
+    if {$plan eq "compact"} {
+      # Lane 1's SRAM stands in the north-east corner, outside its lane's region, and lane 0's and
+      # lane 2's cross their regions' edges, so each is held to its planned place instead.
+      set planned [lindex [dict get [compact_plan] hist_places] $lane]
+      if {$planned eq ""} {
+        lappend bad "[plain_name $inst] has no planned place"
+        continue
+      }
+      lassign $planned x y orient
+      if {abs([$box xMin] - round($x * $dbu)) > 1 || abs([$box yMin] - round($y * $dbu)) > 1 || [$inst getOrient] ne $orient} {
+        lappend bad [format "%s at (%.3f, %.3f) %s where (%.3f, %.3f) %s is planned" [plain_name $inst] \
+          [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $x $y $orient]
+      }
+      continue
+    }
     set inside 0
     foreach region_box [$home getBoundaries] {
       if {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] && [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]} { set inside 1 }
     }
     if {!$inside} { lappend bad "[plain_name $inst] outside lane_$lane" }
   }
-  report [expr {[llength $hist_rams] >= 2 && ![llength $bad]}] lane_rams "[llength $hist_rams] histogram SRAMs; [join $bad {, }]"
+  if {$plan eq "compact"} {
+    report [expr {[llength $hist_rams] == 4 && ![llength $bad]}] lane_rams \
+      "[llength $hist_rams] histogram SRAMs, lane 0's MY at the band's west end, lanes 1 to 3 R0 down the east edge; [join $bad {, }]"
+  } else {
+    report [expr {[llength $hist_rams] >= 2 && ![llength $bad]}] lane_rams "[llength $hist_rams] histogram SRAMs; [join $bad {, }]"
+  }
 }
 
 # keep-outs: the west strip and the pin channels are either 14 um wide or under a hard blockage, with no rows or cells
@@ -219,8 +386,16 @@ check pins {
   report [expr {$lowest eq {core_clk fab_clk core_rst_n}}] clock_pins "lowest on the west edge: $lowest"
 
   pins_on sample_pins {smp_*} west $row_top
-  pins_on result_pins {res_*} north [expr {$lanes_middle - 50 * $dbu}] [expr {$lanes_middle + 50 * $dbu}]
-  pins_on ahb_pins {ahb_* irq fab_rst_n} north [expr {($lanes_middle + $lanes_east) / 2}]
+  if {$plan eq "compact"} {
+    # The result pins stand over the corner of lane 1 and the column, where the sample row ends, and
+    # the AHB group over the column's top, which holds the registers.
+    set row_end [expr {round([dict get [compact_plan] row_end] * $dbu)}]
+    pins_on result_pins {res_*} north [expr {$row_end - 50 * $dbu}] [expr {$row_end + 50 * $dbu}]
+    pins_on ahb_pins {ahb_* irq fab_rst_n} north $row_end
+  } else {
+    pins_on result_pins {res_*} north [expr {$lanes_middle - 50 * $dbu}] [expr {$lanes_middle + 50 * $dbu}]
+    pins_on ahb_pins {ahb_* irq fab_rst_n} north [expr {($lanes_middle + $lanes_east) / 2}]
+  }
   pins_on scan_pins {scan_*} east
 }
 

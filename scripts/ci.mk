@@ -6,8 +6,8 @@ CI_PREPARE := eco-src g1500-src m1500-src
 CI_FIRST := ci-flow
 CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff ci-signoff-eco1 ci-signoff-g1500 ci-signoff-m1500 ci-signoff-lp \
   ci-signoff-compact ci-unit-bad
-CI_LANE_2 := ci-floorplan route-gate route-gate-eco1 equiv ci-flow-lp route-gate-lp ci-lp-checks ci-flow-compact route-gate-compact \
-  ci-compact-checks
+CI_LANE_2 := ci-floorplan route-gate route-gate-eco1 equiv ci-flow-lp route-gate-lp ci-lp-checks ci-flow-compact ci-floorplan-compact \
+  route-gate-compact ci-compact-checks
 CI_LANE_3 := ci-flow-g1500 ci-flow-s1500 ci-eco-m1500 ci-eco-map route-gate-g1500 route-gate-s1500 route-gate-m1500 route-gate-m1500-bad ci-spares
 CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
