@@ -12,7 +12,10 @@ COMPACT_FLOORPLAN_SETTINGS ?=
   compact-image compact-classes compact-checks compact-checks-bad
 
 # The netlist is the low-power synthesis, unchanged; the settings of the tree stage are those of 1.4.
+# The ECO round moves a bank gate farther than 30 um from its registers' centre to that centre.
+COMPACT_GATE_REACH := 30
 COMPACT_ENV = env FLOW_RESULTS=$(COMPACT_FLOW) FLOW_SDC=constraints/func.sdc FLOW_FOOTPRINT=$(COMPACT_FOOTPRINT) \
+  FLOW_GATE_REACH=$(COMPACT_GATE_REACH) \
   FLOW_DIE_AREA=$(COMPACT_DIE_AREA) $(COMPACT_FLOORPLAN_SETTINGS) $(LP_SETTINGS) \
   FLOW_SIGNOFF_PARASITICS=build/signoff/vber_compact/parasitics SYNTH_NETLIST=$(LP)/synth.v
 
@@ -68,7 +71,10 @@ $(COMPACT_VIEWS)/vber_ss.lib: $(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.gd
 compact-views: $(COMPACT_VIEWS)/vber_ss.lib
 
 # the project's own checks on the compact layout, its views and the 1.1 RTL
+# the abstract's pin plan: the result pins over the east end of the sample row, which the floorplan gives
+COMPACT_ROW_END = $(shell sed -n 's/^floorplan: sample SRAM row ends at x = \([0-9.]*\) um$$/\1/p' $(COMPACT_FLOW)/floorplan.log)
 COMPACT_CHECK_VARS = CHECK_FLOW=$(COMPACT_FLOW) CHECKS=$(COMPACT)/checks CHECK_VIEWS=$(COMPACT_VIEWS) \
+  VIEWS_ROW_END=$(COMPACT_ROW_END) VIEWS_RESULT_MIDDLE=$(COMPACT_ROW_END) \
   SIGNOFF_PARASITICS=build/signoff/vber_compact/parasitics \
   SIGNOFF_SPEF=$(firstword $(wildcard build/signoff/vber_compact/parasitics/SS.spef) $(COMPACT_FLOW)/final_slow.spef) \
   RTL_FILES="$(ECO_RTL_FILES)"

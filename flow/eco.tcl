@@ -30,6 +30,51 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Where the setting asks for it, a bank gate that stands farther than the reach from the centre of
+# the registers behind it moves to that centre, ahead of the balancing and the repairs. A merged
+# cluster keeps the gate nearest its centre, but an enable with a single gate keeps that gate where
+# placement left it: in the compact layout two ended 40 and 47 um from their registers. Moved before
+# the tree was built, one such gate made the tree 28 ps later.
+set moved_gates {}
+if {[info exists ::env(FLOW_GATE_REACH)]} {
+  set reach [expr {$::env(FLOW_GATE_REACH) * [$block getDbUnitsPerMicron]}]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set frontier [list [[$gate findITerm GCLK] getNet]]
+    set xs {}
+    set ys {}
+    set sram 0
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[[$load getMaster] isBlock]} {
+          set sram 1
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
+          }
+        } elseif {[regexp {DFF|SDF} $master]} {
+          lassign [$load getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {$sram || ![llength $xs]} continue
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$gate getLocation] gx gy
+    if {abs($gx - $cx) + abs($gy - $cy) <= $reach} continue
+    $gate setLocation $cx $cy
+    dict set moved_gates [$gate getName] 1
+  }
+  puts "eco: [dict size $moved_gates] bank gates moved to the centre of their registers"
+}
+
 # The clock arrivals of a few leaves moved by up to 20 ps from the tree stage's estimate to the
 # extraction, so one more balancing pass runs on the extracted wires.
 source flow/clock_balance.tcl
@@ -64,11 +109,13 @@ foreach port {core_rst_n fab_rst_n} {
   puts "eco: buffer added at port $port"
 }
 
-# Only new and resized cells may move: the rest are locked around legalization.
+# Only new, resized and moved cells may move: the rest are locked around legalization.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $moved_gates $name]} {
+    lappend touched $inst
+  } elseif {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }

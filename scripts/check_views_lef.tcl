@@ -21,9 +21,11 @@ set lef_file $::env(VIEWS_LEF)
 set lib_file $::env(VIEWS_LIB)
 
 # The SRAM row's top and east end are the plan's figures. The lane regions run from 3 um inside
-# the west core edge to the east core edge, so their middle follows from the die width.
+# the west core edge to the east core edge, so their middle follows from the die width. The compact
+# layout gives its row's end, and its result pins stand over that end (VIEWS_ROW_END,
+# VIEWS_RESULT_MIDDLE).
 set row_top 85.10
-set row_end 238.27
+set row_end [expr {[info exists ::env(VIEWS_ROW_END)] && $::env(VIEWS_ROW_END) ne "" ? $::env(VIEWS_ROW_END) : 238.27}]
 set edge_room 3.0
 set result_reach 40.0
 set supply_layers {M8 M9}
@@ -102,7 +104,7 @@ if {[catch {
 }
 puts [format "%s: %s, %.3f x %.3f um, %d pins" $check $macro $width $height [dict size $pins]]
 
-set lanes_middle [expr {($width + $edge_room) / 2}]
+set lanes_middle [expr {[info exists ::env(VIEWS_RESULT_MIDDLE)] && $::env(VIEWS_RESULT_MIDDLE) ne "" ? $::env(VIEWS_RESULT_MIDDLE) : ($width + $edge_room) / 2}]
 # group, port patterns, side, layer, span along the side from its south or west end
 set pin_plan [list \
   clock_reset {core_clk fab_clk core_rst_n} west M4 0.0 6.0 "southwest corner" \

@@ -180,7 +180,9 @@ VIEW_CHECKS := $(CHECKS)/views
 VIEW_CORNERS := slow:ss typical:tt fast:ff
 VIEW_CASES := tests/cases/views
 
-views_lef_run = env VIEWS_LEF=$(1) VIEWS_LIB=$(2) \
+VIEWS_ROW_END ?=
+VIEWS_RESULT_MIDDLE ?=
+views_lef_run = env VIEWS_LEF=$(1) VIEWS_LIB=$(2) VIEWS_ROW_END=$(VIEWS_ROW_END) VIEWS_RESULT_MIDDLE=$(VIEWS_RESULT_MIDDLE) \
   tclsh scripts/run_check.tcl views_lef $(3) "tclsh scripts/check_views_lef.tcl"
 
 views-lef:
