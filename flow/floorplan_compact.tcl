@@ -97,7 +97,10 @@ set hist_places [list \
   [list $east_hist_x [on_m4_tracks [expr {$corner_hist_y - $hist_height - $hist_gap}] down] R0] \
   [list $east_hist_x [on_m4_tracks $margin up] R0]]
 # Lane 1's SRAM interface and clock gate stand at its SRAM, not in the lane's region 60 um away.
-add_region lane_1_sram [list [list [expr {$east_hist_x - $hist_halo - 10.0}] $corner_hist_y [expr {$east_hist_x - $hist_halo}] $region_top]] \
+# Its box starts above lane 2's region, since regions must not overlap: lane 2's cells under the
+# overlap failed the placement check.
+add_region lane_1_sram [list [list [expr {$east_hist_x - $hist_halo - 10.0}] [expr {max($corner_hist_y, $margin + 2 * $column_lane_height)}] \
+  [expr {$east_hist_x - $hist_halo}] $region_top]] \
   [list "g_lane\\\[1\\\].u_lane.u_hist.*"]
 foreach ram $hist_rams box $lane_boxes place $hist_places lane {0 1 2 3} {
   place_fixed $ram {*}$place
