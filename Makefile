@@ -199,6 +199,7 @@ include s1500/s1500.mk
 include m1500/eco_map.mk
 include m1500/layout.mk
 include lp/lp.mk
+include scripts/power_seeds.mk
 include compact/compact.mk
 include scripts/lef_pins.mk
 include scripts/fab_reset.mk

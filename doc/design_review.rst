@@ -981,7 +981,8 @@ stall enable keeps +95.4 ps and the broadcast +324.3 ps in c7's flow.
      - Lane 1's SRAM interface and clock gate (47 cells) stood in lane 1's region, 62.5 um from
        the SRAM, and the gate distance check leaves SRAM gates out.
      - minor
-     - The 47 cells have a region of their own beside the SRAM.
+     - The 47 cells have a region of their own beside the SRAM, above lane 2's region; a first box
+       that overlapped lane 2's failed the sign-off placement check.
      - class report (SRAM read and write) on the final layout
    * - C10
      - The column top did not hold the register block alone: the registers spread along the north

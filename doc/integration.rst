@@ -431,3 +431,41 @@ Nothing else changes for the SoC. For release 1.4 it provides what is listed und
 provides, with its trees balanced to the 1.4 latencies, at most 8.8 mV of drop on VDD and 9.6 mV
 on VSS up to the strap ends, and a test controller that shifts chain 14 through 212 flops and
 chain 15 through 211.
+
+Release 1.5: the compact layout
+-------------------------------
+
+Release 1.5 is the low-power block of release 1.4 laid out again in a die a tenth smaller: the
+function, registers, ID version (2), ports, port budgets, clocks, resets and netlist of release
+1.4. Its views are in ``views/1.5``. What changes for the SoC:
+
+- Outline. 274.212 by 136.890 um (37,536.9 um2), against 287.658 by 144.990 um. The SoC's slot
+  and its strap continuation shrink with it: the block's M8 and M9 straps keep their width and
+  pitch (2.0 um, 6 um a net) and are centred on the new die, 91 straps from x = 2.106 um.
+- Pins. Every pin keeps its edge, its order along the edge, its layer and its shape
+  (``make compact-lef-pins``); the places along the north and east edges change:
+
+=============================  =====  ====  =======================  =======================
+Group                          Pins   Edge  1.4 (um along the edge)  1.5 (um along the edge)
+=============================  =====  ====  =======================  =======================
+core_clk, fab_clk, core_rst_n  3      west  5.72 to 5.92             5.72 to 5.92
+smp_*                          66     west  87.23 to 93.47           87.23 to 93.47
+res_*                          66     north 115.55 to 177.37         163.07 to 224.89
+ahb_*, irq, fab_rst_n          99     north 240.35 to 285.66         226.91 to 272.22
+scan_*                         33     east  2.08 to 142.91           1.98 to 134.94
+=============================  =====  ====  =======================  =======================
+
+- Timing models. The clock tree paths of the models (rise, first table entry) at SS, TT and FF:
+  core_clk 267.5 to 328.2, 208.9 to 253.6 and 177.5 to 213.2 ps (1.4 read alike: 264.4 to 322.0,
+  209.5 to 252.9 and 178.2 to 215.9 ps); fab_clk 195.0 to 261.7, 155.3 to 207.8 and 132.3 to
+  179.7 ps (1.4: 226.2 to 239.1, 185.7 to 196.4 and 164.6 to 174.5 ps). The fab_clk spread is
+  wider because two bank gates of the register block stand at the centres of registers that are
+  spread along the north edge; the SoC balances its fab_clk tree against the 1.5 models. The
+  models agree with the flat block's port slacks at every corner (``make compact-checks``).
+- Scan. 16 chains of the same clocks and flop type as 1.4, stitched anew by placement: chains 0 to
+  12 hold 831 flops and invert, chain 13 holds 828 and does not invert, chain 14 on fab_clk holds
+  212 (not inverting) and chain 15 on fab_clk 211 (inverting).
+
+Power and drop are given with the release's sign-off figures in the README. Nothing else changes
+for the SoC: it provides what is listed under What the SoC provides, in the smaller slot, with its
+trees balanced to the 1.5 latencies.

@@ -1042,7 +1042,8 @@ from its area goal, not from a starting utilization.
   beside it (trials c1 to c4). Lane 0's SRAM therefore stands at the band's west end, up to the
   core's north edge and facing east, and lane 1's in the die's north-east corner, above lane 2's
   and lane 3's on the east edge, 2.016 and 6.672 um apart. Lane 1's SRAM interface and clock gate
-  (47 cells) have a small region beside that SRAM, 60 to 100 um from the rest of lane 1.
+  (47 cells) have a small region beside that SRAM, above lane 2's region (regions must not
+  overlap), 60 to 100 um from the rest of lane 1.
 - 14.5 um of rows stay free between the west edge and lane 0's SRAM, beside the sample and reset
   pins, for their port buffers and the clock roots. With the SRAM at the band's west end they went
   to the north-west corner, 127 um from the clock pins (design review C1).
@@ -1051,6 +1052,9 @@ from its area goal, not from a starting utilization.
   band lanes. A region for them (trial c13) moved the tree's latest sinks 30 ps later.
 - stall_q and the result port stand under the result pins, which take the north edge as far east
   as the AHB group allows, over lane 1 and the corner of the column.
+- A bank gate that stands farther than 30 um from the centre of its registers moves to that centre
+  in the ECO round, ahead of its balancing and repairs (``runs/compact.rst``, Bank gates near
+  their registers).
 
 ================  ====================  ==========  ==========================================
 Region            Size (um)             Density     Holds
@@ -1058,7 +1062,7 @@ Region            Size (um)             Density     Holds
 lane_0            95.80 x 38.71         62%         lane 0 with its SRAM
 lane_1            86.73 x 38.71         62%         lane 1 but its SRAM interface
 lane_2, lane_3    73.00 x 49.92 each    63%         lanes 2 and 3 with their SRAMs
-lane_1_sram       10.00 x 39.02         12%         lane 1's SRAM interface and clock gate
+lane_1_sram       10.00 x 31.90         15%         lane 1's SRAM interface and clock gate
 root              196.05 x 9.00         34%         buffer read, broadcast root, control
 column top        73.00 x 34.9          about 40%   registers, crossings, extrapolator (no region)
 ================  ====================  ==========  ==========================================
@@ -1123,3 +1127,16 @@ Views
 The abstract and the timing models at SS, TT and FF of the final layout are committed in
 ``views/1.5`` and held by the configuration's [[rebuilt]] tables; the integration notes give the
 new outline and pin places.
+
+Outcome
+~~~~~~~
+
+The layout of release 1.5 is trial c15 (``runs/compact.rst``). Its whole sign-off run r25 gave
+SIGNOFF PASS: setup +16.6 ps at SS, hold +13.9 ps at FF, 82.4 mW on the workload against the goal
+of 84.8 mW, drops of 1.97% on VDD and 1.96% on VSS, 6.97% SLVT, and every bank gate within 19.3 um
+of its registers' centre. The own clock report gives 354.9 ps of insertion and 33.5 ps of skew on
+the final database and 357.4 ps routed, but 380.6 ps on the tree-stage database, 0.6 ps over the
+budget: the tree's upper buffers stand in the north edge room and the root band, which the band
+lanes' regions leave them, and the latest leaf drives a bank gate 25 um away. Global routing of the
+chosen floorplan left 15 single-track overflows that detailed routing cleared. The die by use and
+the figures beside 1.4's are in the run record.

@@ -9,9 +9,10 @@ at placement and global route by the router's own reports: overflow and tightest
 route, worst setup slack at SS at placement and after global routing, and, once routed, setup at SS,
 hold at FF and the core_clk arrivals of every sink with derate (``final_summary.rpt``). Four trials
 took the sign-off subset ``signoff run signoff/vber_compact.toml -D flow=... --only
-parasitics,slack,clocks,power,ir`` (c2 also frozen and electrical). The chosen floorplan is c12,
-whose routed DEF a fresh ``make compact-views`` rebuilt byte for byte; its ECO round then moves
-two bank gates (below), and the views of that final layout are in ``views/1.5``. Trials c1 to c3 were routed before the plan's Release 1.5 section was written;
+parasitics,slack,clocks,power,ir`` (c2 also frozen and electrical). The chosen floorplan is c12.
+Its ECO round then moves two bank gates (below), and the sign-off placement check found lane 1's
+SRAM interface region overlapping lane 2's; c15, with that region above lane 2's, is the layout of
+release 1.5 (commit b22f34f), and its views are in ``views/1.5``. Trials c1 to c3 were routed before the plan's Release 1.5 section was written;
 the section was written with c6, read with c7 (:doc:`../doc/design_review`, Release 1.5 review) and
 settled after c12.
 
@@ -47,6 +48,8 @@ c13   c12 with a region for the register block         10        (184.7, 134.5) 
                                                                  104%
 c14   c12 without the sizing and the SRAM region of    -         -                 -       -      stopped at    tree 382.7-430.7      -
       c11                                                                                          the tree
+c15   c12 with lane 1's SRAM interface region above    15        (21.7, 134.5)     -       -      +9.3/+14.2    344.1-381.6, 37.5     0
+      lane 2's, and bank gates moved in the ECO round            101%
 ===== ================================================ ========= ================= ======= ====== ============= ===================== =====
 
 GR ovfl is the router's count of tracks over the derated capacity after its repair passes;
@@ -107,7 +110,34 @@ tried on c12's databases:
   its registers' centre. The twelve u_regs registers' fab_clk arrival rose by about 55 ps, so
   fab_clk's spread is 61.6 ps, which no limit bounds.
 
-The routed database of the release layout is c12's byte for byte; only the ECO round differs.
+These were tried on c12's routed database, which the ECO round alone changed. The sign-off subset
+on that layout (commit 7ff218f) then failed the placement check: 322 of lane 2's cells stood in
+lane 1's SRAM interface region, whose box overlapped lane 2's from y = 93.8 to 100.9 um. c15
+starts that box above lane 2's region. The change moved the tree again: its arrivals at the tree
+stage came 30 ps later than c12's (360.0 to 409.3 ps), and the ECO round's balancing brought them
+to 344.1 to 381.6 ps with a spread of 37.5 ps, the narrowest of the trials.
+
+Sign-off of the release layout
+------------------------------
+
+r25 is the whole sign-off run ``signoff run signoff/vber_compact.toml --record`` on c15, as
+``make compact-views`` built it from commit b22f34f (41 minutes, beside other work). It gave
+SIGNOFF PASS, 30 checks, the lock included::
+
+  figures: setup_slack_ns=0.016618 hold_slack_ns=0.013869 power_mw=82.413 ir_drop_pct=1.967
+  drop/VDD 1.9671 % (at most 3), 13.8 mV at clkbuf_3_0__f_core_clk (235.332, 40.77)
+  drop/VSS 1.9616 % (at most 3), 13.7 mV at clkbuf_leaf_2_core_clk (214.272, 101.52)
+  clock_latency_ns=0.3495 clock_skew_ns=0.0424 port_skew_ns=0.0198 placed_cells=77831
+  mutants 28 of 30, control 18 of 20; lines 98.761 %; drc_violations=0
+
+The own checks (``make compact-checks compact-gated compact-gate-distance compact-lef-pins
+compact-check-floorplan``, with the router's extraction) all passed but the clock report on the
+tree-stage database, which gave 380.6 ps of insertion against 380 (0.6 ps over), with 44.3 ps of
+skew; the routed and final databases give 357.4 and 354.9 ps with 46.8 and 33.5 ps. The latest
+sinks at the tree stage are lane 1's ``out_*`` registers behind ``clockgate$_28``, fed by a
+BUFx4f leaf in the north edge room 25 um above the gate; the tree's upper buffers stand in the
+edge room and the root band, since the band lanes' regions take the rest of the band. Not tried:
+letting the tree's buffers join the band lanes' regions, or a stronger leaf there.
 
 Sign-off subsets
 ----------------

@@ -114,7 +114,9 @@ sign-off run), ``grid_trials.rst`` (t1 to t7), ``signoff_final.rst`` (r20 and
 release 1.0), ``eco1.rst`` (r21, the release 1.1 ECO and its release run) and ``g1500.rst``
 (g0 to g2, the speed grade, with its class reports and layout picture in ``g1500/``), ``s1500.rst``
 (b0 to b2, the spare base, with ``s1500/``) and ``m1500.rst`` (e1, e2, the metal-only ECO, with
-``m1500/``) and ``lp.rst`` (p0 to p4, the low-power layout of release 1.4, with ``lp/``).
+``m1500/``) and ``lp.rst`` (p0 to p4, the low-power layout of release 1.4, with ``lp/``) and ``compact.rst``
+(c1 to c15 and r25, the compact layout of release 1.5, with ``compact/``). ``area/lp_area.rst``
+splits the 1.4 die by use, and ``power_seeds.rst`` gives power at two bench seeds.
 ``pdn_ir.rst`` records the grid trial pdn_1, which was not adopted, and ``bench_survivors.rst``
 the tests for the mutants that survived at freeze. ``vber_routed.png`` is the layout of r20, and
 ``eco1_regs_before.png`` and ``eco1_regs_after.png`` show the register block around the ECO's

@@ -63,6 +63,22 @@ vber_1500s,setup_slack_ns,0.049279
 vber_1500s,synth_cells,60790
 vber_1500s,timed_endpoints,55288
 vber_1500s,wire_length_um,660196
+vber_compact,bench_pass_cycles,41010
+vber_compact,bench_turnaround_cycles,53
+vber_compact,cell_area_um2,10853.9
+vber_compact,core_area_um2,36653.6
+vber_compact,die_area_um2,37536.9
+vber_compact,die_aspect,2.00316
+vber_compact,excepted_endpoints,1448
+vber_compact,exceptions,15
+vber_compact,hold_slack_ns,0.013869
+vber_compact,max_delays_ns,13.2407
+vber_compact,period_ns,0.7407
+vber_compact,power_mw,82.4129
+vber_compact,setup_slack_ns,0.016618
+vber_compact,synth_cells,64712
+vber_compact,timed_endpoints,52322
+vber_compact,wire_length_um,624799
 vber_eco1,bench_pass_cycles,41010
 vber_eco1,bench_turnaround_cycles,53
 vber_eco1,cell_area_um2,11296.7

@@ -6,6 +6,8 @@ POWER_SPEF ?=
 POWER_OUT ?= build/power/estimate
 # an activity file of an earlier run, in place of the simulation
 POWER_SAIF ?=
+# the bench's seed for the workload run; left empty, the bench takes its own default, seed 1
+POWER_SEED ?=
 POWER_SDC ?= constraints/func.sdc
 POWER_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # the fixed SRAM figures of the sign-off limits, in mW per instance
@@ -39,7 +41,7 @@ ifeq ($(POWER_SAIF),)
 	  -f $(POWER_OUT)/cells/cells.f $(POWER_SRC)/tb/models/*.v $(POWER_OUT)/netlist.v $(POWER_SRC)/tb/vber_tb.sv \
 	  $(POWER_OUT)/trace.sv > $(POWER_OUT)/build.log 2>&1 || \
 	  { tail -20 $(POWER_OUT)/build.log; echo "FAIL power: the workload run did not build"; exit 1; }
-	$(POWER_OUT)/obj/bench +test=workload +period_ns=$(power_period) $(power_run_options) > $(POWER_OUT)/bench.log 2>&1 || true
+	$(POWER_OUT)/obj/bench +test=workload +period_ns=$(power_period) $(if $(POWER_SEED),+seed=$(POWER_SEED)) $(power_run_options) > $(POWER_OUT)/bench.log 2>&1 || true
 	tail -3 $(POWER_OUT)/bench.log
 	rm -rf $(POWER_OUT)/obj $(POWER_OUT)/cells
 
