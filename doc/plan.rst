@@ -1134,8 +1134,8 @@ Outcome
 The layout of release 1.5 is trial c15 (``runs/compact.rst``). Its whole sign-off run r25 gave
 SIGNOFF PASS: setup +16.6 ps at SS, hold +13.9 ps at FF, 82.4 mW on the workload against the goal
 of 84.8 mW, drops of 1.97% on VDD and 1.96% on VSS, 6.97% SLVT, and every bank gate within 19.3 um
-of its registers' centre. The own clock report gives 354.9 ps of insertion and 33.5 ps of skew on
-the final database and 357.4 ps routed, but 380.6 ps on the tree-stage database, 0.6 ps over the
+of its registers' centre. The own clock report gives 368.1 ps of insertion and 33.0 ps of skew on
+the final database with the sign-off extraction and 357.4 ps routed, but 380.6 ps on the tree-stage database, 0.6 ps over the
 budget: the tree's upper buffers stand in the north edge room and the root band, which the band
 lanes' regions leave them, and the latest leaf drives a bank gate 25 um away. Global routing of the
 chosen floorplan left 15 single-track overflows that detailed routing cleared. The die by use and

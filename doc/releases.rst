@@ -611,8 +611,8 @@ the findings C1 to C11 of :doc:`design_review`.
 The whole sign-off run r25 of ``signoff/vber_compact.toml`` (``--record``) on the layout that
 ``make compact-views`` built from commit b22f34f gave SIGNOFF PASS with 30 checks: setup +16.6 ps
 at SS, hold +13.9 ps at FF, 82.4 mW on the workload (goal 84.8 mW), drops of 1.97% and 1.96%,
-mutants 28 of 30. The own checks all pass but the clock report on the tree-stage database (380.6 ps
-of insertion, 0.6 ps over 380; 357.4 ps routed and 354.9 ps final). The fabric-reset test of
+mutants 28 of 30, and the release run on the same layout passed with 31 checks. The own checks all pass but the clock report on the tree-stage database (380.6 ps
+of insertion, 0.6 ps over 380; 357.4 ps routed and 368.1 ps final with the sign-off extraction). The fabric-reset test of
 design review E8 runs beside the locked bench and fails on two listed misses, the LEF pin check
 and the compact floorplan check run in CI, and power at a second bench seed is recorded in
 ``runs/power_seeds.rst``. Open at the end of the release's work: the seven-layout run from a

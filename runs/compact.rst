@@ -130,10 +130,17 @@ SIGNOFF PASS, 30 checks, the lock included::
   clock_latency_ns=0.3495 clock_skew_ns=0.0424 port_skew_ns=0.0198 placed_cells=77831
   mutants 28 of 30, control 18 of 20; lines 98.761 %; drc_violations=0
 
+The release run ``signoff run signoff/vber_compact.toml --release`` on the same layout (commit
+a2377a9, 36 minutes) gave SIGNOFF PASS with 31 checks, its record check within 2% of r25's figures.
+Its DRC draw, the draw without a seed, is recorded in ``compact/drc/vber_compact.txt``; the seeded
+draws are ``compact/drc/compact_drc_N.txt`` (``scripts/drc_windows.py --records runs/compact/drc
+--total 392``, the compact die being 28 by 14 windows).
+
 The own checks (``make compact-checks compact-gated compact-gate-distance compact-lef-pins
 compact-check-floorplan``, with the router's extraction) all passed but the clock report on the
 tree-stage database, which gave 380.6 ps of insertion against 380 (0.6 ps over), with 44.3 ps of
-skew; the routed and final databases give 357.4 and 354.9 ps with 46.8 and 33.5 ps. The latest
+skew; the routed and final databases give 357.4 and 354.9 ps with 46.8 and 33.5 ps, and after the
+release run, with the sign-off extraction on the final database, 368.1 ps and 33.0 ps. The latest
 sinks at the tree stage are lane 1's ``out_*`` registers behind ``clockgate$_28``, fed by a
 BUFx4f leaf in the north edge room 25 um above the gate; the tree's upper buffers stand in the
 edge room and the root band, since the band lanes' regions take the rest of the band. Not tried:
