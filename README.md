@@ -147,7 +147,8 @@ The flow runs from a clean checkout with the installed tools. `make ci` is the t
 sign-off groups that need no layout for each release, the flow of every layout at full size through
 its timing round, the floorplan check, the early sign-off in both modes, the layout gate on each
 final database, the equivalence proof and the own checks with their bad cases. CI passed on a clean
-clone of 8177cb1 in 29.1 minutes.
+clone of a2377a9 in 48.6 minutes, with other work on the machine, over the 45 minutes aimed at;
+the compact layout's steps added about 8 minutes to the second lane.
 
 Each release is rebuilt from a clean build folder by its views target, which builds what it needs
 first: `make views` (1.0), `make eco-views` (1.1), `make g1500-views` (1.2), `make s1500-views` and
