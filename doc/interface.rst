@@ -47,8 +47,9 @@ Sample stream
 
 smp_ready is high only during a capture, from the cycle after the core accepts the capture command
 until the last of its ``2 x SECTOR_WORDS`` beats has been taken. Beats offered at other times
-are not taken. An abort or a fabric reset ends a capture after the beat of the current cycle, and
-the sector then holds only the beats taken.
+are not taken. An abort or a fabric reset ends a capture after the beat of the current cycle. The
+sector then holds only the beats taken, and the rest of the sector, with the other half of the last
+word after an odd number of beats, is not specified.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -66,7 +67,9 @@ While core_rst_n is low, and for up to five core_clk cycles after it rises, smp_
 res_valid are low, and the core side is idle. STATUS[1] is set from at most three fab_clk cycles
 after core_rst_n falls until three to eight fab_clk cycles after it rises, and core register reads
 and commands get ERROR while it is set. An access to a core register in the first fab_clk cycle
-after core_rst_n rises therefore gets ERROR, and software waits for STATUS[1] to clear.
+after core_rst_n rises therefore gets ERROR, and software waits for STATUS[1] to clear. A core
+reset clears every core register to 0, but CORE_STATUS[0], which reads 1. A core reset while idle
+keeps the captured sector and the histograms.
 
 From the second fab_clk edge after fab_rst_n falls, while it is low, and for up to five fab_clk
 cycles after it rises, the registers hold their defaults, irq is low, and ahb_hreadyout is high
@@ -80,16 +83,18 @@ transfer is then completed normally. No transfer is lost or completes OKAY witho
 AHB-Lite slave
 --------------
 
-Only single 32-bit transfers (HSIZE 2) on word-aligned addresses are accepted. Any other size or
-an unaligned address gets an ERROR response. ahb_hburst and ahb_hprot are ignored. An ERROR
-response takes two cycles, the first with ahb_hreadyout low, as AHB-Lite requires. A transfer on a
-fabric register completes with no wait state, except a COMMAND write, which takes one because its
-checks depend on the write data, and up to 15 while the settings check runs (see Settings check). A read of a core register inserts four to five wait states, and a
-histogram read six, while the value crosses. A transfer sampled in the first cycles after a
-fabric reset waits until the internal reset has ended and the crossing has settled, which takes at
-most 21 wait states. The internal reset ends four cycles after fab_rst_n rises, the reset flag
-seen by the core falls eight cycles later, requests start two cycles after that, and the
-crossing itself takes up to seven.
+Only 32-bit transfers (HSIZE 2) on word-aligned addresses are accepted. Each NONSEQ or SEQ
+transfer of a burst is taken as a single transfer, and BUSY as IDLE. Any other size or an unaligned
+address gets an ERROR response. ahb_hburst and ahb_hprot are ignored. An ERROR response takes two
+cycles, the first with ahb_hreadyout low, as AHB-Lite requires. A transfer on a fabric register
+completes with no wait state, except a COMMAND write, which takes one because its checks depend on
+the write data, and up to 15 while the settings check runs (see Settings check). A read of a core
+register inserts four to five wait states, and a histogram read five to six, while the value
+crosses. A fabric register access or COMMAND write sampled in the first cycles after a fabric reset
+waits until the internal reset has ended, and a core register or histogram read also until the
+crossing has settled, which takes at most 21 wait states. The internal reset ends four cycles
+after fab_rst_n rises, the reset flag seen by the core falls eight cycles later, requests start
+two cycles after that, and the crossing itself takes up to seven.
 
 The slave expects ahb_hready high while HRESETn is low, as the interconnect's default slave gives.
 Its data-phase flag, like its address-phase registers, has no reset and takes its value from the
@@ -104,10 +109,10 @@ The fabric registers are in the fab_clk domain. Reset values apply after a fabri
 Offset   Name              Access  Reset        Fields
 =======  ================  ======  ===========  ===========================================
 0x000    ID                RO      0x564202LL   [31:16] 0x5642, [15:8] version 2, [7:0] NUM_LANES
-0x004    COMMAND           WO                   [0] capture, [1] campaign, [2] abort
+0x004    COMMAND           WO                   [0] capture, [1] campaign, [2] abort, reads 0
 0x008    STATUS            RO      0            [0] busy, [1] core in reset, [3:2] command
-                                                outstanding (1 capture, 2 campaign),
-                                                [4] settings refused
+                                                outstanding (0 none, 1 capture,
+                                                2 campaign), [4] settings refused
 0x00C    IRQ_STATUS        W1C     0            [0] campaign done, [1] capture done
 0x010    IRQ_ENABLE        RW      0            [1:0] enables of IRQ_STATUS
 0x014    SECTOR_WORDS      RW      2560         [11:0] words of 16 samples
@@ -133,9 +138,11 @@ Offset   Name                Fields
 =======  ==================  =========================================================
 0x080    CORE_STATUS         [0] idle, [1] last command aborted, [2] fit valid,
                              [15:8] lanes done, one bit a lane
-0x084    PASS_CYCLES         enabled cycles between the first samples of the last two passes
-0x088    TURNAROUND_CYCLES   turnaround of the last pass end
-0x08C    PASS_COUNT          passes of the last or current campaign
+0x084    PASS_CYCLES         enabled cycles between the first samples of the last two
+                             passes, 0 until the campaign's second pass has started
+0x088    TURNAROUND_CYCLES   turnaround of the last pass end, 0 until the campaign's
+                             second pass has started
+0x08C    PASS_COUNT          passes started in the last or current campaign
 0x090    STALL_CYCLES        cycles with stall_q high since the last campaign start
 0x094    BEAT_COUNT          result beats sent since the last campaign start
 0x098    FIT_SLOPE           [15:0] b in lf16
@@ -178,11 +185,13 @@ command accepted in that window is ended by the reset, busy clears and no interr
 cleared by the core's acknowledge of that command or by a core reset. On the end of a campaign
 IRQ_STATUS[0] is set, and on the end of a capture IRQ_STATUS[1]. An aborted command sets its bit
 too, and CORE_STATUS[1] tells the two apart. irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
-zero.
+zero. It comes from a flop, so it follows a change of either register one fab_clk cycle later.
 
 An abort ends a capture after the current beat. It ends a campaign once the result beat that is
-waiting, if any, has been taken. Tallies not yet sent are dropped, the histograms keep what has
-been counted, and the extrapolator does not run.
+waiting, if any, has been taken. Tallies not yet sent are dropped and the histograms keep what has
+been counted. An abort taken before the fit has started keeps the extrapolator from running, so the
+fit registers and CORE_STATUS[2] keep the last fit. A fit that has started runs to its end and
+writes its result, and CORE_STATUS[1] reads aborted all the same.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -275,8 +284,7 @@ the end of the first ERROR cycle, and the next transfer reads both.
 A write with bit 2 set clears IRQ_STATUS[2], and a write with bit 2 clear leaves it. A fabric reset
 clears it and IRQ_ENABLE[2], while a core reset leaves both. A further refusal while the bit is set
 leaves it set, because IRQ_STATUS counts no events. irq is high while IRQ_STATUS & IRQ_ENABLE is
-not zero over all three bits. It comes from a flop, so it follows a change of either register one
-fab_clk cycle later.
+not zero over all three bits.
 
 =================================================  ========================================================
 Case                                               Outcome

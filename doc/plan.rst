@@ -175,14 +175,16 @@ Campaign control
 ~~~~~~~~~~~~~~~~
 
 At campaign start lane l takes step START_STEP + l, counted in 5 bits, with zero passes and zero
-failures at that step. A lane whose step exceeds LAST_STEP is done, and a lane that is not done is
-active. At every pass end each active lane adds one to its passes and its failing codewords of the
-pass to its failures. If then its failures are at least TARGET_FAILS or its passes at least
-MAX_PASSES (0 acts as 1), the lane moves to step + STEP_STRIDE (0 acts as 16) with its counts
-cleared, and is done if that exceeds LAST_STEP. A new pass starts as long as one lane is active.
-When none is, the extrapolator runs, and the campaign ends when it has finished. A campaign whose
-lanes are all done at the start runs no pass, and the extrapolator reads the cleared histograms.
-The step field of a lane's state shows the low four bits of the 5-bit step.
+failures at that step. Lanes take their start state when the histogram clear has ended, so a
+campaign aborted during the clear leaves LANE_STATE and CORE_STATUS[15:8] as they were. A lane
+whose step exceeds LAST_STEP is done, and a lane that is not done is active. Each active lane adds
+a failing codeword to its failures as the codeword ends, and one to its passes at every pass end.
+If then its failures are at least TARGET_FAILS or its passes at least MAX_PASSES (0 acts as 1),
+the lane moves to step + STEP_STRIDE (0 acts as 16) with its counts cleared, and is done if that
+exceeds LAST_STEP. A new pass starts as long as one lane is active. When none is, the extrapolator
+runs, and the campaign ends when it has finished. A campaign whose lanes are all done at the start
+runs no pass, and the extrapolator reads the cleared histograms. The step field of a lane's state
+shows the low four bits of the 5-bit step.
 
 Tail extrapolator
 ~~~~~~~~~~~~~~~~~
