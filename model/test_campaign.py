@@ -9,8 +9,18 @@ import numpy as np
 import gen_cases
 import vber_model as model
 
-SMOKE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "smoke")
-PRELOAD = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "preload")
+
+def case_folder(name):
+    # a patched copy of the model is tested from the checkout, whose cases it then takes
+    for root in (os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."), os.getcwd()):
+        folder = os.path.join(root, "tests", "cases", name)
+        if os.path.isdir(folder):
+            return folder
+    return os.path.join("tests", "cases", name)
+
+
+SMOKE = case_folder("smoke")
+PRELOAD = case_folder("preload")
 
 
 def clean_sector(registers, words=40):

@@ -109,14 +109,69 @@ class Config:
     def samples(self):
         return 16 * self.sector_words
 
+    def capture_supported(self):
+        return self.sector_words % 5 == 0 and 5 <= self.sector_words <= SAMPLE_MACROS * MACRO_WORDS
+
+    def campaign_supported(self):
+        symbols = self.samples // 10
+        return self.capture_supported() and self.cw_symbols >= 16 and symbols % self.cw_symbols == 0
+
     def check(self):
-        n = self.samples
-        if self.sector_words == 0 or n % 10:
-            raise ValueError("SECTOR_WORDS %d is not a multiple of 5" % self.sector_words)
-        if self.sector_words > SAMPLE_MACROS * MACRO_WORDS:
-            raise ValueError("SECTOR_WORDS %d exceeds the buffer" % self.sector_words)
-        if self.cw_symbols < 16 or (n // 10) % self.cw_symbols:
-            raise ValueError("CW_SYMBOLS %d does not divide %d symbols" % (self.cw_symbols, n // 10))
+        if not self.capture_supported():
+            raise ValueError("SECTOR_WORDS %d is not a multiple of 5 from 5 to %d"
+                             % (self.sector_words, SAMPLE_MACROS * MACRO_WORDS))
+        if not self.campaign_supported():
+            raise ValueError("CW_SYMBOLS %d is below 16 or does not divide %d symbols"
+                             % (self.cw_symbols, self.samples // 10))
+
+
+# settings check of a COMMAND write
+
+COMMAND_CAPTURE = 1
+COMMAND_CAMPAIGN = 2
+COMMAND_ABORT = 4
+CHECK_CYCLES = 15
+
+
+@dataclass
+class CommandAnswer:
+    error: bool
+    start: int
+    abort: bool
+    settings_refused: bool
+
+
+def command_answer(command, registers=None, busy=False, core_in_reset=False, settings_refused=False):
+    """Answer to a COMMAND write, and STATUS[4] after it.
+
+    start is the command that begins (1 capture, 2 campaign, 0 none), and abort tells whether an
+    abort is taken. settings_refused is STATUS[4] before the write.
+    """
+    config = Config.from_registers(registers)
+    capture = bool(command & COMMAND_CAPTURE)
+    campaign = bool(command & COMMAND_CAMPAIGN)
+    other = (capture and campaign) or ((capture or campaign) and busy) or ((command & 7) != 0 and core_in_reset)
+    settings = not other and ((capture and not config.capture_supported())
+                              or (campaign and not config.campaign_supported()))
+    error = other or settings
+    if capture or campaign:
+        settings_refused = settings
+    start = 0 if error else command & (COMMAND_CAPTURE | COMMAND_CAMPAIGN)
+    abort = not error and (command & 7) == COMMAND_ABORT and busy
+    return CommandAnswer(error, start, abort, settings_refused)
+
+
+def command_low_cycles(since_settings_write=None, error=False):
+    """Cycles with ahb_hreadyout low in a COMMAND write.
+
+    since_settings_write is k, the cycles from the end of the last OKAY write to SECTOR_WORDS or
+    CODEWORD to the start of the command's data phase (0 for a write straight after it), or None
+    when the check has long ended. An ERROR answer adds its first cycle.
+    """
+    waits = 1
+    if since_settings_write is not None:
+        waits = max(1, CHECK_CYCLES - since_settings_write)
+    return waits + int(bool(error))
 
 
 # capture layout
