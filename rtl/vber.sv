@@ -42,21 +42,24 @@ module vber
   // resets
   logic core_rst;
   logic core_in_reset;
+  logic core_port_rst_n;
   logic fab_rst;
-  logic fab_in_reset;
+  logic fab_port_rst_n;
 
   vber_reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .rst(core_rst),
-    .in_reset(core_in_reset)
+    .in_reset(core_in_reset),
+    .port_rst_n(core_port_rst_n)
   );
 
   vber_reset_sync u_fab_reset (
     .clk(fab_clk),
     .rst_n_in(fab_rst_n),
     .rst(fab_rst),
-    .in_reset(fab_in_reset)
+    .in_reset(),
+    .port_rst_n(fab_port_rst_n)
   );
 
   // fabric to core
@@ -114,7 +117,7 @@ module vber
   ) u_regs (
     .clk(fab_clk),
     .rst(fab_rst),
-    .in_reset(fab_in_reset),
+    .port_rst_n(fab_port_rst_n),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),
@@ -204,6 +207,7 @@ module vber
   ) u_result (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst_n(core_port_rst_n),
     .res_ready(res_ready),
     .res_valid(res_valid),
     .res_data(res_data),
@@ -286,6 +290,7 @@ module vber
   vber_buffer u_buffer (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst_n(core_port_rst_n),
     .stall(stall_q),
     .scan_en(scan_en),
     .sector_words(cfg.sector_words),

@@ -3,6 +3,7 @@ module vber_buffer
 (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst_n,
   input  logic stall,
   input  logic scan_en,
   input  logic [11:0] sector_words,
@@ -34,6 +35,7 @@ module vber_buffer
 
   // capture engine
   logic ready_q;
+  logic ready_next;
   logic half_q;
   logic [63:0] low_q;
   logic [11:0] write_word_q;
@@ -43,24 +45,46 @@ module vber_buffer
   logic write_now;
   logic capture_end;
 
-  assign taken = smp_valid & ready_q;
+  assign taken = smp_valid & smp_ready;
   assign pair_done = taken & half_q;
   assign lone_beat = capture_abort & (taken ^ half_q);
   assign write_now = ready_q & (pair_done | lone_beat);
   assign capture_end = capture_abort | (pair_done & (write_word_q == last_word));
 
+  always_comb begin
+    ready_next = ready_q;
+    if (rst)
+      ready_next = 1'b0;
+    else if (capture_start)
+      ready_next = 1'b1;
+    else if (ready_q & capture_end)
+      ready_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    ready_q <= ready_next;
+  end
+
+  // smp_ready is a copy of ready_q that the reset input clears at once, because the capture
+  // engine runs on for the two edges that the reset takes to reach rst. The engine counts only
+  // the beats that this port has taken.
+  DFFASRHQNx1_ASAP7_75t_R u_ready_port (
+    .D(!ready_next),
+    .CLK(clk),
+    .RESETN(1'b1),
+    .SETN(port_rst_n),
+    .QN(smp_ready)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
       half_q <= 1'b0;
       write_word_q <= '0;
     end else if (capture_start) begin
-      ready_q <= 1'b1;
       half_q <= 1'b0;
       write_word_q <= '0;
     end else if (ready_q) begin
       if (capture_end) begin
-        ready_q <= 1'b0;
         half_q <= 1'b0;
       end else if (taken) begin
         half_q <= ~half_q;
@@ -76,8 +100,6 @@ module vber_buffer
       low_q <= smp_data;
     end
   end
-
-  assign smp_ready = ready_q;
 
   // replay state, held
   logic active_q;

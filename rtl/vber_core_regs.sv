@@ -84,8 +84,11 @@ module vber_core_regs
   end
 
   // reference windows
-  // During either reset and for 2 cycles after, every reference takes its synchronizer's value,
-  // so a toggle that a reset has moved is never taken for a command or a request.
+  // During either reset every reference and returned toggle takes its synchronizer's value, so
+  // a toggle that a reset has moved is never taken for a command or a request. The window of
+  // the own reset lasts as long as core_reset_flag. The fabric side sends nothing once it sees
+  // the flag, and a toggle sent before that arrives while the window is still open, even after
+  // a short pulse. The window of a fabric reset lasts 2 cycles beyond its flag.
   logic fab_reset_delay1;
   logic fab_reset_delay2;
   logic window;
@@ -96,7 +99,7 @@ module vber_core_regs
   end
 
   assign window = rst
-                | (reset_count >= 4'd7)
+                | (reset_count != 4'd0)
                 | fab_reset_sync
                 | fab_reset_delay1
                 | fab_reset_delay2;
@@ -172,8 +175,12 @@ module vber_core_regs
   end
 
   // acknowledge
+  // In the window the done toggle takes the same value as cmd_reference, not its old value, so
+  // the two are equal when the window closes.
   always_ff @(posedge clk) begin
-    if (window | (work_done & owed))
+    if (window)
+      core_done_toggle <= cmd_sync;
+    else if (work_done & owed)
       core_done_toggle <= cmd_reference;
   end
 
@@ -276,7 +283,9 @@ module vber_core_regs
   end
 
   always_ff @(posedge clk) begin
-    if (window | data_load)
+    if (window)
+      core_read_toggle <= read_sync;
+    else if (data_load)
       core_read_toggle <= read_reference;
   end
 

@@ -5,7 +5,7 @@ module vber_regs
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic in_reset,
+  input  logic port_rst_n,
 
   input  logic bus_valid,
   input  logic bus_write,
@@ -68,7 +68,11 @@ module vber_regs
   // own reset, stretched for the core
   // The flag stays high for 8 cycles after rst falls. No toggle is sent until 2 cycles after the
   // flag has fallen, so the core has left its reference window before any toggle can move.
+  // A toggle may still be sent on the edge where rst rises. The flag follows one edge later and
+  // the toggles and the data that they qualify are reset one edge after that, so the core takes
+  // that toggle before its window opens and sees the reset values only inside the window.
   logic [3:0] reset_count;
+  logic link_reset;
   logic link_ready;
 
   always_ff @(posedge clk) begin
@@ -79,10 +83,10 @@ module vber_regs
   end
 
   always_ff @(posedge clk) begin
-    fab_reset_flag <= in_reset | (reset_count > 4'd3);
+    fab_reset_flag <= rst | (reset_count > 4'd3);
   end
 
-  assign link_ready = !rst & (reset_count == 4'd0);
+  assign link_reset = rst & (reset_count == 4'd11);
 
   // core reset window
   logic core_reset_delay1;
@@ -97,6 +101,10 @@ module vber_regs
 
   assign core_window = core_reset_sync | core_reset_delay1 | core_reset_delay2;
   assign core_in_reset = core_reset_sync;
+
+  // Nothing is sent while the core is seen in reset, so a toggle sent before that reaches the
+  // core inside its reset window.
+  assign link_ready = !rst & (reset_count == 4'd0) & !core_in_reset;
 
   // settings check results, written by the check below
   logic check_running;
@@ -200,14 +208,19 @@ module vber_regs
   logic abort_waiting;
   logic command_send;
   logic abort_send;
+  logic command_end;
   logic command_ack;
 
+  // A command ends when the core's done toggle equals the command toggle. The core returns it
+  // when the work has ended, or copies it in its reset window for a command that the reset
+  // ended, which the fabric side sees while core_window is set and answers with no interrupt.
   assign command_send = link_ready & (command_waiting | command_start);
   assign abort_send = link_ready & !command_waiting & (abort_waiting | abort_accept);
-  assign command_ack = busy & !command_waiting & (done_sync == cmd_toggle) & !core_window;
+  assign command_end = busy & !command_waiting & (done_sync == cmd_toggle);
+  assign command_ack = command_end & !core_window;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (link_reset)
       cmd_toggle <= 1'b0;
     else if (command_send)
       cmd_toggle <= !cmd_toggle;
@@ -223,14 +236,14 @@ module vber_regs
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (link_reset)
       cmd_code <= 2'd0;
     else if (command_start)
       cmd_code <= command_data[1:0];
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (link_reset)
       abort_toggle <= 1'b0;
     else if (abort_send)
       abort_toggle <= !abort_toggle;
@@ -245,11 +258,10 @@ module vber_regs
       abort_waiting <= 1'b1;
   end
 
-  // Busy clears only on the core's acknowledge of this command or on a caught core reset.
   always_ff @(posedge clk) begin
     if (rst)
       busy <= 1'b0;
-    else if (core_reset_sync | command_ack)
+    else if (command_end)
       busy <= 1'b0;
     else if (command_start)
       busy <= 1'b1;
@@ -278,16 +290,22 @@ module vber_regs
       irq_enable <= bus_wdata[1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      irq <= 1'b0;
-    else
-      irq <= |(irq_status & irq_enable);
-  end
+  // irq is cleared by the reset input at once, because rst reaches it only two edges later
+  logic irq_next;
+
+  assign irq_next = !rst & (|(irq_status & irq_enable));
+
+  DFFASRHQNx1_ASAP7_75t_R u_irq (
+    .D(!irq_next),
+    .CLK(clk),
+    .RESETN(1'b1),
+    .SETN(port_rst_n),
+    .QN(irq)
+  );
 
   // configuration
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_reset) begin
       cfg.sector_words <= 12'd2560;
       cfg.cw_symbols <= 13'd256;
       cfg.target_fails <= 16'd16;
@@ -404,7 +422,7 @@ module vber_regs
   // noise table
   for (genvar step = 0; step < STEPS; step++) begin : g_noise_amp
     always_ff @(posedge clk) begin
-      if (rst)
+      if (link_reset)
         cfg.noise_amp[step] <= 8'(16 * step);
       else if (fabric_write & word[4] & (word[3:0] == 4'(step)))
         cfg.noise_amp[step] <= bus_wdata[7:0];
@@ -412,30 +430,43 @@ module vber_regs
   end
 
   // core register and histogram reads
-  // A histogram request waits for the core to be idle as well. After a fabric reset alone the
-  // core may still be ending the aborted campaign, which owns the histogram SRAMs.
+  // A histogram request waits for the core to be idle as well, which it is within a cycle of
+  // busy clearing. After a fabric reset alone the core may still be ending the aborted work,
+  // which owns the histogram SRAMs and can wait for the result port without bound, so until
+  // the core has been seen idle such a read gets ERROR.
   logic read_queued;
   logic read_sent;
   logic read_done;
   logic read_failed;
   logic read_ack;
   logic read_send;
+  logic read_refused;
+  logic core_settled;
   logic [31:0] read_data;
 
   assign read_send = link_ready
                    & ((read_start & (idle_sync | !hist_area))
                    | (read_queued & (idle_sync | (read_addr[13:10] == 4'd0))));
+  assign read_refused = link_ready & !core_settled & !idle_sync
+                      & ((read_start & hist_area) | (read_queued & (read_addr[13:10] != 4'd0)));
   assign read_ack = read_sent & (ack_sync == read_toggle) & !core_window;
 
   always_ff @(posedge clk) begin
     if (rst)
+      core_settled <= 1'b0;
+    else if ((link_ready & idle_sync) | command_end)
+      core_settled <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_reset)
       read_addr <= 14'd0;
     else if (read_start)
       read_addr <= bus_addr[15:2];
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (link_reset)
       read_toggle <= 1'b0;
     else if (read_send)
       read_toggle <= !read_toggle;
@@ -444,7 +475,7 @@ module vber_regs
   always_ff @(posedge clk) begin
     if (rst)
       read_queued <= 1'b0;
-    else if (read_send | core_reset_sync)
+    else if (read_send | read_refused | core_reset_sync)
       read_queued <= 1'b0;
     else if (read_start)
       read_queued <= 1'b1;
@@ -470,7 +501,7 @@ module vber_regs
     if (rst)
       read_failed <= 1'b0;
     else
-      read_failed <= (read_queued | read_sent) & core_reset_sync;
+      read_failed <= ((read_queued | read_sent) & core_reset_sync) | read_refused;
   end
 
   always_ff @(posedge clk) begin

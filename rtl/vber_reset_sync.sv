@@ -2,7 +2,8 @@ module vber_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   output logic rst,
-  output logic in_reset
+  output logic in_reset,
+  output logic port_rst_n
 );
 
   logic first_qn;
@@ -36,5 +37,8 @@ module vber_reset_sync (
 
   assign rst = r2;
   assign in_reset = r1;
+
+  // output port flops only
+  assign port_rst_n = !second_qn;
 
 endmodule

@@ -3,6 +3,7 @@ module vber_result #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst_n,
 
   input  logic res_ready,
   output logic res_valid,
@@ -27,6 +28,8 @@ module vber_result #(
   logic pick_valid;
   logic load;
   logic sent;
+  logic valid_q;
+  logic valid_next;
 
   // round robin, lanes after the last one served first
   always_comb begin
@@ -47,25 +50,44 @@ module vber_result #(
 
   // the output register loads only while res_valid is low, which also means stall_q is low,
   // so the lane releases its tally in an enabled cycle
-  assign load = ~res_valid & pick_valid & ~load_hold;
+  assign load = ~valid_q & pick_valid & ~load_hold;
   assign sent = res_valid & res_ready;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_take
     assign tally_take[lane] = load & (pick == LANE_BITS'(lane));
   end
 
+  always_comb begin
+    valid_next = valid_q;
+    if (rst)
+      valid_next = 1'b0;
+    else if (load)
+      valid_next = 1'b1;
+    else if (sent)
+      valid_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    valid_q <= valid_next;
+  end
+
+  // res_valid is a copy of valid_q that the reset input clears at once, because the lanes and
+  // control run on for the two edges that the reset takes to reach rst. A beat held there is not
+  // sent, and the stall holds the replay behind it.
+  DFFASRHQNx1_ASAP7_75t_R u_valid_port (
+    .D(!valid_next),
+    .CLK(clk),
+    .RESETN(1'b1),
+    .SETN(port_rst_n),
+    .QN(res_valid)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
       stall_q <= 1'b0;
       last_q <= LANE_BITS'(NUM_LANES - 1);
     end else begin
-      stall_q <= res_valid & ~res_ready;
-      if (load) begin
-        res_valid <= 1'b1;
-      end else if (sent) begin
-        res_valid <= 1'b0;
-      end
+      stall_q <= valid_q & ~sent;
       if (counters_clear) begin
         last_q <= LANE_BITS'(NUM_LANES - 1);
       end else if (load) begin
@@ -80,7 +102,7 @@ module vber_result #(
     end
   end
 
-  assign result_empty = ~res_valid & ~(|tally_valid);
+  assign result_empty = ~valid_q & ~(|tally_valid);
 
   // port counters
   always_ff @(posedge clk) begin
