@@ -2,24 +2,23 @@
 FAB_RESET := build/fabreset
 FAB_RESET_CASE := tests/cases/fab_reset_wait
 FAB_RESET_BENCH := tests/unit/vber_fabreset_tb.sv
-FAB_RESET_MODELS = $(ECO_SRC)/tb/models/fakeram_256x128.v $(ECO_SRC)/tb/models/fakeram7_256x32.v \
+FAB_RESET_MODELS = $(SRC)/tb/models/fakeram_256x128.v $(SRC)/tb/models/fakeram7_256x32.v \
   $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 fab_reset_lines = grep -E "^(PASS|FAIL)|^  " $(1)
 # failing sequences of a log, and those of them that no known miss describes
-fab_reset_failed = $$(grep -c "^FAIL k=" $(1))
-fab_reset_unknown = $$(grep -E "^FAIL k=" $(1) | grep -cvEf $(FAB_RESET_CASE)/known_misses.txt)
+fab_reset_failed = $$(grep -cE "^FAIL (end )?k=" $(1))
+fab_reset_unknown = $$(grep -E "^FAIL (end )?k=" $(1) | grep -cvEf $(FAB_RESET_CASE)/known_misses.txt)
 
 .PHONY: fab-reset-wait fab-reset-wait-bad
 
-# Known misses, kept in the test: irq falls on the third fab_clk edge after fab_rst_n falls, one
-# cycle later than the interface's Reset section gives, in every sequence; and at k = 14 the
-# command, whose transfer ends OKAY on the edge where the internal reset asserts, never reaches the
-# core, where the interface has it accepted and ended by the reset. The target fails on them and
-# says when they are the only failures.
-fab-reset-wait: $(ECO_SRC)/design.json
+# Every k of the wait with each kind of interconnect, then a campaign COMMAND at several k whose
+# wait ends on the edge where the internal reset asserts or one edge before it. The target fails on
+# every failing sequence, and says when the known misses describe all of them. The list is empty,
+# because every sequence passes.
+fab-reset-wait: $(SRC)/design.json
 	@mkdir -p $(FAB_RESET)
 	@status=0; \
-	$(call unit_simulate,vber_fabreset_tb,$(ECO_RTL_FILES) $(FAB_RESET_MODELS) $(FAB_RESET_BENCH),) \
+	$(call unit_simulate,vber_fabreset_tb,$(SRC_RTL_FILES) $(FAB_RESET_MODELS) $(FAB_RESET_BENCH),) \
 	  > $(FAB_RESET)/wait.log 2>&1 || status=$$?; \
 	$(call fab_reset_lines,$(FAB_RESET)/wait.log); \
 	if [ $$status -ne 0 ]; then tail -5 $(FAB_RESET)/wait.log; echo "fab-reset-wait: the simulator exited with $$status"; exit 1; fi; \
@@ -36,11 +35,11 @@ fab-reset-wait: $(ECO_SRC)/design.json
 # that ahb_hreadyout rises one cycle late. The sequences with the transfer held must fail on it.
 FAB_RESET_BAD := $(FAB_RESET)/bad
 
-fab-reset-wait-bad: $(ECO_SRC)/design.json
+fab-reset-wait-bad: $(SRC)/design.json
 	rm -rf $(FAB_RESET_BAD) && mkdir -p $(FAB_RESET_BAD)
-	cp -r $(ECO_SRC)/rtl $(FAB_RESET_BAD)/
+	cp -r $(SRC)/rtl $(FAB_RESET_BAD)/
 	patch -s -p1 -d $(FAB_RESET_BAD) < $(FAB_RESET_CASE)/slave_late_ready.patch
-	@$(call unit_simulate,vber_fabreset_tb,$(subst $(ECO_SRC)/,$(FAB_RESET_BAD)/,$(ECO_RTL_FILES)) $(FAB_RESET_MODELS) \
+	@$(call unit_simulate,vber_fabreset_tb,$(subst $(SRC)/,$(FAB_RESET_BAD)/,$(SRC_RTL_FILES)) $(FAB_RESET_MODELS) \
 	  $(FAB_RESET_BENCH),) > $(FAB_RESET_BAD)/wait.log 2>&1 || \
 	  { tail -5 $(FAB_RESET_BAD)/wait.log; echo "fab-reset-wait-bad: the simulator failed"; exit 1; }
 	@if grep -q "^PASS fab-reset-wait$$" $(FAB_RESET_BAD)/wait.log; then \

@@ -3,7 +3,6 @@
 module vber_fabreset_tb;
 
   localparam int NUM_LANES = 4;
-  localparam real CORE_HALF_NS = 0.37035;
   localparam real FAB_HALF_NS = 1.25;
   localparam real FAB_PHASE_NS = 0.45;
   localparam real DRIVE_DELAY_NS = 0.2;
@@ -28,9 +27,12 @@ module vber_fabreset_tb;
   localparam logic [15:0] REG_PRBS_SEED = 16'h030;
   localparam logic [15:0] REG_NOISE_AMP = 16'h040;
   localparam logic [15:0] REG_CORE_STATUS = 16'h080;
+  localparam logic [15:0] REG_PASS_COUNT = 16'h08C;
+  localparam logic [15:0] REG_BEAT_COUNT = 16'h094;
 
   localparam logic [31:0] ID_VALUE = {16'h5642, 8'h02, 8'(NUM_LANES)};
   localparam logic [31:0] CMD_CAPTURE = 32'h1;
+  localparam logic [31:0] CMD_CAMPAIGN = 32'h2;
   localparam logic [31:0] STATUS_CAPTURE_BUSY = 32'h5;
 
   // A COMMAND write straight after a SECTOR_WORDS write (k = 0) waits max(15 - 0, 1) cycles for
@@ -47,7 +49,17 @@ module vber_fabreset_tb;
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
 
-  always #(CORE_HALF_NS) core_clk = !core_clk;
+  real core_period_ns = 0.7407;
+  string sequences = "all";
+
+  initial begin
+    void'($value$plusargs("core_period=%f", core_period_ns));
+    void'($value$plusargs("sequences=%s", sequences));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = !core_clk;
+    end
+  end
 
   initial begin
     #(FAB_PHASE_NS);
@@ -199,6 +211,7 @@ module vber_fabreset_tb;
   int part = PART_BENCH;
   string problems [$];
   int failed_sequences = 0;
+  int total_sequences = 0;
   string failed_list = "";
 
   function automatic void problem(string message);
@@ -442,6 +455,7 @@ module vber_fabreset_tb;
   // fabric reset pulse, from the drive point after the command's address edge
   longint fall_edge = 0;
   longint rise_edge = 0;
+  logic irq_at_fall = 1'b0;
   bit reset_done = 1'b0;
 
   task automatic pulse_fab_reset(int cycle, int low_edges, real fall_delay, real rise_delay);
@@ -449,6 +463,7 @@ module vber_fabreset_tb;
     if (cycle > 0)
       #(DRIVE_DELAY_NS);
     #(fall_delay);
+    irq_at_fall = irq;
     fab_rst_n = 1'b0;
     drive_idle();
     fall_edge = fab_edge;
@@ -541,8 +556,8 @@ module vber_fabreset_tb;
     reset_cycle = k + RESET_EDGES;
     ready_cycle = -1;
     part = PART_BENCH;
-    if (log_irq[0] !== 1'b1)
-      problem("bench: irq low in the command's first cycle");
+    if (irq_at_fall !== 1'b1)
+      problem("bench: irq low when fab_rst_n fell");
     part = PART_TRANSFER;
     for (int j = 0; j <= last_cycle && j < LOG_CYCLES; j++) begin
       if (ready_cycle < 0 && log_ready[j] === 1'b1)
@@ -612,6 +627,173 @@ module vber_fabreset_tb;
     end
   endtask
 
+  // One campaign of eight tallies (20 words, codewords of 16 symbols, one pass at steps 0 to 3),
+  // run to its end before each sequence at the end of a COMMAND wait.
+  localparam int CAMPAIGN_WORDS = 20;
+  localparam logic [31:0] CAMPAIGN_CODEWORD = 32'd16;
+  localparam int CAMPAIGN_TALLIES = 8;
+  localparam int END_CASES = 8;
+  localparam int END_K [END_CASES] = '{0, 3, 8, 12, 13, 14, 15, 20};
+
+  task automatic campaign_before(output logic [31:0] beats, output logic [31:0] passes);
+    longint command_edge;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    write_ok(REG_CODEWORD, CAMPAIGN_CODEWORD, "campaign before");
+    write_ok(REG_POLICY, 32'h0001_0010, "campaign before");
+    write_ok(REG_STEPS, 32'h0800_1340, "campaign before");
+    settings_then_command(CAMPAIGN_WORDS, CMD_CAPTURE, command_edge);
+    data_phase_end(REG_COMMAND, rdata, error, waits);
+    if (error !== 1'b0)
+      problem("campaign before: capture command got ERROR");
+    for (int i = 0; i < POLL_LIMIT; i++) begin
+      read_ok(REG_STATUS, "campaign before", value);
+      if (value[0] !== 1'b1)
+        break;
+    end
+    write_ok(REG_COMMAND, CMD_CAMPAIGN, "campaign before");
+    for (int i = 0; i < 4 * POLL_LIMIT; i++) begin
+      read_ok(REG_STATUS, "campaign before", value);
+      if (value[0] !== 1'b1)
+        break;
+    end
+    if (value !== 32'h0)
+      problem($sformatf("campaign before: STATUS 0x%08h at its end", value));
+    read_ok(REG_BEAT_COUNT, "campaign before", beats);
+    read_ok(REG_PASS_COUNT, "campaign before", passes);
+    if (beats !== CAMPAIGN_TALLIES)
+      problem($sformatf("campaign before: BEAT_COUNT %0d, expected %0d", beats, CAMPAIGN_TALLIES));
+    write_ok(REG_IRQ_STATUS, 32'h3, "campaign before");
+  endtask
+
+  // A CODEWORD write, k idle cycles, and a campaign COMMAND, whose last wait cycle ends on edge E2
+  // of the transfer. fab_rst_n falls in the cycle before E1 = E2 - 1 + late, so the internal reset
+  // asserts on E2 itself (late 0) or one edge after it (late 1). In both the transfer completes
+  // OKAY on E2 before the reset can end it, so the command is accepted and the reset ends it.
+  task automatic reset_at_command_end(int k, int late);
+    string name;
+    longint sample_edge;
+    longint command_edge;
+    longint fall_cycle;
+    longint beats_before;
+    longint results_before;
+    int waits_expected;
+    int low_edges;
+    real fall_delay;
+    bit stuck;
+    logic [31:0] beats_previous;
+    logic [31:0] passes_previous;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] beats;
+    logic [31:0] passes;
+    bit error;
+    int waits;
+
+    clear_problems();
+    part = PART_BENCH;
+    select_reset = 1'b0;
+    name = $sformatf("end k=%0d reset=E2%s", k, late ? "+1" : "");
+    waits_expected = COMMAND_WAITS - k > 1 ? COMMAND_WAITS - k : 1;
+    low_edges = 4;
+    fall_delay = 0.3 + 0.6 * real'(k % 4);
+
+    campaign_before(beats_previous, passes_previous);
+    write_ok(REG_IRQ_ENABLE, 32'h3, "settings");
+    beats_before = beats_taken;
+    results_before = result_beats;
+
+    // CODEWORD, k idle cycles, COMMAND
+    address_phase(1'b1, REG_CODEWORD, sample_edge, stuck);
+    ahb_hwdata = CAMPAIGN_CODEWORD;
+    if (k == 0)
+      drive_address(1'b1, REG_COMMAND);
+    else
+      drive_idle();
+    next_cycle();
+    if (bus_ready_sample !== 1'b1 || resp_sample !== 1'b0)
+      problem("CODEWORD write before the command did not complete OKAY with no wait state");
+    if (k > 0) begin
+      repeat (k - 1) next_cycle();
+      drive_address(1'b1, REG_COMMAND);
+      next_cycle();
+    end
+    command_edge = fab_edge;
+    drive_idle();
+    ahb_hwdata = CMD_CAMPAIGN;
+
+    // fall in the cycle before E1, from the drive point after the command's address edge
+    fall_cycle = command_edge + waits_expected - 1 + late;
+    reset_done = 1'b0;
+    fork
+      begin
+        if (fall_cycle > command_edge) begin
+          repeat (fall_cycle - command_edge) @(posedge fab_clk);
+          #(fall_delay);
+        end else begin
+          #(fall_delay - DRIVE_DELAY_NS);
+        end
+        fab_rst_n = 1'b0;
+        drive_idle();
+        fall_edge = fab_edge;
+        repeat (low_edges) @(posedge fab_clk);
+        #(0.6);
+        fab_rst_n = 1'b1;
+        rise_edge = fab_edge;
+        reset_done = 1'b1;
+      end
+    join_none
+
+    part = PART_TRANSFER;
+    data_phase_end(REG_COMMAND, rdata, error, waits);
+    if (error !== 1'b0 || waits != waits_expected)
+      problem($sformatf("COMMAND got %s after %0d wait states, expected OKAY after %0d", error ? "ERROR" : "OKAY", waits,
+                        waits_expected));
+    wait (reset_done);
+    next_cycle();
+    part = PART_BENCH;
+    if (fall_edge != fall_cycle)
+      problem($sformatf("bench: fab_rst_n fell after edge %0d of the command, expected %0d", fall_edge - command_edge,
+                        fall_cycle - command_edge));
+    repeat (RESET_HOLD_CYCLES + 1) next_cycle();
+
+    // the command, accepted and ended by the reset
+    part = PART_COMMAND;
+    poll_core_idle("after the reset", value);
+    read_ok(REG_BEAT_COUNT, "after the reset", beats);
+    read_ok(REG_PASS_COUNT, "after the reset", passes);
+    if (value[1] !== 1'b1)
+      problem($sformatf("CORE_STATUS 0x%08h after the reset, expected the command aborted", value));
+    if (beats !== 32'd0)
+      problem($sformatf("BEAT_COUNT %0d after the reset (%0d before the command), expected 0", beats, beats_previous));
+    if (beats_taken != beats_before)
+      problem($sformatf("%0d sample beats taken for a campaign", beats_taken - beats_before));
+    if (result_beats != results_before)
+      problem($sformatf("%0d tallies for a command that the reset ended", result_beats - results_before));
+    part = PART_REGISTERS;
+    expect_read(REG_STATUS, 32'h0, "STATUS with the core idle after the reset");
+    part = PART_IRQ;
+    expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS with the core idle after the reset");
+    if (irq !== 1'b0)
+      problem($sformatf("irq %b after the reset", irq));
+
+    part = PART_NEXT;
+    short_capture("next capture");
+
+    $display("%s %s: %s; COMMAND OKAY after %0d wait states, CORE_STATUS 0x%03h, BEAT_COUNT %0d (%0d before), PASS_COUNT %0d (%0d before)",
+             problems.size() == 0 ? "PASS" : "FAIL", name, verdicts(), waits, value, beats, beats_previous, passes,
+             passes_previous);
+    if (problems.size() != 0) begin
+      foreach (problems[i])
+        $display("  %s", problems[i]);
+      $display("  expected: command accepted and ended by the reset (CORE_STATUS[1] 1, BEAT_COUNT 0, no interrupt)");
+      failed_sequences++;
+      failed_list = {failed_list, " ", name};
+    end
+  endtask
+
   // power-on, a first capture, then every k with each kind of interconnect
   initial begin
     logic [31:0] value;
@@ -637,14 +819,24 @@ module vber_fabreset_tb;
       $finish;
     end
 
-    for (int hold = 1; hold >= 0; hold--)
-      for (int k = 0; k <= COMMAND_WAITS; k++)
-        reset_in_wait(k, hold[0]);
+    if (sequences != "end") begin
+      for (int hold = 1; hold >= 0; hold--)
+        for (int k = 0; k <= COMMAND_WAITS; k++) begin
+          reset_in_wait(k, hold[0]);
+          total_sequences++;
+        end
+    end
+    for (int i = 0; i < END_CASES; i++)
+      for (int late = 0; late <= 1; late++) begin
+        reset_at_command_end(END_K[i], late);
+        total_sequences++;
+      end
 
+    $display("fab-reset-wait: %0d sequences, core_clk %0.4f ns", total_sequences, core_period_ns);
     if (failed_sequences == 0)
       $display("PASS fab-reset-wait");
     else
-      $display("FAIL fab-reset-wait: %0d of %0d sequences:%s", failed_sequences, 2 * (COMMAND_WAITS + 1), failed_list);
+      $display("FAIL fab-reset-wait: %0d of %0d sequences:%s", failed_sequences, total_sequences, failed_list);
     $finish;
   end
 
