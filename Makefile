@@ -26,7 +26,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan pdn place cts route eco gds views signoff early check-floorplan check-floorplan-bad image image-routed bench clean FORCE
-all: place check-floorplan
+all: lp-views compact-views
 
 # synthesis
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
@@ -85,9 +85,10 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
 
 gds: $(FLOW)/final.gds
 
-# hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC
+# hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, and the
+# resolved SDC of each mode at each corner
 VIEWS := build/views
-$(VIEWS)/vber_ss.lib: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl constraints/func.sdc
+$(VIEWS)/vber_ss.lib: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/vber_views.sdc
 	@for corner in fast typical slow; do \
@@ -95,14 +96,19 @@ $(VIEWS)/vber_ss.lib: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl constra
 	    $(pnr_command) -log $(VIEWS)/views_$$corner.log flow/views.tcl > /dev/null || \
 	    { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
-	sed -i -e '1{/^#/d;/^\/\*.*\*\/$$/d}' $(VIEWS)/vber.lef $(VIEWS)/vber_ss.lib $(VIEWS)/vber_tt.lib $(VIEWS)/vber_ff.lib $(VIEWS)/vber.sdc
+	sed -i -e '1{/^#/d;/^\/\*.*\*\/$$/d}' $(VIEWS)/vber.lef $(VIEWS)/vber_ss.lib $(VIEWS)/vber_tt.lib $(VIEWS)/vber_ff.lib
 	cp $(FLOW)/final.gds $(VIEWS)/vber.gds
 	cp $(FLOW)/final.v $(VIEWS)/vber.v
 	cp $(FLOW)/final.def $(VIEWS)/vber.def
 	cp $(FLOW)/final_slow.spef $(VIEWS)/vber_ss.spef
 	cp $(FLOW)/final_typical.spef $(VIEWS)/vber_tt.spef
 	cp $(FLOW)/final_fast.spef $(VIEWS)/vber_ff.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	@for mode in func shift; do for corner in fast typical slow; do \
+	  env FLOW_RESULTS=$(FLOW) VIEWS=$(VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    $(pnr_command) -log $(VIEWS)/views_sdc_$${mode}_$$corner.log flow/views_sdc.tcl > /dev/null || \
+	    { tail -20 $(VIEWS)/views_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	rm -f $(VIEWS)/vber_views.sdc
 
 views: $(VIEWS)/vber_ss.lib
 
@@ -144,60 +150,36 @@ OWN_CHECKS ?= own-checks
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 follows: its ECO on the 1.0 final database, its own configuration and the own checks
-# on its layout; then the 1.5 GHz speed grade of release 1.2, laid out in the 1.1 footprint; then
-# release 1.3, the grade's base with spare cells and the metal-only ECO on it; then the low-power
-# layout of release 1.4, and last the compact layout of release 1.5.
+# The layouts that an integrator is offered: the low-power layout of release 1.4 in the 1.1
+# footprint, then the compact layout of release 1.5. The 1.0 to 1.3 layouts and their ECOs build
+# from the sources of commit cee8242 (eco/, g1500/, s1500/, m1500/) and are outside this run.
 signoff:
-	rm -rf $(FLOW) $(VIEWS) build/signoff/vber build/eco build/signoff/vber_eco1 build/g1500 build/signoff/vber_1500 \
-	  build/s1500 build/signoff/vber_1500s build/m1500 build/signoff/vber_1500m build/lp build/signoff/vber_lp \
-	  build/compact build/signoff/vber_compact
-	$(MAKE) views
+	rm -rf $(SRC) $(FLOW) $(VIEWS) build/lp build/signoff/vber_lp build/compact build/signoff/vber_compact build/resetcases
+	$(MAKE) lp-views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) $(OWN_CHECKS) || status=1; \
-	$(MAKE) eco-views || status=1; \
-	signoff run signoff/vber_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-paths || status=1; \
-	$(MAKE) g1500-views || status=1; \
-	signoff run signoff/vber_1500.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) g1500-checks || status=1; \
-	$(MAKE) s1500-views || status=1; \
-	signoff run signoff/vber_1500s.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) s1500-checks || status=1; \
-	$(MAKE) m1500-views || status=1; \
-	signoff run signoff/vber_1500m.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) m1500-checks || status=1; \
-	$(MAKE) m1500-paths || status=1; \
-	$(MAKE) lp-views || status=1; \
 	signoff run signoff/vber_lp.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) lp-checks || status=1; \
-	$(MAKE) lp-gated lp-lef-same || status=1; \
+	$(MAKE) lp-gated lp-lef-same lp-gate-distance lp-views-sdc || status=1; \
 	$(MAKE) compact-views || status=1; \
 	signoff run signoff/vber_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) compact-checks || status=1; \
-	$(MAKE) compact-gated compact-gate-distance compact-lef-pins compact-check-floorplan || status=1; \
+	$(MAKE) compact-gated compact-gate-distance compact-lef-pins compact-check-floorplan compact-views-sdc || status=1; \
+	$(MAKE) -k fab-reset-wait reset-cases || status=1; \
 	exit $$status
 
 # the testbench on the RTL
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench
+bench: sources
+	signoff run signoff/vber_lp.toml --only design,bench
 
 clean:
-	rm -rf $(FLOW) $(VIEWS) build/model build/signoff build/eco build/g1500 build/s1500 build/m1500 build/lp build/compact
+	rm -rf $(SRC) $(FLOW) $(VIEWS) build/model build/signoff build/lp build/compact build/resetcases
 
+include scripts/sources.mk
 include scripts/checks.mk
 include tools/power.mk
 include scripts/power.mk
 include tools/equiv.mk
 include scripts/ci.mk
-include eco/eco.mk
-include g1500/g1500.mk
-include m1500/m1500.mk
-include s1500/s1500.mk
-include m1500/eco_map.mk
-include m1500/layout.mk
 include lp/lp.mk
 include scripts/power_seeds.mk
 include compact/compact.mk
@@ -206,3 +188,6 @@ include scripts/fab_reset.mk
 include scripts/area.mk
 include scripts/congestion.mk
 include scripts/check_floorplan_compact.mk
+include scripts/check_floorplan_lp.mk
+include scripts/reset_cases.mk
+include scripts/views_sdc.mk

@@ -4,8 +4,8 @@ COMPACT_FLOW := $(COMPACT)/flow
 COMPACT_LIMITS := signoff/vber_compact.limits.toml
 # the die area limit of the specification, which the floorplan fills at 2:1
 COMPACT_DIE_AREA = $(shell python3 -c 'import tomllib; print([g["max"] for g in tomllib.load(open("$(COMPACT_LIMITS)", "rb"))["goal"] if g["figure"] == "die_area_um2"][0])')
-# pins in the order and on the edges of the 1.4 final layout
-COMPACT_FOOTPRINT := $(LP_FLOW)/final.def
+# pins in the order and on the edges of the 1.1 abstract, which the 1.4 layout keeps
+COMPACT_FOOTPRINT := $(LP_FOOTPRINT)
 COMPACT_FLOORPLAN_SETTINGS ?=
 
 .PHONY: compact-floorplan compact-pdn compact-place compact-cts compact-route compact-final compact-gds compact-views \
@@ -50,7 +50,7 @@ $(COMPACT_FLOW)/final.gds: $(COMPACT_FLOW)/final.odb flow/gds.py
 compact-gds: $(COMPACT_FLOW)/final.gds
 
 COMPACT_VIEWS := $(COMPACT)/views
-$(COMPACT_VIEWS)/vber_ss.lib: $(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.gds flow/views.tcl constraints/func.sdc
+$(COMPACT_VIEWS)/vber_ss.lib: $(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.gds flow/views.tcl flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(COMPACT_VIEWS)
 	grep -v "^set_driving_cell" constraints/func.sdc > $(COMPACT_VIEWS)/vber_views.sdc
 	@for corner in fast typical slow; do \
@@ -59,14 +59,19 @@ $(COMPACT_VIEWS)/vber_ss.lib: $(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.gd
 	    { tail -20 $(COMPACT_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 	sed -i -e '1{/^#/d;/^\/\*.*\*\/$$/d}' $(COMPACT_VIEWS)/vber.lef $(COMPACT_VIEWS)/vber_ss.lib $(COMPACT_VIEWS)/vber_tt.lib \
-	  $(COMPACT_VIEWS)/vber_ff.lib $(COMPACT_VIEWS)/vber.sdc
+	  $(COMPACT_VIEWS)/vber_ff.lib
 	cp $(COMPACT_FLOW)/final.gds $(COMPACT_VIEWS)/vber.gds
 	cp $(COMPACT_FLOW)/final.v $(COMPACT_VIEWS)/vber.v
 	cp $(COMPACT_FLOW)/final.def $(COMPACT_VIEWS)/vber.def
 	cp $(COMPACT_FLOW)/final_slow.spef $(COMPACT_VIEWS)/vber_ss.spef
 	cp $(COMPACT_FLOW)/final_typical.spef $(COMPACT_VIEWS)/vber_tt.spef
 	cp $(COMPACT_FLOW)/final_fast.spef $(COMPACT_VIEWS)/vber_ff.spef
-	cp constraints/func.sdc constraints/shift.sdc $(COMPACT_VIEWS)/
+	@for mode in func shift; do for corner in fast typical slow; do \
+	  env FLOW_RESULTS=$(COMPACT_FLOW) VIEWS=$(COMPACT_VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    $(pnr_command) -log $(COMPACT_VIEWS)/views_sdc_$${mode}_$$corner.log flow/views_sdc.tcl > /dev/null || \
+	    { tail -20 $(COMPACT_VIEWS)/views_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	rm -f $(COMPACT_VIEWS)/vber_views.sdc $(COMPACT_VIEWS)/vber.sdc $(COMPACT_VIEWS)/func.sdc $(COMPACT_VIEWS)/shift.sdc
 
 compact-views: $(COMPACT_VIEWS)/vber_ss.lib
 
@@ -77,7 +82,7 @@ COMPACT_CHECK_VARS = CHECK_FLOW=$(COMPACT_FLOW) CHECKS=$(COMPACT)/checks CHECK_V
   VIEWS_ROW_END=$(COMPACT_ROW_END) VIEWS_RESULT_MIDDLE=$(COMPACT_ROW_END) \
   SIGNOFF_PARASITICS=build/signoff/vber_compact/parasitics \
   SIGNOFF_SPEF=$(firstword $(wildcard build/signoff/vber_compact/parasitics/SS.spef) $(COMPACT_FLOW)/final_slow.spef) \
-  RTL_FILES="$(ECO_RTL_FILES)"
+  RTL_FILES="$(SRC_RTL_FILES)"
 
 compact-checks: $(COMPACT_VIEWS)/vber_ss.lib
 	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) own-checks
@@ -85,10 +90,10 @@ compact-checks: $(COMPACT_VIEWS)/vber_ss.lib
 compact-checks-bad: $(COMPACT_VIEWS)/vber_ss.lib
 	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) own-checks-bad
 
-# every register that 1.1 gates has a gate here too, and every bank gate near its registers
+# every register that the plain synthesis gates has a gate here too, and every bank gate near its registers
 .PHONY: compact-gated compact-gate-distance
-compact-gated: $(COMPACT_FLOW)/final.odb
-	python3 scripts/gated_share.py --reference $(ECO_FLOW)/final.v --candidate $(COMPACT_FLOW)/final.v
+compact-gated: $(COMPACT_FLOW)/final.odb $(LP_GATED_REFERENCE)
+	python3 scripts/gated_share.py --reference $(LP_GATED_REFERENCE) --candidate $(COMPACT_FLOW)/final.v
 
 compact-gate-distance: $(COMPACT_FLOW)/final.odb
 	@mkdir -p $(COMPACT)/checks

@@ -15,5 +15,4 @@ write_timing_model -library_name vber_$tag -cell_name vber $views/vber_$tag.lib
 
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/vber.lef
-  write_sdc -no_timestamp $views/vber.sdc
 }

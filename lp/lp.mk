@@ -1,7 +1,8 @@
 # release 1.4: the low-power layout, the 1.1 sources laid out again in the 1.1 footprint at 1.35 GHz
 LP := build/lp
 LP_FLOW := $(LP)/flow
-LP_FOOTPRINT := $(ECO_FLOW)/final.def
+# the die and pins of the 1.1 abstract, which the low-power layout keeps
+LP_FOOTPRINT := $(LP)/footprint.def
 LP_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # most flops behind one clock gate, once the gates of one enable are merged, and one more balancing
 # pass of the tree after its repairs, which moved the earliest leaves 29 ps earlier (runs/lp.rst)
@@ -11,31 +12,35 @@ LP_SETTINGS = FLOW_GATE_GROUP=$(LP_GATE_GROUP) FLOW_CLOCK_FINISH=1
 .PHONY: lp-activity lp-synth lp-floorplan lp-pdn lp-place lp-cts lp-route lp-final lp-gds lp-views lp-image
 
 # the workload's port activity, for the power weight of synthesis
-$(LP)/stamps/activity.sum: FORCE | $(ECO_SRC)/design.json
-	$(call stamp,$@,$(ECO_RTL_FILES) $(ECO_SRC)/tb/vber_tb.sv $(wildcard $(ECO_SRC)/tb/*.svh $(ECO_SRC)/tb/models/*) lp/activity.sv tools/tools.mk)
+$(LP)/stamps/activity.sum: FORCE | $(SRC)/design.json
+	$(call stamp,$@,$(SRC_RTL_FILES) $(SRC)/tb/vber_tb.sv $(wildcard $(SRC)/tb/*.svh $(SRC)/tb/models/*) lp/activity.sv tools/tools.mk)
 
 $(LP)/activity/workload.vcd: $(LP)/stamps/activity.sum
 	rm -rf $(LP)/activity && mkdir -p $(LP)/activity
-	$(activity_build_command) -I$(ECO_SRC)/tb --top-module activity -Mdir $(LP)/activity -o activity \
-	  $(ECO_RTL_FILES) $(ECO_SRC)/tb/models/fakeram_256x128.v $(ECO_SRC)/tb/models/fakeram7_256x32.v $(LP_CELLS) \
-	  $(ECO_SRC)/tb/vber_tb.sv lp/activity.sv > $(LP)/activity/build.log 2>&1 || { tail -20 $(LP)/activity/build.log; exit 1; }
+	$(activity_build_command) -I$(SRC)/tb --top-module activity -Mdir $(LP)/activity -o activity \
+	  $(SRC_RTL_FILES) $(SRC)/tb/models/fakeram_256x128.v $(SRC)/tb/models/fakeram7_256x32.v $(LP_CELLS) \
+	  $(SRC)/tb/vber_tb.sv lp/activity.sv > $(LP)/activity/build.log 2>&1 || { tail -20 $(LP)/activity/build.log; exit 1; }
 	$(LP)/activity/activity +test=workload +seed=1 +activity=$@ > $(LP)/activity/run.log 2>&1 || { tail -20 $(LP)/activity/run.log; exit 1; }
 	grep -q "^BENCH PASS" $(LP)/activity/run.log
 
 lp-activity: $(LP)/activity/workload.vcd
 
 # synthesis of the 1.1 sources with a weight of power
-$(LP)/stamps/synth.sum: FORCE | $(ECO_SRC)/design.json $(LP)/activity/workload.vcd
-	$(call stamp,$@,$(ECO_RTL_FILES) $(LP)/activity/workload.vcd constraints/func.sdc tools/synth.tcl tools/tools.mk)
+$(LP)/stamps/synth.sum: FORCE | $(SRC)/design.json $(LP)/activity/workload.vcd
+	$(call stamp,$@,$(SRC_RTL_FILES) $(LP)/activity/workload.vcd constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(LP)/synth.v: $(LP)/stamps/synth.sum
-	env TOP=vber RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	env TOP=vber RTL_FILES="$(SRC_RTL_FILES)" SDC_FILE=constraints/func.sdc \
 	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_ACTIVITY=$(LP)/activity/workload.vcd $(LP_SYNTH_SETTINGS) \
 	  SYNTH_REPORT=$(LP)/synth_cells.rpt SYNTH_NETLIST=$@ \
 	  $(subst $(FLOW)/,$(LP)/,$(synth_command)) > $(LP)/synth.log 2>&1 || { tail -20 $(LP)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LP)/synth.log
 
 lp-synth: $(LP)/synth.v
+
+$(LP_FOOTPRINT): views/1.1/vber.lef scripts/footprint_def.py
+	@mkdir -p $(LP)
+	python3 scripts/footprint_def.py views/1.1/vber.lef vber $@
 
 # the settings as a file, so that the tree stage is redone when they change
 $(LP)/settings.txt: FORCE
@@ -74,7 +79,7 @@ $(LP_FLOW)/final.gds: $(LP_FLOW)/final.odb flow/gds.py
 lp-gds: $(LP_FLOW)/final.gds
 
 LP_VIEWS := $(LP)/views
-$(LP_VIEWS)/vber_ss.lib: $(LP_FLOW)/final.odb $(LP_FLOW)/final.gds flow/views.tcl constraints/func.sdc
+$(LP_VIEWS)/vber_ss.lib: $(LP_FLOW)/final.odb $(LP_FLOW)/final.gds flow/views.tcl flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(LP_VIEWS)
 	grep -v "^set_driving_cell" constraints/func.sdc > $(LP_VIEWS)/vber_views.sdc
 	@for corner in fast typical slow; do \
@@ -82,21 +87,26 @@ $(LP_VIEWS)/vber_ss.lib: $(LP_FLOW)/final.odb $(LP_FLOW)/final.gds flow/views.tc
 	    $(pnr_command) -log $(LP_VIEWS)/views_$$corner.log flow/views.tcl > /dev/null || \
 	    { tail -20 $(LP_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
-	sed -i -e '1{/^#/d;/^\/\*.*\*\/$$/d}' $(LP_VIEWS)/vber.lef $(LP_VIEWS)/vber_ss.lib $(LP_VIEWS)/vber_tt.lib $(LP_VIEWS)/vber_ff.lib $(LP_VIEWS)/vber.sdc
+	sed -i -e '1{/^#/d;/^\/\*.*\*\/$$/d}' $(LP_VIEWS)/vber.lef $(LP_VIEWS)/vber_ss.lib $(LP_VIEWS)/vber_tt.lib $(LP_VIEWS)/vber_ff.lib
 	cp $(LP_FLOW)/final.gds $(LP_VIEWS)/vber.gds
 	cp $(LP_FLOW)/final.v $(LP_VIEWS)/vber.v
 	cp $(LP_FLOW)/final.def $(LP_VIEWS)/vber.def
 	cp $(LP_FLOW)/final_slow.spef $(LP_VIEWS)/vber_ss.spef
 	cp $(LP_FLOW)/final_typical.spef $(LP_VIEWS)/vber_tt.spef
 	cp $(LP_FLOW)/final_fast.spef $(LP_VIEWS)/vber_ff.spef
-	cp constraints/func.sdc constraints/shift.sdc $(LP_VIEWS)/
+	@for mode in func shift; do for corner in fast typical slow; do \
+	  env FLOW_RESULTS=$(LP_FLOW) VIEWS=$(LP_VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    $(pnr_command) -log $(LP_VIEWS)/views_sdc_$${mode}_$$corner.log flow/views_sdc.tcl > /dev/null || \
+	    { tail -20 $(LP_VIEWS)/views_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	rm -f $(LP_VIEWS)/vber_views.sdc $(LP_VIEWS)/vber.sdc $(LP_VIEWS)/func.sdc $(LP_VIEWS)/shift.sdc
 
 lp-views: $(LP_VIEWS)/vber_ss.lib
 
 # the project's own checks on the low-power layout, its views and the 1.1 RTL
 LP_CHECK_VARS = CHECK_FLOW=$(LP_FLOW) CHECKS=$(LP)/checks CHECK_VIEWS=$(LP_VIEWS) \
   SIGNOFF_PARASITICS=build/signoff/vber_lp/parasitics SIGNOFF_SPEF=$(firstword $(wildcard build/signoff/vber_lp/parasitics/SS.spef) \
-  $(LP_FLOW)/final_slow.spef) RTL_FILES="$(ECO_RTL_FILES)"
+  $(LP_FLOW)/final_slow.spef) RTL_FILES="$(SRC_RTL_FILES)"
 
 .PHONY: lp-checks lp-checks-bad lp-classes
 lp-checks: $(LP_VIEWS)/vber_ss.lib
@@ -125,17 +135,19 @@ lp-image: $(LP_FLOW)/final.odb
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LP_FLOW)/image.log 2>&1
 	convert $(LP_FLOW)/final.png -resize 1100x -colors 64 PNG8:runs/lp/lp_routed.png
 
-# every register that 1.1 gates has a gate here too, and the share of flops behind a gate
+# every register that the plain synthesis of the same sources gates has a gate here too, and the
+# share of flops behind a gate
+LP_GATED_REFERENCE := $(FLOW)/synth.v
 GATED_FLOP := \g_lane[1].u_lane.u_noise.valid_1$$_DFFE_PP_
 .PHONY: lp-gated lp-gated-bad
-lp-gated: $(LP_FLOW)/final.odb
-	python3 scripts/gated_share.py --reference $(ECO_FLOW)/final.v --candidate $(LP_FLOW)/final.v
+lp-gated: $(LP_FLOW)/final.odb $(LP_GATED_REFERENCE)
+	python3 scripts/gated_share.py --reference $(LP_GATED_REFERENCE) --candidate $(LP_FLOW)/final.v
 
 # the low-power netlist with one noise-source valid register moved to the free clock must fail
-lp-gated-bad: $(LP_FLOW)/final.odb
+lp-gated-bad: $(LP_FLOW)/final.odb $(LP_GATED_REFERENCE)
 	@mkdir -p $(LP)/checks
 	python3 tests/cases/gated_share/ungate.py $(LP_FLOW)/final.v '$(GATED_FLOP)' $(LP)/checks/ungated.v
-	@if python3 scripts/gated_share.py --reference $(ECO_FLOW)/final.v --candidate $(LP)/checks/ungated.v \
+	@if python3 scripts/gated_share.py --reference $(LP_GATED_REFERENCE) --candidate $(LP)/checks/ungated.v \
 	    > $(LP)/checks/gated_bad.log; then echo "lp-gated-bad: the check passed an ungated register"; exit 1; fi
 	@grep "^FAIL gated_share: g_lane\[1\].u_lane.u_noise.valid_1" $(LP)/checks/gated_bad.log
 	@echo "lp-gated-bad: the ungated register was caught"
@@ -162,7 +174,7 @@ lp-lef-same-bad: $(LP_VIEWS)/vber_ss.lib
 .PHONY: lp-equiv
 lp-equiv: $(LP_FLOW)/final.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LP_FLOW)/final.v EQUIV_HINTS=$(LP)/synth_hints \
-	  EQUIV_NAME=lp_final RTL_FILES="$(ECO_RTL_FILES)"
+	  EQUIV_NAME=lp_final RTL_FILES="$(SRC_RTL_FILES)"
 
 # every bank gate of the final layout near the centre of its registers (review L1): at most 40 um,
 # two thirds of the 61 um at which the first merge's gates stood in another lane's region

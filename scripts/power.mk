@@ -1,7 +1,7 @@
 # power estimate of a placed, clock-treed or routed DEF on the bench's workload run
 
-POWER_DEF ?= build/eco/flow/final.def
-POWER_SRC ?= build/eco/src
+POWER_DEF ?= build/lp/flow/final.def
+POWER_SRC ?= build/src
 POWER_SPEF ?=
 POWER_OUT ?= build/power/estimate
 # an activity file of an earlier run, in place of the simulation

@@ -1,13 +1,12 @@
 # the power estimate of each release's final layout on the workload at two bench seeds
 
-POWER_SEEDS_RELEASES ?= 1.1 1.4 1.5
+POWER_SEEDS_RELEASES ?= 1.4 1.5
 POWER_SEEDS ?= 1 2
 POWER_SEEDS_OUT ?= build/power/seeds
 # with 1, a finished estimate of the same DEF and SPEF is kept rather than run again
 POWER_SEEDS_KEEP ?=
 
-# final layouts by release, all of them on the 1.1 sources
-POWER_SEEDS_LAYOUT_1.1 ?= build/eco/flow
+# final layouts by release
 POWER_SEEDS_LAYOUT_1.4 ?= build/lp/flow
 POWER_SEEDS_LAYOUT_1.5 ?= build/compact/flow
 

@@ -1,5 +1,5 @@
 include = "signoff/vber_compact.limits.toml"
-design = "build/eco/src/design.json"
+design = "build/src/design.json"
 patience = 3
 
 # the compact layout: the low-power netlist of release 1.4 in a die a tenth smaller; -D stage=route
@@ -27,21 +27,21 @@ name = "fakeram_256x128"
 # the testbench's model, which can leave preloaded counts where the histogram clear writes zeros
 [[macro]]
 name = "fakeram7_256x32"
-model = ["build/eco/src/tb/models/fakeram7_256x32.v"]
+model = ["build/src/tb/models/fakeram7_256x32.v"]
 
 # the main bench holds twelve runs, so the run with preloaded histogram counts stands here
 [[extra_bench]]
 top = "vber_tb"
-files = ["build/eco/src/tb/vber_tb.sv"]
-inc = ["build/eco/src/tb"]
+files = ["build/src/tb/vber_tb.sv"]
+inc = ["build/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=hist_preload +seed=21 +hist_preload=tests/cases/preload/preload.hex"]
 
 # the settings check at odd but supported codewords, run to their end, and a sweep of random settings
 [[extra_bench]]
 top = "vber_tb"
-files = ["build/eco/src/tb/vber_tb.sv"]
-inc = ["build/eco/src/tb"]
+files = ["build/src/tb/vber_tb.sv"]
+inc = ["build/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=settings +seed=17", "+test=settings +seed=27"]
 
@@ -60,7 +60,7 @@ reason = "the slave takes single transfers and ignores burst type and protection
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each reset input is asserted at once and released through its own domain's two-flop reset synchronizer"
+reason = "each reset input clears the port flops of smp_ready, res_valid and irq at once, through their asynchronous set from the output stage of its own domain's two-flop reset synchronizer, which the input resets at once and which releases on the clock; the internal logic takes the reset from two ordinary flops behind that stage, so every internal reset and gate enable asserts on one edge"
 
 [[crossing]]
 scheme = "synchroniser"
