@@ -122,14 +122,21 @@ proc stitch_scan_chains {chains_by_clock max_length {drop_dead_drivers 0}} {
     }
   }
 
-  # synchronizer first stages: flops whose data comes straight from a flop of the other clock,
-  # and whose output feeds the second stage alone
+  # synchronizer first stages: flops whose data comes from a flop of the other clock, straight or
+  # through inverters and buffers, and whose output feeds the second stage alone
   set first_stages {}
   dict for {clock insts} $flops {
     foreach inst $insts {
       set net [[$inst findITerm D] getNet]
       set out [[$inst findITerm QN] getNet]
       if {$net eq "NULL" || $out eq "NULL" || [llength [$out getITerms]] != 2} continue
+      for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(INV|BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} break
+      }
+      if {$net eq "NULL"} continue
       foreach other [$net getITerms] {
         if {[$other isOutputSignal] && [[$other getMTerm] getName] eq "QN"} {
           set source [$other getInst]
