@@ -157,10 +157,16 @@ proc stitch_scan_chains {chains_by_clock max_length {drop_dead_drivers 0}} {
     }
 
     foreach chain $chains members [scan_bands $insts [llength $chains]] {
-      # a chain never ends on a synchronizer's first stage
-      while {[dict exists $first_stages [[lindex $members end] getName]]} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+      # A chain never ends on a synchronizer's first stage, so the last flop that is none goes to
+      # the end.
+      set last [expr {[llength $members] - 1}]
+      while {$last >= 0 && [dict exists $first_stages [[lindex $members $last] getName]]} {
+        incr last -1
       }
+      if {$last < 0} {
+        error "scan: chain $chain holds synchronizer first stages alone"
+      }
+      set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
       set in_port [$block findBTerm "scan_in\[$chain\]"]
       set net [$in_port getNet]
