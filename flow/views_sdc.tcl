@@ -11,7 +11,11 @@ set sdc_file /dev/null
 source flow/setup.tcl
 read_spef $results/final_$view_corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/$view_mode.sdc
+set mode_sdc constraints/$view_mode.sdc
+if {$view_mode eq "func" && [info exists ::env(FLOW_SDC)]} {
+  set mode_sdc $::env(FLOW_SDC)
+}
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 set tag [dict get {slow ss fast ff typical tt} $view_corner]

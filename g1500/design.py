@@ -1,4 +1,4 @@
-"""Writes the design description of the speed grade: that of the 1.1 sources, moved to the grade's copy, at its core period."""
+"""Writes the design description of the speed grade: that of the bench's sources, moved to the grade's copy, at its core period."""
 
 import json
 import sys

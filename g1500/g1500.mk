@@ -1,8 +1,9 @@
-# release 1.2: the 1.5 GHz speed grade, a new layout of the 1.1 sources in the 1.1 footprint
+# release 1.3: the 1.5 GHz speed grade, the sources with the settings interrupt (g1500/*.patch) laid
+# out in the 1.1 footprint
 G := build/g1500
 G_FLOW := $(G)/flow
 G_SDC := constraints/func_1500.sdc
-G_FOOTPRINT := $(ECO_FLOW)/final.def
+G_FOOTPRINT := $(LP_FOOTPRINT)
 G_PATCHES := $(sort $(wildcard g1500/*.patch))
 G_SRC := $(G)/src
 G_RTL_FILES = $(addprefix $(G_SRC)/,$(RTL_FILES))
@@ -25,15 +26,16 @@ g1500-sdc-check:
 	@cmp -s $(G)/func_1500.sdc $(G_SDC) || { echo "FAIL g1500-sdc-check: $(G_SDC) is not written from constraints/func.sdc"; exit 1; }
 	@echo "PASS g1500-sdc-check: $(G_SDC) is constraints/func.sdc at 666.6 ps"
 
-# the 1.1 sources, with the grade's own patches on top where it has any
-$(G)/stamps/src.sum: FORCE | $(ECO_SRC)/design.json
-	$(call stamp,$@,$(ECO_SRC)/design.json $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(G_PATCHES) g1500/design.py)
+# the bench's sources with the grade's patches: the settings interrupt in the RTL, model and bench
+$(G)/stamps/src.sum: FORCE | $(SRC)/design.json
+	$(call stamp,$@,$(SRC)/design.json $(SRC_RTL_FILES) \
+	  $(wildcard $(SRC)/model/*.py $(SRC)/tb/*.sv $(SRC)/tb/*.svh $(SRC)/tb/*.sh $(SRC)/tb/models/*) $(G_PATCHES) g1500/design.py)
 
 $(G_SRC)/design.json: $(G)/stamps/src.sum
 	rm -rf $(G_SRC) && mkdir -p $(G_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(G_SRC)/
+	cp -r $(SRC)/rtl $(SRC)/model $(SRC)/tb $(G_SRC)/
 	for patch in $(G_PATCHES); do patch -s -p1 -d $(G_SRC) < $$patch || exit 1; done
-	python3 g1500/design.py $(ECO_SRC)/design.json $(ECO_SRC) $(G_SRC) $(G_SDC) > $@
+	python3 g1500/design.py $(SRC)/design.json $(SRC) $(G_SRC) $(G_SDC) > $@
 
 g1500-src: $(G_SRC)/design.json
 
@@ -53,7 +55,7 @@ g1500-synth: $(G)/synth.v
 # layout stages in the grade's folder, each from the one before
 G_ENV = env FLOW_RESULTS=$(G_FLOW) FLOW_SDC=$(G_SDC) FLOW_FOOTPRINT=$(G_FOOTPRINT) FLOW_CLOCK_FINISH=1 \
   FLOW_SIGNOFF_PARASITICS=build/signoff/vber_1500/parasitics SYNTH_NETLIST=$(G)/synth.v
-G_COMMON := flow/setup.tcl $(G_SDC) tools/tools.mk
+G_COMMON := flow/setup.tcl flow/port_reset.tcl $(G_SDC) tools/tools.mk
 
 define g1500_stage
 $(G)/stamps/$(1).sum: FORCE | $(3)
@@ -81,7 +83,7 @@ $(G_FLOW)/final.gds: $(G_FLOW)/final.odb flow/gds.py
 g1500-gds: $(G_FLOW)/final.gds
 
 G_VIEWS := $(G)/views
-$(G_VIEWS)/vber_ss.lib: $(G_FLOW)/final.odb $(G_FLOW)/final.gds flow/views.tcl $(G_SDC)
+$(G_VIEWS)/vber_ss.lib: $(G_FLOW)/final.odb $(G_FLOW)/final.gds flow/views.tcl flow/views_sdc.tcl $(G_SDC) constraints/shift.sdc
 	@mkdir -p $(G_VIEWS)
 	grep -v "^set_driving_cell" $(G_SDC) > $(G_VIEWS)/vber_views.sdc
 	@for corner in fast typical slow; do \
@@ -89,14 +91,19 @@ $(G_VIEWS)/vber_ss.lib: $(G_FLOW)/final.odb $(G_FLOW)/final.gds flow/views.tcl $
 	    $(g1500_pnr_command) -log $(G_VIEWS)/views_$$corner.log flow/views.tcl > /dev/null || \
 	    { tail -20 $(G_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
-	sed -i -e '1{/^#/d;/^\/\*.*\*\/$$/d}' $(G_VIEWS)/vber.lef $(G_VIEWS)/vber_ss.lib $(G_VIEWS)/vber_tt.lib $(G_VIEWS)/vber_ff.lib $(G_VIEWS)/vber.sdc
+	sed -i -e '1{/^#/d;/^\/\*.*\*\/$$/d}' $(G_VIEWS)/vber.lef $(G_VIEWS)/vber_ss.lib $(G_VIEWS)/vber_tt.lib $(G_VIEWS)/vber_ff.lib
 	cp $(G_FLOW)/final.gds $(G_VIEWS)/vber.gds
 	cp $(G_FLOW)/final.v $(G_VIEWS)/vber.v
 	cp $(G_FLOW)/final.def $(G_VIEWS)/vber.def
 	cp $(G_FLOW)/final_slow.spef $(G_VIEWS)/vber_ss.spef
 	cp $(G_FLOW)/final_typical.spef $(G_VIEWS)/vber_tt.spef
 	cp $(G_FLOW)/final_fast.spef $(G_VIEWS)/vber_ff.spef
-	cp $(G_SDC) constraints/shift.sdc $(G_VIEWS)/
+	@for mode in func shift; do for corner in fast typical slow; do \
+	  env FLOW_RESULTS=$(G_FLOW) FLOW_SDC=$(G_SDC) VIEWS=$(G_VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    $(g1500_pnr_command) -log $(G_VIEWS)/views_sdc_$${mode}_$$corner.log flow/views_sdc.tcl > /dev/null || \
+	    { tail -20 $(G_VIEWS)/views_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	rm -f $(G_VIEWS)/vber_views.sdc
 
 g1500-views: $(G_VIEWS)/vber_ss.lib
 
@@ -117,7 +124,7 @@ g1500-classes:
 g1500-image: $(G_FLOW)/final.odb
 	env QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(G_FLOW) IMAGE_STAGE=final IMAGE_RESOLUTION=0.1 \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(G_FLOW)/image.log 2>&1
-	convert $(G_FLOW)/final.png -resize 1100x -colors 64 PNG8:runs/g1500/g1500_routed.png
+	convert $(G_FLOW)/final.png -resize 1100x -colors 64 PNG8:runs/g1500/grade_routed.png
 
 # the project's own checks on the grade's layout, views and sources
 G_CHECK_VARS = CHECK_FLOW=$(G_FLOW) CHECKS=$(G)/checks CHECK_VIEWS=$(G_VIEWS) CHECK_SDC=$(G_SDC) CHECK_TOP_SDC=$(G)/vber_views_top.sdc \
@@ -140,3 +147,11 @@ g1500-checks-bad: $(G_VIEWS)/vber_ss.lib $(G)/vber_views_top.sdc
 g1500-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(G_FLOW)/final.v EQUIV_HINTS=$(G)/synth_hints \
 	  EQUIV_NAME=g1500_final RTL_FILES="$(G_RTL_FILES)"
+
+# the grade's abstract is 1.1's, and its resolved SDC read in a plain timer session
+.PHONY: g1500-lef-same g1500-views-sdc
+g1500-lef-same: $(G_VIEWS)/vber_ss.lib
+	@$(call lef_same,$(G_VIEWS)/vber.lef)
+
+g1500-views-sdc: $(G_VIEWS)/vber_ss.lib
+	@$(MAKE) --no-print-directory views-sdc VIEWS_SDC_DIR=$(G_VIEWS)

@@ -51,7 +51,7 @@ $(LP)/settings.txt: FORCE
 # layout stages in the low-power folder, each from the one before
 LP_ENV = env FLOW_RESULTS=$(LP_FLOW) FLOW_SDC=constraints/func.sdc FLOW_FOOTPRINT=$(LP_FOOTPRINT) \
   $(LP_SETTINGS) FLOW_SIGNOFF_PARASITICS=build/signoff/vber_lp/parasitics SYNTH_NETLIST=$(LP)/synth.v
-LP_COMMON := flow/setup.tcl constraints/func.sdc tools/tools.mk
+LP_COMMON := flow/setup.tcl flow/port_reset.tcl constraints/func.sdc tools/tools.mk
 
 define lp_stage
 $(LP)/stamps/$(1).sum: FORCE | $(3)
@@ -153,8 +153,8 @@ lp-gated-bad: $(LP_FLOW)/final.odb $(LP_GATED_REFERENCE)
 	@echo "lp-gated-bad: the ungated register was caught"
 
 # the abstract is 1.1's: outline, pins, pin shapes and obstructions
-lef_same = cmp -s views/1.1/vber.lef $(1) && echo "PASS lp-lef-same: $(1) equals 1.1's LEF" || \
-  { echo "FAIL lp-lef-same: $(1) differs from 1.1's LEF"; exit 1; }
+lef_same = cmp -s views/1.1/vber.lef $(1) && echo "PASS lef-same: $(1) equals 1.1's LEF" || \
+  { echo "FAIL lef-same: $(1) differs from 1.1's LEF"; exit 1; }
 
 .PHONY: lp-lef-same lp-lef-same-bad
 lp-lef-same: $(LP_VIEWS)/vber_ss.lib
@@ -166,7 +166,7 @@ lp-lef-same-bad: $(LP_VIEWS)/vber_ss.lib
 	python3 tests/cases/lef_same/move_pin.py $(LP_VIEWS)/vber.lef irq $(LP)/checks/moved.lef
 	@if ($(call lef_same,$(LP)/checks/moved.lef)) > $(LP)/checks/lef_bad.log 2>&1; then \
 	  echo "lp-lef-same-bad: the check passed a moved pin"; exit 1; fi
-	@grep "^FAIL lp-lef-same" $(LP)/checks/lef_bad.log
+	@grep "^FAIL lef-same" $(LP)/checks/lef_bad.log
 	@echo "lp-lef-same-bad: the moved pin was caught"
 
 # equivalence of the low-power final netlist, whose gates were merged after synthesis, with the 1.1 RTL;

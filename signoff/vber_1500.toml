@@ -2,8 +2,8 @@ include = "signoff/vber_1500.limits.toml"
 design = "build/g1500/src/design.json"
 patience = 3
 
-# the 1.5 GHz speed grade: a new layout of the 1.1 sources in the 1.1 footprint; -D stage=route
-# judges its routed database
+# release 1.3, the 1.5 GHz speed grade: the sources with the settings interrupt, laid out in the 1.1
+# footprint; -D stage=route judges its routed database
 [vars]
 stage = "final"
 flow = "build/g1500/flow"
@@ -45,6 +45,15 @@ inc = ["build/g1500/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=settings +seed=17", "+test=settings +seed=27"]
 
+# the settings interrupt on its own: set, clear, mask, a refused write beside a completing command,
+# reset values and the ID
+[[extra_bench]]
+top = "vber_tb"
+files = ["build/g1500/src/tb/vber_tb.sv"]
+inc = ["build/g1500/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=irq_settings +seed=31", "+test=irq_settings +seed=32"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -60,7 +69,7 @@ reason = "the slave takes single transfers and ignores burst type and protection
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each reset input is asserted at once and released through its own domain's two-flop reset synchronizer"
+reason = "each reset input clears the port flops of smp_ready, res_valid and irq at once, through their asynchronous set from the output stage of its own domain's two-flop reset synchronizer, which the input resets at once and which releases on the clock; the internal logic takes the reset from two ordinary flops behind that stage, so every internal reset and gate enable asserts on one edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -89,26 +98,23 @@ workload = "test=workload"
 sources.VDD = [["M9", 10.329, 0.100], ["M9", 10.329, 144.890], ["M9", 100.329, 0.100], ["M9", 100.329, 144.890], ["M9", 106.329, 0.100], ["M9", 106.329, 144.890], ["M9", 112.329, 0.100], ["M9", 112.329, 144.890], ["M9", 118.329, 0.100], ["M9", 118.329, 144.890], ["M9", 124.329, 0.100], ["M9", 124.329, 144.890], ["M9", 130.329, 0.100], ["M9", 130.329, 144.890], ["M9", 136.329, 0.100], ["M9", 136.329, 144.890], ["M9", 142.329, 0.100], ["M9", 142.329, 144.890], ["M9", 148.329, 0.100], ["M9", 148.329, 144.890], ["M9", 154.329, 0.100], ["M9", 154.329, 144.890], ["M9", 16.329, 0.100], ["M9", 16.329, 144.890], ["M9", 160.329, 0.100], ["M9", 160.329, 144.890], ["M9", 166.329, 0.100], ["M9", 166.329, 144.890], ["M9", 172.329, 0.100], ["M9", 172.329, 144.890], ["M9", 178.329, 0.100], ["M9", 178.329, 144.890], ["M9", 184.329, 0.100], ["M9", 184.329, 144.890], ["M9", 190.329, 0.100], ["M9", 190.329, 144.890], ["M9", 196.329, 0.100], ["M9", 196.329, 144.890], ["M9", 202.329, 0.100], ["M9", 202.329, 144.890], ["M9", 208.329, 0.100], ["M9", 208.329, 144.890], ["M9", 214.329, 0.100], ["M9", 214.329, 144.890], ["M9", 22.329, 0.100], ["M9", 22.329, 144.890], ["M9", 220.329, 0.100], ["M9", 220.329, 144.890], ["M9", 226.329, 0.100], ["M9", 226.329, 144.890], ["M9", 232.329, 0.100], ["M9", 232.329, 144.890], ["M9", 238.329, 0.100], ["M9", 238.329, 144.890], ["M9", 244.329, 0.100], ["M9", 244.329, 144.890], ["M9", 250.329, 0.100], ["M9", 250.329, 144.890], ["M9", 256.329, 0.100], ["M9", 256.329, 144.890], ["M9", 262.329, 0.100], ["M9", 262.329, 144.890], ["M9", 268.329, 0.100], ["M9", 268.329, 144.890], ["M9", 274.329, 0.100], ["M9", 274.329, 144.890], ["M9", 28.329, 0.100], ["M9", 28.329, 144.890], ["M9", 280.329, 0.100], ["M9", 280.329, 144.890], ["M9", 286.329, 0.100], ["M9", 286.329, 144.890], ["M9", 34.329, 0.100], ["M9", 34.329, 144.890], ["M9", 4.329, 0.100], ["M9", 4.329, 144.890], ["M9", 40.329, 0.100], ["M9", 40.329, 144.890], ["M9", 46.329, 0.100], ["M9", 46.329, 144.890], ["M9", 52.329, 0.100], ["M9", 52.329, 144.890], ["M9", 58.329, 0.100], ["M9", 58.329, 144.890], ["M9", 64.329, 0.100], ["M9", 64.329, 144.890], ["M9", 70.329, 0.100], ["M9", 70.329, 144.890], ["M9", 76.329, 0.100], ["M9", 76.329, 144.890], ["M9", 82.329, 0.100], ["M9", 82.329, 144.890], ["M9", 88.329, 0.100], ["M9", 88.329, 144.890], ["M9", 94.329, 0.100], ["M9", 94.329, 144.890]]
 sources.VSS = [["M9", 1.329, 0.100], ["M9", 1.329, 144.890], ["M9", 103.329, 0.100], ["M9", 103.329, 144.890], ["M9", 109.329, 0.100], ["M9", 109.329, 144.890], ["M9", 115.329, 0.100], ["M9", 115.329, 144.890], ["M9", 121.329, 0.100], ["M9", 121.329, 144.890], ["M9", 127.329, 0.100], ["M9", 127.329, 144.890], ["M9", 13.329, 0.100], ["M9", 13.329, 144.890], ["M9", 133.329, 0.100], ["M9", 133.329, 144.890], ["M9", 139.329, 0.100], ["M9", 139.329, 144.890], ["M9", 145.329, 0.100], ["M9", 145.329, 144.890], ["M9", 151.329, 0.100], ["M9", 151.329, 144.890], ["M9", 157.329, 0.100], ["M9", 157.329, 144.890], ["M9", 163.329, 0.100], ["M9", 163.329, 144.890], ["M9", 169.329, 0.100], ["M9", 169.329, 144.890], ["M9", 175.329, 0.100], ["M9", 175.329, 144.890], ["M9", 181.329, 0.100], ["M9", 181.329, 144.890], ["M9", 187.329, 0.100], ["M9", 187.329, 144.890], ["M9", 19.329, 0.100], ["M9", 19.329, 144.890], ["M9", 193.329, 0.100], ["M9", 193.329, 144.890], ["M9", 199.329, 0.100], ["M9", 199.329, 144.890], ["M9", 205.329, 0.100], ["M9", 205.329, 144.890], ["M9", 211.329, 0.100], ["M9", 211.329, 144.890], ["M9", 217.329, 0.100], ["M9", 217.329, 144.890], ["M9", 223.329, 0.100], ["M9", 223.329, 144.890], ["M9", 229.329, 0.100], ["M9", 229.329, 144.890], ["M9", 235.329, 0.100], ["M9", 235.329, 144.890], ["M9", 241.329, 0.100], ["M9", 241.329, 144.890], ["M9", 247.329, 0.100], ["M9", 247.329, 144.890], ["M9", 25.329, 0.100], ["M9", 25.329, 144.890], ["M9", 253.329, 0.100], ["M9", 253.329, 144.890], ["M9", 259.329, 0.100], ["M9", 259.329, 144.890], ["M9", 265.329, 0.100], ["M9", 265.329, 144.890], ["M9", 271.329, 0.100], ["M9", 271.329, 144.890], ["M9", 277.329, 0.100], ["M9", 277.329, 144.890], ["M9", 283.329, 0.100], ["M9", 283.329, 144.890], ["M9", 31.329, 0.100], ["M9", 31.329, 144.890], ["M9", 37.329, 0.100], ["M9", 37.329, 144.890], ["M9", 43.329, 0.100], ["M9", 43.329, 144.890], ["M9", 49.329, 0.100], ["M9", 49.329, 144.890], ["M9", 55.329, 0.100], ["M9", 55.329, 144.890], ["M9", 61.329, 0.100], ["M9", 61.329, 144.890], ["M9", 67.329, 0.100], ["M9", 67.329, 144.890], ["M9", 7.329, 0.100], ["M9", 7.329, 144.890], ["M9", 73.329, 0.100], ["M9", 73.329, 144.890], ["M9", 79.329, 0.100], ["M9", 79.329, 144.890], ["M9", 85.329, 0.100], ["M9", 85.329, 144.890], ["M9", 91.329, 0.100], ["M9", 91.329, 144.890], ["M9", 97.329, 0.100], ["M9", 97.329, 144.890]]
 
-# the grade keeps the die, pins and pin order of the 1.1 final layout, so that its abstract takes the
-# place of 1.1's; placement and the clock tree are its own
-[frozen]
-start = "build/eco/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the speed grade is a drop-in for the 1.35 GHz macro: an integrator swaps one abstract for the other"
+# The grade keeps the die, pins and pin shapes of the 1.1 abstract, so that its abstract takes the
+# place of 1.1's; placement and the clock tree are its own. Its floorplan takes them from
+# views/1.1/vber.lef, and the own check g1500-lef-same holds its abstract to 1.1's byte for byte.
 
-# the released abstract and timing models of the grade in views/1.2/, against those of a fresh make g1500-views
+# the released abstract and timing models of the grade in views/1.3/, against those of a fresh make g1500-views
 [[rebuilt]]
-committed = "views/1.2/vber.lef"
+committed = "views/1.3/vber.lef"
 built = "build/g1500/views/vber.lef"
 
 [[rebuilt]]
-committed = "views/1.2/vber_ss.lib"
+committed = "views/1.3/vber_ss.lib"
 built = "build/g1500/views/vber_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.2/vber_tt.lib"
+committed = "views/1.3/vber_tt.lib"
 built = "build/g1500/views/vber_tt.lib"
 
 [[rebuilt]]
-committed = "views/1.2/vber_ff.lib"
+committed = "views/1.3/vber_ff.lib"
 built = "build/g1500/views/vber_ff.lib"
