@@ -45,7 +45,7 @@ $(FLOW)/synth.v: $(STAMPS)/synth.sum
 synth: $(FLOW)/synth.v
 
 # layout stages: each reads the one before and writes its .odb and DEF
-FLOW_COMMON := flow/setup.tcl constraints/func.sdc tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/port_reset.tcl constraints/func.sdc tools/tools.mk
 
 define layout_stage
 $(STAMPS)/$(1).sum: FORCE
@@ -181,6 +181,7 @@ include scripts/power.mk
 include tools/equiv.mk
 include scripts/ci.mk
 include lp/lp.mk
+include g1500/g1500.mk
 include scripts/power_seeds.mk
 include compact/compact.mk
 include scripts/lef_pins.mk

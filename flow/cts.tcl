@@ -2,6 +2,7 @@ set flow_input place
 set flow_corners {slow fast typical}
 source flow/setup.tcl
 source flow/report.tcl
+source flow/port_reset.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -3,6 +3,7 @@ set flow_corners {slow fast typical}
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report.tcl
+source flow/port_reset.tcl
 
 set block [ord::get_db_block]
 set reports $results/reports

@@ -1,6 +1,7 @@
 set flow_input pdn
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/port_reset.tcl
 
 set block [ord::get_db_block]
 

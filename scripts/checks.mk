@@ -30,21 +30,22 @@ TRACE_COMMAND = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scr
 check_spef = $(if $(filter final.odb,$(notdir $(1))),$(SIGNOFF_SPEF),$(if $(filter route.odb,$(notdir $(1))),$(wildcard $(CHECK_FLOW)/route_slow.spef)))
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad fourstate fourstate-bad slvt-share slvt-share-bad \
-  clock-report clock-report-bad path-report path-report-bad views-lef views-lef-bad views-timing views-timing-bad
+  clock-report clock-report-bad path-report path-report-bad reset-drop reset-drop-bad views-lef views-lef-bad views-timing views-timing-bad
 
 # every check runs, and the closing line counts them; each runs in a make of the same top file
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
 	@passed=0; failed=0; \
-	for check in scan-shift fourstate slvt-share clock-report path-report views-lef views-timing; do \
+	for check in scan-shift fourstate slvt-share clock-report path-report reset-drop views-lef views-timing; do \
 	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 own-checks-bad:
 	@passed=0; failed=0; \
-	for check in scan-shift-bad fourstate-bad slvt-share-bad clock-report-bad path-report-bad views-lef-bad views-timing-bad; do \
+	for check in scan-shift-bad fourstate-bad slvt-share-bad clock-report-bad path-report-bad reset-drop-bad views-lef-bad \
+	  views-timing-bad; do \
 	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -130,6 +131,22 @@ clock-report-bad:
 	@mkdir -p $(CHECKS)/clock_bad
 	@$(call clock_report_run,$(firstword $(CLOCK_DATABASES)),100,5) > $(CHECKS)/clock_bad/tightened.log 2>&1 || true
 	$(call expect_failure,$(CHECKS)/clock_bad/tightened.log,insertion .* (at most 100),clock_report at 100 ps and 5 ps)
+
+# the ports that a reset input clears at once, against that input's fall, at SS on the final layout
+RESET_DROP_CORE_PS ?= 500
+RESET_DROP_FAB_PS ?= 1250
+reset_drop_run = env CHECK_DB=$(CHECK_FLOW)/final.odb CHECK_SPEF=$(SIGNOFF_SPEF) RESET_DROP_CORE_PS=$(1) RESET_DROP_FAB_PS=$(2) \
+  tclsh scripts/run_check.tcl reset_drop $(3) "$(check_router) scripts/reset_drop.tcl"
+
+reset-drop:
+	@test -f $(CHECK_FLOW)/final.odb || { echo "FAIL reset_drop: no final database in $(CHECK_FLOW)"; exit 1; }
+	@$(call reset_drop_run,$(RESET_DROP_CORE_PS),$(RESET_DROP_FAB_PS),$(CHECKS)/reset_drop/reset_drop.log)
+
+# the same layout against bounds of 100 ps must fail
+reset-drop-bad:
+	@mkdir -p $(CHECKS)/reset_drop_bad
+	@$(call reset_drop_run,100,100,$(CHECKS)/reset_drop_bad/tightened.log) > $(CHECKS)/reset_drop_bad/verdict.txt 2>&1 || true
+	$(call expect_failure,$(CHECKS)/reset_drop_bad/tightened.log,falls .* over 100 ps,reset_drop at 100 ps)
 
 # stall and broadcast paths apart from the rest, setup at SS and hold at FF
 # The final layout takes the sign-off run's extraction when that run wrote both corners after the

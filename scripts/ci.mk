@@ -3,14 +3,16 @@ include tools/unit.mk
 
 CI := build/ci
 CI_FIRST :=
-CI_LANE_1 := ci-model ci-extrap ci-extrap-bad ci-signoff-lp ci-signoff-compact ci-unit-bad ci-reset-cases ci-equiv
+CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff-lp ci-signoff-compact ci-signoff-g1500 ci-unit-bad \
+  ci-reset-cases ci-equiv
 CI_LANE_2 := ci-flow-lp ci-floorplan-lp route-gate-lp route-gate-bad ci-lp-checks ci-views-lp
 CI_LANE_3 := ci-flow-compact ci-floorplan-compact route-gate-compact ci-compact-checks ci-views-compact
-CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+CI_LANE_4 := ci-flow-g1500 ci-floorplan-g1500 route-gate-g1500 ci-views-g1500
+CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 
-# The bench's sources and the low-power synthesis, which both layouts take, come first. Then three
+# The bench's sources and the low-power synthesis, which two layouts take, come first. Then four
 # lanes run side by side: the checks without layout and the equivalence proof, the low-power layout
-# with its checks, and the compact layout with its checks. Each step runs in a make of its own, so
+# with its checks, the compact layout with its checks, and the speed grade with its checks. Each step runs in a make of its own, so
 # that it sees the files of the steps before it in its lane. CI fails if any step failed. Step times
 # go to build/ci/times.txt and each step's output to build/ci/logs.
 ci_lane = for step in $(2); do \
@@ -23,7 +25,8 @@ ci_lane = for step in $(2); do \
 ci:
 	@mkdir -p $(CI)/logs && : > $(CI)/times.txt
 	@$(call ci_lane,first,ci-prepare $(CI_FIRST))
-	@($(call ci_lane,lane 1,$(CI_LANE_1))) & ($(call ci_lane,lane 2,$(CI_LANE_2))) & ($(call ci_lane,lane 3,$(CI_LANE_3))); wait
+	@($(call ci_lane,lane 1,$(CI_LANE_1))) & ($(call ci_lane,lane 2,$(CI_LANE_2))) & ($(call ci_lane,lane 3,$(CI_LANE_3))) & \
+	  ($(call ci_lane,lane 4,$(CI_LANE_4))); wait
 	@cat $(CI)/times.txt
 	@failed=$$(awk '$$2 == "FAIL" { printf " %s", $$1 }' $(CI)/times.txt); \
 	test "$$(grep -c . $(CI)/times.txt)" -eq $$(( $(words $(CI_STEPS)) + 1 )) || { echo "CI FAIL: a step left no time"; exit 1; }; \
@@ -67,6 +70,10 @@ ci-signoff-lp: sources
 ci-signoff-compact: sources
 	signoff run signoff/vber_compact.toml --only lock,design
 
+# the speed grade's sources differ by the settings interrupt, so its bench runs too
+ci-signoff-g1500: g1500-src
+	signoff run signoff/vber_1500.toml --only lock,design,bench,coverage,mutants
+
 # the bad cases of the checks that need no layout: the fabric reset test on a late slave, and the
 # pin-order check of the compact abstract on faulty copies of 1.4's
 ci-unit-bad: sources
@@ -90,10 +97,12 @@ ci-flow-lp:
 ci-floorplan-lp:
 	$(MAKE) --no-print-directory -k lp-check-floorplan lp-check-floorplan-bad lp-early
 
-# the low-power layout's gated registers and abstract against the plain synthesis and 1.1's, and its
-# gates near their registers, with their bad cases
+# the low-power layout's gated registers and abstract against the plain synthesis and 1.1's, its
+# gates near their registers, and the fall of the ports that a reset clears at once, with their bad
+# cases
 ci-lp-checks:
 	$(MAKE) --no-print-directory lp-gated lp-gated-bad lp-lef-same lp-lef-same-bad lp-gate-distance lp-gate-distance-bad
+	$(MAKE) --no-print-directory $(LP_CHECK_VARS) reset-drop reset-drop-bad
 
 # the hand-off views of each layout, whose resolved SDC must read in a plain timer session, with the
 # bad cases of that check
@@ -103,6 +112,18 @@ ci-views-lp:
 ci-views-compact:
 	$(MAKE) --no-print-directory compact-views-sdc
 
+# release 1.3: the speed grade through its timing round, its floorplan and scan targets, the early
+# sign-off, and its views
+ci-flow-g1500:
+	$(MAKE) --no-print-directory g1500-final
+
+ci-floorplan-g1500:
+	$(MAKE) --no-print-directory -k g1500-check-floorplan g1500-early
+
+ci-views-g1500:
+	$(MAKE) --no-print-directory g1500-views-sdc g1500-lef-same
+	$(MAKE) --no-print-directory $(G_CHECK_VARS) reset-drop
+
 # release 1.5: the compact layout through its timing round, its gated registers, gates near their
 # registers, and the area report with its bad case
 ci-flow-compact:
@@ -110,6 +131,7 @@ ci-flow-compact:
 
 ci-compact-checks:
 	$(MAKE) --no-print-directory compact-gated compact-gate-distance area-use-bad compact-early
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) reset-drop
 
 # layout gate on the final databases of each layout
 ROUTE_GATE_THREADS := 2
@@ -118,6 +140,11 @@ route_gate = python3 scripts/route_gate.py --def $(1) --spef-slow $(2)_slow.spef
 
 route-gate-lp:
 	$(call route_gate,$(LP_FLOW)/final.def,$(LP_FLOW)/final,$(LP_FLOW)/reports/eco_drc.rpt,$(CI)/route_gate_lp)
+
+route-gate-g1500:
+	python3 scripts/route_gate.py --def $(G_FLOW)/final.def --spef-slow $(G_FLOW)/final_slow.spef \
+	  --spef-fast $(G_FLOW)/final_fast.spef --drc $(G_FLOW)/reports/eco_drc.rpt --sdc-func $(G_SDC) --pending tb/pending \
+	  --threads $(ROUTE_GATE_THREADS) --out $(CI)/route_gate_g1500
 
 route-gate-compact:
 	$(call route_gate,$(COMPACT_FLOW)/final.def,$(COMPACT_FLOW)/final,$(COMPACT_FLOW)/reports/eco_drc.rpt,$(CI)/route_gate_compact)
