@@ -151,19 +151,24 @@ OWN_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
 
 # The layouts that an integrator is offered: the low-power layout of release 1.4 in the 1.1
-# footprint, then the compact layout of release 1.5. The 1.0 to 1.3 layouts and their ECOs build
-# from the sources of commit cee8242 (eco/, g1500/, s1500/, m1500/) and are outside this run.
+# footprint, the compact layout of release 1.5, and the speed grade of release 1.3. The earlier
+# layouts and ECOs (eco/, s1500/, m1500/) build from the tree of commit cee8242 and are outside this run.
 signoff:
-	rm -rf $(SRC) $(FLOW) $(VIEWS) build/lp build/signoff/vber_lp build/compact build/signoff/vber_compact build/resetcases
+	rm -rf $(SRC) $(FLOW) $(VIEWS) build/lp build/signoff/vber_lp build/compact build/signoff/vber_compact \
+	  build/g1500 build/signoff/vber_1500 build/resetcases
 	$(MAKE) lp-views
 	status=0; \
 	signoff run signoff/vber_lp.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) lp-checks || status=1; \
-	$(MAKE) lp-gated lp-lef-same lp-gate-distance lp-views-sdc || status=1; \
+	$(MAKE) lp-gated lp-lef-same lp-gate-distance lp-views-sdc lp-check-floorplan || status=1; \
 	$(MAKE) compact-views || status=1; \
 	signoff run signoff/vber_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) compact-checks || status=1; \
 	$(MAKE) compact-gated compact-gate-distance compact-lef-pins compact-check-floorplan compact-views-sdc || status=1; \
+	$(MAKE) g1500-views || status=1; \
+	signoff run signoff/vber_1500.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) g1500-checks || status=1; \
+	$(MAKE) g1500-lef-same g1500-views-sdc g1500-check-floorplan || status=1; \
 	$(MAKE) -k fab-reset-wait reset-cases || status=1; \
 	exit $$status
 
@@ -172,7 +177,7 @@ bench: sources
 	signoff run signoff/vber_lp.toml --only design,bench
 
 clean:
-	rm -rf $(SRC) $(FLOW) $(VIEWS) build/model build/signoff build/lp build/compact build/resetcases
+	rm -rf $(SRC) $(FLOW) $(VIEWS) build/model build/signoff build/lp build/compact build/g1500 build/resetcases
 
 include scripts/sources.mk
 include scripts/checks.mk
