@@ -164,6 +164,7 @@ module vber
     .clk(core_clk),
     .rst(core_rst),
     .in_reset(core_in_reset),
+    .port_rst_n(core_port_rst_n),
     .fab_cfg(fab_cfg),
     .fab_cmd_toggle(fab_cmd_toggle),
     .fab_cmd_code(fab_cmd_code),

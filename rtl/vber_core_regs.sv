@@ -6,6 +6,7 @@ module vber_core_regs
   input  logic clk,
   input  logic rst,
   input  logic in_reset,
+  input  logic port_rst_n,
 
   input  vber_cfg_t fab_cfg,
   input  logic fab_cmd_toggle,
@@ -70,18 +71,26 @@ module vber_core_regs
   );
 
   // own reset, stretched for the fabric
+  // The count of 12 keeps the window open until a toggle sent on the last fab_clk edge before
+  // the fabric sees the flag has arrived, with both crossings at their one-period bound.
   logic [3:0] reset_count;
 
   always_ff @(posedge clk) begin
     if (rst)
-      reset_count <= 4'd8;
+      reset_count <= 4'd12;
     else if (reset_count != 4'd0)
       reset_count <= reset_count - 4'd1;
   end
 
-  always_ff @(posedge clk) begin
-    core_reset_flag <= in_reset | (reset_count != 4'd0);
-  end
+  // The reset input sets the flag at once, so the fabric sees the core in reset even while
+  // core_clk is stopped.
+  DFFASRHQNx1_ASAP7_75t_R u_reset_flag (
+    .D(!(in_reset | (reset_count != 4'd0))),
+    .CLK(clk),
+    .RESETN(port_rst_n),
+    .SETN(1'b1),
+    .QN(core_reset_flag)
+  );
 
   // reference windows
   // During either reset every reference and returned toggle takes its synchronizer's value, so
@@ -107,7 +116,9 @@ module vber_core_regs
   // commands
   // A new command is received only when the last one has ended, so every work_done belongs to
   // the command whose toggle is in cmd_reference. After a fabric reset the core may still be
-  // ending the aborted work while the fabric already sends the next command.
+  // ending the aborted work while the fabric already sends the next command. An abort that
+  // arrives while that command waits is held until the command is taken, because it was sent
+  // for that command and not for the old work.
   logic cmd_reference;
   logic abort_reference;
   logic owed;
@@ -116,7 +127,9 @@ module vber_core_regs
   logic abort_set;
 
   assign cmd_edge = (cmd_sync != cmd_reference) & !window & !owed;
-  assign abort_edge = (abort_sync != abort_reference) & !window;
+  assign abort_edge = (abort_sync != abort_reference)
+                    & !window
+                    & !(owed & (cmd_sync != cmd_reference));
   assign abort_set = (abort_edge | fab_reset_sync) & (owed | cmd_edge) & !work_done;
 
   always_ff @(posedge clk) begin

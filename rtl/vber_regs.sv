@@ -66,8 +66,8 @@ module vber_regs
   );
 
   // own reset, stretched for the core
-  // The flag stays high for 8 cycles after rst falls. No toggle is sent until 2 cycles after the
-  // flag has fallen, so the core has left its reference window before any toggle can move.
+  // The flag falls on the ninth edge after rst falls, and the first toggle leaves on the third
+  // edge after that, so the core has left its reference window before any toggle can move.
   // A toggle may still be sent on the edge where rst rises. The flag follows one edge later and
   // the toggles and the data that they qualify are reset one edge after that, so the core takes
   // that toggle before its window opens and sees the reset values only inside the window.
