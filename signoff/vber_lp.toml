@@ -60,7 +60,7 @@ reason = "the slave takes single transfers and ignores burst type and protection
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each reset input clears the port flops of smp_ready, res_valid and irq at once, through their asynchronous set from the output stage of its own domain's two-flop reset synchronizer, which the input resets at once and which releases on the clock; the internal logic takes the reset from two ordinary flops behind that stage, so every internal reset and gate enable asserts on one edge"
+reason = "each reset input clears the port flops of smp_ready, res_valid and irq, and core_rst_n the core reset flag that the fabric side reads, at once, through their asynchronous set or reset from the output stage of its own domain's two-flop reset synchronizer, which the input resets at once and which releases on the clock; the internal logic takes the reset from two ordinary flops behind that stage, so every internal reset and gate enable asserts on one edge"
 
 [[crossing]]
 scheme = "synchroniser"
