@@ -37,6 +37,7 @@ module vber_reset_cases_tb;
   localparam logic [31:0] POLICY_SETTING = 32'h0001_0010;
   localparam logic [31:0] STEPS_SETTING = 32'h0800_1340;
   localparam int CAMPAIGN_TALLIES = 8;
+  localparam logic [31:0] FIT_SETTING = 32'h0000_0001;
 
   // Wait states: a core register read inserts four to five, a histogram read six, and a transfer
   // after a fabric reset at most 21.
@@ -51,6 +52,7 @@ module vber_reset_cases_tb;
   string case_file = "";
   real core_period_ns = 0.7407;
   real core_start_ns = 0.0;
+  real fab_start_ns = 0.0;
 
   initial begin
     void'($value$plusargs("case=%s", test_case));
@@ -58,22 +60,27 @@ module vber_reset_cases_tb;
     void'($value$plusargs("cases=%s", case_file));
     void'($value$plusargs("core_period=%f", core_period_ns));
     void'($value$plusargs("core_start=%f", core_start_ns));
+    void'($value$plusargs("fab_start=%f", fab_start_ns));
   end
 
-  // clocks
+  // clocks; core_clock_stopped holds core_clk low from its next fall
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
+  bit core_clock_stopped = 1'b0;
 
   initial begin
     #0;
     #(core_start_ns);
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = !core_clk;
+      if (core_clk || !core_clock_stopped)
+        core_clk = !core_clk;
     end
   end
 
   initial begin
+    #0;
+    #(fab_start_ns);
     #(FAB_PHASE_NS);
     forever begin
       fab_clk = 1'b1;
@@ -154,6 +161,7 @@ module vber_reset_cases_tb;
 
   // fab_clk edges and bus samples, taken in the middle of each cycle
   longint fab_edge = 0;
+  longint sample_edge = 0;
   logic bus_ready_sample = 1'b1;
   logic resp_sample = 1'b0;
   logic [31:0] rdata_sample = '0;
@@ -161,11 +169,27 @@ module vber_reset_cases_tb;
   always @(posedge fab_clk)
     fab_edge <= fab_edge + 1;
 
+  // the data sampled here is what the registers held after edge sample_edge
   always @(negedge fab_clk) begin
     bus_ready_sample = ahb_hready;
     resp_sample = ahb_hresp;
     rdata_sample = ahb_hrdata;
+    sample_edge = fab_edge;
   end
+
+  // fab_clk edges before the last fall and the last rise of each reset input
+  longint core_fall_edge = 0;
+  longint core_rise_edge = 0;
+  longint fab_rise_edge = 0;
+
+  always @(negedge core_rst_n)
+    core_fall_edge = fab_edge;
+
+  always @(posedge core_rst_n)
+    core_rise_edge = fab_edge;
+
+  always @(posedge fab_rst_n)
+    fab_rise_edge = fab_edge;
 
   // Transfers are counted on each core_clk edge from the values that the edge samples, before
   // the flops behind the ports change. Sample beats are offered in every cycle.
@@ -379,6 +403,80 @@ module vber_reset_cases_tb;
         return;
     end
     problem($sformatf("%s: the core never became idle", what));
+  endtask
+
+  // STATUS read back to back, one sample a cycle, each with the edge after which the register
+  // held it. With until_settled the stream stops once STATUS[1] has been set and both bits are
+  // clear again.
+  logic [31:0] stream_value [$];
+  longint stream_edge [$];
+
+  task automatic status_stream(int limit, bit until_settled);
+    bit seen_set;
+    stream_value.delete();
+    stream_edge.delete();
+    seen_set = 1'b0;
+    drive_address(1'b0, REG_STATUS);
+    next_cycle();
+    for (int i = 0; i < limit; i++) begin
+      next_cycle();
+      if (bus_ready_sample !== 1'b1 || resp_sample !== 1'b0) begin
+        problem("STATUS read with a wait state or ERROR");
+        break;
+      end
+      stream_value.push_back(rdata_sample);
+      stream_edge.push_back(sample_edge);
+      if (rdata_sample[1] === 1'b1)
+        seen_set = 1'b1;
+      if (until_settled && seen_set && rdata_sample[1:0] === 2'b00)
+        break;
+    end
+    drive_idle();
+    next_cycle();
+  endtask
+
+  // first sample from index start with the bit at the value, or -1
+  function automatic int stream_find(int index, logic value, int start);
+    if (start < 0)
+      return -1;
+    for (int i = start; i < stream_value.size(); i++)
+      if (stream_value[i][index] === value)
+        return i;
+    return -1;
+  endfunction
+
+  // measured spreads, printed at the end of a run
+  int busy_lag_counts [int];
+  int status_set_counts [int];
+  int status_clear_counts [int];
+
+  function automatic string counts_text(int counts [int]);
+    string text;
+    text = "";
+    foreach (counts[key])
+      text = {text, $sformatf(" %0d:%0d", key, counts[key])};
+    return counts.size() == 0 ? " none" : text;
+  endfunction
+
+  // STATUS[1] clear after core_rst_n rises, from the stream
+  localparam int STATUS_CLEAR_MIN = 3;
+  localparam int STATUS_CLEAR_MAX = 8;
+  localparam int STATUS_SET_MAX = 3;
+  localparam int BUSY_LAG_MAX = 4;
+
+  task automatic check_status_clear(int set_index);
+    int clear_index;
+    int cycles;
+    clear_index = stream_find(1, 1'b0, set_index);
+    if (clear_index < 0) begin
+      problem($sformatf("STATUS[1] still set %0d fab_clk cycles after the stream started", stream_value.size()));
+      return;
+    end
+    cycles = int'(stream_edge[clear_index] - core_rise_edge);
+    status_clear_counts[cycles]++;
+    if (cycles < STATUS_CLEAR_MIN || cycles > STATUS_CLEAR_MAX)
+      problem($sformatf("STATUS[1] clear on fab_clk edge %0d after core_rst_n rose, expected %0d to %0d", cycles,
+                        STATUS_CLEAR_MIN, STATUS_CLEAR_MAX));
   endtask
 
   // core cycles, then back to the bus master's drive point
@@ -739,6 +837,7 @@ module vber_reset_cases_tb;
   // core reset next to a COMMAND
 
   realtime observe_ns = 4000.0;
+  localparam int STREAM_LIMIT = 40;
 
   task automatic command_near_reset(int width_ps, int offset_ps);
     string name;
@@ -758,6 +857,10 @@ module vber_reset_cases_tb;
     bit error;
     int waits;
     bit stuck;
+    longint write_edge;
+    int set_index;
+    int busy_index;
+    int busy_lag;
 
     name = $sformatf("core_rst_n %0d ps from %0d ps after the COMMAND's end", width_ps, offset_ps);
     expect_read(REG_STATUS, 32'h0, {name, ", bench: STATUS before the command"});
@@ -784,7 +887,16 @@ module vber_reset_cases_tb;
     data_phase_end(REG_COMMAND, WAIT_LIMIT, rdata, error, waits, stuck);
     if (stuck)
       problem("COMMAND write stuck in wait states");
-    read_ok(REG_STATUS, name, status_after);
+    write_edge = fab_edge;
+    status_stream(STREAM_LIMIT, 1'b1);
+    status_after = stream_value.size() != 0 ? stream_value[0] : 'x;
+    set_index = stream_find(1, 1'b1, 0);
+    busy_index = stream_find(0, 1'b0, 0);
+    // STATUS[1] may have cleared before the write ended only when core_rst_n rose early enough
+    if (set_index >= 0)
+      check_status_clear(set_index);
+    else if (core_rise_edge + STATUS_CLEAR_MIN > write_edge)
+      problem($sformatf("STATUS[1] not seen set in the %0d cycles after the write", stream_value.size()));
     wait_not_busy(name, tallies_at_clear);
     #(observe_ns);
     next_cycle();
@@ -806,12 +918,30 @@ module vber_reset_cases_tb;
                           irq_status));
       if (beat_count !== 32'd0 || pass_count !== 32'd0)
         problem($sformatf("BEAT_COUNT %0d, PASS_COUNT %0d for a command that the reset ended", beat_count, pass_count));
+      // busy of a command that the reset ended clears soon after STATUS[1] is set
+      if (!error && set_index >= 0) begin
+        if (busy_index < 0) begin
+          problem($sformatf("busy still set %0d fab_clk cycles after the write", stream_value.size()));
+        end else begin
+          busy_lag = int'(stream_edge[busy_index] - stream_edge[set_index]);
+          busy_lag_counts[busy_lag]++;
+          outcome = {outcome, $sformatf(", busy clear %0d cycles after STATUS[1]", busy_lag)};
+          if (busy_lag > BUSY_LAG_MAX)
+            problem($sformatf("busy clear %0d fab_clk cycles after STATUS[1] was set, at most %0d", busy_lag,
+                              BUSY_LAG_MAX));
+        end
+      end
     end else begin
       outcome = $sformatf("OKAY, ran: %0d tallies, busy clear after %0d, %s, CORE_STATUS 0x%0h", tallies,
                           tallies_at_clear - tallies_before, rises == 0 ? "no interrupt" :
                           $sformatf("irq after %0d", irq_rise_tallies - tallies_before), core_status);
       if (tallies != CAMPAIGN_TALLIES)
         problem($sformatf("%0d tallies, expected none or %0d", tallies, CAMPAIGN_TALLIES));
+      // The write was OKAY, so STATUS[1] was clear when it ended. Set after that, the reset came
+      // to the fabric after the command was accepted and must end it.
+      if (set_index >= 0)
+        problem($sformatf("the write ended on fab_clk edge %0d and STATUS[1] was first seen set after edge %0d, so the core reset must end the command",
+                          write_edge, stream_edge[set_index]));
       if (tallies_at_clear - tallies_before != tallies)
         problem($sformatf("busy clear after %0d of the command's %0d tallies", tallies_at_clear - tallies_before,
                           tallies));
@@ -848,6 +978,10 @@ module vber_reset_cases_tb;
              CAMPAIGN_TALLIES, campaign_ns, observe_ns);
     foreach (case_fields[i])
       command_near_reset(case_fields[i][0], case_fields[i][1]);
+    $display("measured command, core_clk %0.4f ns: busy clear after STATUS[1] set, fab_clk cycles:count%s", core_period_ns,
+             counts_text(busy_lag_counts));
+    $display("measured command, core_clk %0.4f ns: STATUS[1] clear after core_rst_n rises, fab_clk edge:count%s",
+             core_period_ns, counts_text(status_clear_counts));
   endtask
 
   // histogram read after a fabric reset with res_ready low
@@ -944,16 +1078,527 @@ module vber_reset_cases_tb;
                            case_fields[i][4]);
   endtask
 
+  // abort after a fabric reset
+
+  localparam logic [15:0] REG_FIT = 16'h024;
+  localparam logic [15:0] REG_NOISE_SEED = 16'h02C;
+  localparam logic [15:0] REG_FIT_SLOPE = 16'h098;
+  localparam logic [31:0] NOISE_SEED_OTHER = 32'h0BAD_5EED;
+
+  task automatic read_fit(string what, output logic [31:0] fit [5]);
+    read_ok(REG_CORE_STATUS, what, fit[0]);
+    fit[0] = fit[0] & 32'h4;
+    for (int i = 1; i < 5; i++)
+      read_ok(REG_FIT_SLOPE + 16'(4 * (i - 1)), what, fit[i]);
+  endtask
+
+  function automatic string fit_text(logic [31:0] fit [5]);
+    return $sformatf("CORE_STATUS[2] %0d, FIT_SLOPE 0x%04h, FIT_INTERCEPT 0x%04h, FIT_PREDICTION 0x%04h, FIT_STEPS %0d",
+                     fit[0][2], fit[1], fit[2], fit[3], fit[4]);
+  endfunction
+
+  // A campaign waits with a tally refused, a fabric reset aborts it, and with new_command a
+  // second campaign is written before the abort, so that it waits behind the aborted work. The
+  // abort must end the second campaign before the fit.
+  task automatic abort_after_reset(bit new_command, bit fabric_reset);
+    string name;
+    logic [31:0] fit_before [5];
+    logic [31:0] fit_after [5];
+    logic [31:0] value;
+    logic [31:0] core_status;
+    logic [31:0] irq_status;
+    logic [31:0] beat_count;
+    logic [31:0] pass_count;
+    longint tallies_at_release;
+    longint tallies_at_clear;
+    longint tallies;
+    int rises_before;
+
+    if (new_command)
+      name = "abort with a new campaign waiting behind the work that a fabric reset aborted";
+    else if (fabric_reset)
+      name = "abort after a fabric reset with no command waiting";
+    else
+      name = "abort of a campaign with a tally refused, no command waiting";
+    read_fit(name, fit_before);
+    campaign_settings(name);
+    res_ready = 1'b0;
+    write_ok(REG_COMMAND, CMD_CAMPAIGN, name);
+    fork
+      wait (res_valid === 1'b1);
+      #(20000.0);
+    join_any
+    disable fork;
+    if (res_valid !== 1'b1)
+      problem("bench: no tally waiting before the abort");
+    next_cycle();
+
+    if (fabric_reset) begin
+      @(posedge fab_clk);
+      #(0.3);
+      fab_rst_n = 1'b0;
+      repeat (3) @(posedge fab_clk);
+      #(0.5);
+      fab_rst_n = 1'b1;
+      repeat (40) next_cycle();
+      expect_bits(REG_STATUS, 32'h3, 32'h0, {name, ", STATUS after the fabric reset"});
+      campaign_settings(name);
+    end
+
+    // settings that give another fit, should the campaign run
+    if (fabric_reset)
+      write_ok(REG_NOISE_SEED, NOISE_SEED_OTHER, name);
+    write_ok(REG_IRQ_ENABLE, 32'h1, name);
+    write_ok(REG_IRQ_STATUS, 32'h3, name);
+    rises_before = irq_rises;
+    if (new_command) begin
+      write_ok(REG_COMMAND, CMD_CAMPAIGN, {name, ", second campaign"});
+      expect_read(REG_STATUS, 32'h9, {name, ", STATUS after the second campaign's write"});
+      repeat (30) next_cycle();
+    end
+    write_ok(REG_COMMAND, 32'h4, {name, ", abort"});
+    core_cycles(200);
+    if (res_valid !== 1'b1)
+      problem("bench: the tally no longer waits before res_ready rises");
+
+    tallies_at_release = tally_beats;
+    res_ready = 1'b1;
+    wait_not_busy(name, tallies_at_clear);
+    #(2.0 * campaign_ns);
+    next_cycle();
+    tallies = tally_beats - tallies_at_release;
+    wait_core_idle(name, core_status);
+    read_ok(REG_IRQ_STATUS, name, irq_status);
+    read_ok(REG_BEAT_COUNT, name, beat_count);
+    read_ok(REG_PASS_COUNT, name, pass_count);
+    read_fit(name, fit_after);
+
+    // the tally that waited may still be taken, no other
+    if (tallies > 1)
+      problem($sformatf("%0d tallies after res_ready rose, at most the one that waited", tallies));
+    if (core_status[1] !== 1'b1)
+      problem($sformatf("CORE_STATUS 0x%08h, the last command not aborted", core_status));
+    if (fit_after != fit_before)
+      problem($sformatf("fit changed: %s, before %s", fit_text(fit_after), fit_text(fit_before)));
+    if (fabric_reset && !new_command) begin
+      if (irq_status[1:0] !== 2'b00 || irq_rises != rises_before)
+        problem($sformatf("IRQ_STATUS 0x%08h, irq rose %0d times, for no command", irq_status, irq_rises - rises_before));
+    end else if (irq_status[1:0] !== 2'b01 || irq_rises - rises_before != 1) begin
+      problem($sformatf("IRQ_STATUS 0x%08h, irq rose %0d times, expected the campaign's bit and one rise", irq_status,
+                        irq_rises - rises_before));
+    end
+    write_ok(REG_IRQ_STATUS, 32'h3, name);
+    write_ok(REG_NOISE_SEED, 32'h1234_5678, name);
+    campaign_normal({name, ", next campaign"});
+    verdict(name, $sformatf("%0d tallies after res_ready rose, CORE_STATUS 0x%0h, BEAT_COUNT %0d, PASS_COUNT %0d, IRQ_STATUS 0x%0h",
+                            tallies, core_status, beat_count, pass_count, irq_status));
+  endtask
+
+  task automatic run_abort();
+    start_up();
+    campaign_settings("settings");
+    write_ok(REG_FIT, FIT_SETTING, "settings");
+    capture(SECTOR, "first capture");
+    write_ok(REG_IRQ_ENABLE, 32'h1, "settings");
+    campaign_normal("first campaign");
+    if (problems.size() != 0) begin
+      foreach (problems[i])
+        $display("  %s", problems[i]);
+      $display("FAIL %s: the block does not work before the first reset", test_case);
+      $finish;
+    end
+    abort_after_reset(1'b1, 1'b1);
+    abort_after_reset(1'b0, 1'b1);
+    write_ok(REG_FIT, FIT_SETTING, "settings");
+    abort_after_reset(1'b0, 1'b0);
+    abort_after_reset(1'b1, 1'b1);
+  endtask
+
+  // core_clk stopped with core_rst_n low, the fabric running
+
+  // a transfer that must get ERROR within a core register read's wait states
+  task automatic expect_error(bit write, logic [15:0] address, logic [31:0] data, string what, output bit stuck);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    address_phase(write, address, stuck);
+    drive_idle();
+    ahb_hwdata = data;
+    if (stuck)
+      return;
+    data_phase_end(address, STUCK_LIMIT, rdata, error, waits, stuck);
+    if (stuck)
+      problem($sformatf("%s: ahb_hreadyout low for more than %0d cycles", what, STUCK_LIMIT));
+    else if (!error)
+      problem($sformatf("%s: OKAY after %0d wait states, expected ERROR", what, waits));
+    else if (waits - 1 > CORE_READ_WAITS)
+      problem($sformatf("%s: ERROR after %0d wait states, at most %0d", what, waits - 1, CORE_READ_WAITS));
+  endtask
+
+  // With core_clk stopped and the core in reset: core reads and commands get ERROR at once, and
+  // STATUS shows the core in reset and not busy. A transfer held for good ends the run.
+  task automatic stopped_accesses(string name);
+    bit stuck;
+    expect_error(1'b0, REG_CORE_STATUS, '0, "CORE_STATUS read", stuck);
+    if (!stuck)
+      expect_error(1'b0, REG_HISTOGRAM, '0, "histogram read", stuck);
+    if (!stuck)
+      expect_error(1'b1, REG_COMMAND, CMD_CAPTURE, "capture COMMAND", stuck);
+    if (!stuck)
+      expect_error(1'b1, REG_COMMAND, CMD_CAMPAIGN, "campaign COMMAND", stuck);
+    if (stuck) begin
+      verdict(name, "a transfer held with core_clk stopped");
+      $display("FAIL %s: the bus is held, %0d sequences ran", test_case, sequences);
+      $finish;
+    end
+    expect_bits(REG_STATUS, 32'h3, 32'h2, {name, ", STATUS with the core in reset"});
+  endtask
+
+  // the core out of reset again, then a capture and a campaign
+  task automatic stopped_release(string name);
+    int set_index;
+    core_clock_stopped = 1'b0;
+    core_cycles(10);
+    fork
+      begin
+        repeat (2) @(posedge fab_clk);
+        #(1.1);
+        core_rst_n = 1'b1;
+      end
+    join_none
+    status_stream(STREAM_LIMIT, 1'b1);
+    set_index = stream_find(1, 1'b1, 0);
+    if (set_index < 0)
+      problem("STATUS[1] clear before core_rst_n rose");
+    else
+      check_status_clear(set_index);
+    wait_core_ready(name);
+    campaign_settings(name);
+    write_ok(REG_IRQ_ENABLE, 32'h1, name);
+    capture(SECTOR, name);
+    campaign_normal(name);
+  endtask
+
+  // power-up: core_clk stopped, both resets low, the fabric leaves its reset
+  task automatic run_stopped_power_up();
+    string name;
+    int clear_index;
+    name = $sformatf("power-up with core_clk stopped, start state %s", start_name);
+    core_clock_stopped = 1'b1;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    smp_valid = 1'b1;
+    #(0.1);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (12) @(posedge fab_clk);
+    #(0.7);
+    fab_rst_n = 1'b1;
+    repeat (6) next_cycle();
+    status_stream(10, 1'b0);
+    clear_index = stream_value.size() == 0 ? 0 : -1;
+    foreach (stream_value[i])
+      if (clear_index < 0 && stream_value[i][1] !== 1'b1)
+        clear_index = i;
+    if (clear_index >= 0)
+      problem($sformatf("STATUS 0x%08h after fab_clk edge %0d after fab_rst_n rose, STATUS[1] not set with core_rst_n low",
+                        clear_index < stream_value.size() ? stream_value[clear_index] : 'x,
+                        clear_index < stream_edge.size() ? stream_edge[clear_index] - fab_rise_edge : 0));
+    stopped_accesses(name);
+    stopped_release(name);
+    verdict(name, "STATUS[1] set, core reads and commands ERROR, then a capture and a campaign");
+  endtask
+
+  // later: core_clk stops with the core idle, then core_rst_n falls a delay after a fab_clk edge
+  task automatic stopped_later(int delay_ps);
+    string name;
+    int set_index;
+    int cycles;
+    name = $sformatf("core_clk stopped, core_rst_n falling %0d ps after a fab_clk edge", delay_ps);
+    core_clock_stopped = 1'b1;
+    #(5.0);
+    fork
+      begin
+        repeat (3) @(posedge fab_clk);
+        #(real'(delay_ps) / 1000.0);
+        core_rst_n = 1'b0;
+      end
+    join_none
+    status_stream(12, 1'b0);
+    set_index = stream_find(1, 1'b1, 0);
+    cycles = -1;
+    if (set_index < 0) begin
+      problem($sformatf("STATUS[1] not set %0d fab_clk cycles after core_rst_n fell",
+                        stream_edge.size() == 0 ? 0 : stream_edge[$] - core_fall_edge));
+    end else begin
+      cycles = int'(stream_edge[set_index] - core_fall_edge);
+      status_set_counts[cycles]++;
+      if (cycles > STATUS_SET_MAX)
+        problem($sformatf("STATUS[1] set on fab_clk edge %0d after core_rst_n fell, at most %0d", cycles, STATUS_SET_MAX));
+    end
+    stopped_accesses(name);
+    stopped_release(name);
+    verdict(name, cycles < 0 ? "STATUS[1] not set" : $sformatf("STATUS[1] set on fab_clk edge %0d after the fall", cycles));
+  endtask
+
+  task automatic run_stopped_later();
+    start_up();
+    campaign_settings("settings");
+    capture(SECTOR, "first capture");
+    write_ok(REG_IRQ_ENABLE, 32'h1, "settings");
+    campaign_normal("first campaign");
+    if (problems.size() != 0) begin
+      foreach (problems[i])
+        $display("  %s", problems[i]);
+      $display("FAIL %s: the block does not work before the first reset", test_case);
+      $finish;
+    end
+    foreach (case_fields[i])
+      stopped_later(case_fields[i][0]);
+    $display("measured stopped-later, core_clk %0.4f ns: STATUS[1] set after core_rst_n falls, fab_clk edge:count%s",
+             core_period_ns, counts_text(status_set_counts));
+    $display("measured stopped-later, core_clk %0.4f ns: STATUS[1] clear after core_rst_n rises, fab_clk edge:count%s",
+             core_period_ns, counts_text(status_clear_counts));
+  endtask
+
+  // power-up by the integration rule: both resets low from the start, fab_clk starting late,
+  // core_rst_n released after the third fab_clk edge or later
+
+  int core_release_edges = 3;
+  int fab_release_edges = 12;
+
+  task automatic force_waiting_command();
+    // power-up values of the fabric flops that send a command on the first fab_clk edge: a
+    // command waiting, the reset counter at 0, the flags low
+    force dut.u_regs.command_waiting = 1'b1;
+    force dut.u_regs.reset_count = 4'd0;
+    force dut.u_regs.cmd_toggle = 1'b0;
+    force dut.u_regs.cmd_code = 2'd1;
+    force dut.u_regs.abort_toggle = 1'b0;
+    force dut.u_regs.read_toggle = 1'b0;
+    force dut.u_regs.fab_reset_flag = 1'b0;
+    force dut.u_regs.u_core_reset_sync.stage = 1'b0;
+    force dut.u_regs.u_core_reset_sync.q = 1'b0;
+    force dut.u_regs.abort_waiting = 1'b0;
+    force dut.u_regs.read_queued = 1'b0;
+    force dut.u_fab_reset.r1 = 1'b0;
+    force dut.u_fab_reset.r2 = 1'b0;
+    #(0.05);
+    release dut.u_regs.command_waiting;
+    release dut.u_regs.reset_count;
+    release dut.u_regs.cmd_toggle;
+    release dut.u_regs.cmd_code;
+    release dut.u_regs.abort_toggle;
+    release dut.u_regs.read_toggle;
+    release dut.u_regs.fab_reset_flag;
+    release dut.u_regs.u_core_reset_sync.stage;
+    release dut.u_regs.u_core_reset_sync.q;
+    release dut.u_regs.abort_waiting;
+    release dut.u_regs.read_queued;
+    release dut.u_fab_reset.r1;
+    release dut.u_fab_reset.r2;
+  endtask
+
+  task automatic run_power_up_late();
+    string name;
+    longint tallies;
+    void'($value$plusargs("core_release=%d", core_release_edges));
+    void'($value$plusargs("fab_release=%d", fab_release_edges));
+    name = $sformatf("power-up, start state %s, fab_clk from %0.1f ns, core_rst_n after fab_clk edge %0d, fab_rst_n after edge %0d",
+                     start_name, fab_start_ns, core_release_edges, fab_release_edges);
+    smp_valid = 1'b1;
+    res_ready = 1'b1;
+    if (start_name == "waiting")
+      force_waiting_command();
+    #(0.1);
+    port_watch_from = 0.0;
+    port_watch = 1'b1;
+    fork
+      begin
+        repeat (FAB_RESET_EDGES) @(posedge fab_clk);
+        #0.001;
+        irq_watch = 1'b1;
+      end
+      begin
+        repeat (core_release_edges) @(posedge fab_clk);
+        #(0.1);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (fab_release_edges) @(posedge fab_clk);
+        #(0.7);
+        fab_rst_n = 1'b1;
+      end
+    join
+    repeat (60) next_cycle();
+    port_watch = 1'b0;
+    irq_watch = 1'b0;
+    if (port_faults != 0)
+      problem(port_fault_text);
+    if (irq_faults != 0)
+      problem(irq_fault_text);
+    if (sample_beats != 0 || tally_beats != 0)
+      problem($sformatf("%0d sample beats and %0d tallies with no command written", sample_beats, tally_beats));
+    if (irq_rises != 0)
+      problem($sformatf("irq rose %0d times with no command written", irq_rises));
+    wait_core_ready(name);
+    expect_read(REG_STATUS, 32'h0, {name, ", STATUS"});
+    expect_bits(REG_CORE_STATUS, 32'h3, 32'h1, {name, ", CORE_STATUS"});
+    expect_read(REG_BEAT_COUNT, 32'h0, {name, ", BEAT_COUNT"});
+    expect_read(REG_PASS_COUNT, 32'h0, {name, ", PASS_COUNT"});
+    expect_read(REG_IRQ_STATUS, 32'h0, {name, ", IRQ_STATUS"});
+    if (problems.size() != 0) begin
+      verdict(name, "work, a port or irq before the first command");
+      return;
+    end
+    write_ok(REG_IRQ_ENABLE, 32'h1, name);
+    wait_not_busy(name, tallies);
+    campaign_settings(name);
+    capture(SECTOR, name);
+    campaign_normal(name);
+    verdict(name, problems.size() == 0 ? "no capture, command or interrupt before the first command" :
+            "work, a port or irq before the first command");
+  endtask
+
+  // histogram reads by the fab_clk edge after a fabric reset at which they are sampled
+
+  // edges after fab_rst_n rises at which the internal reset ends, the reset flag falls and the
+  // first request toggle leaves, sampled at each falling edge
+  longint rst_end_edge = -1;
+  longint flag_fall_edge = -1;
+  longint request_edge = -1;
+  logic fab_rst_last = 1'b0;
+  logic flag_last = 1'b0;
+  logic read_toggle_last = 1'b0;
+
+  always @(negedge fab_clk) begin
+    if (fab_rst_last === 1'b1 && dut.fab_rst === 1'b0)
+      rst_end_edge = fab_edge - fab_rise_edge;
+    if (flag_last === 1'b1 && dut.fab_reset_flag === 1'b0)
+      flag_fall_edge = fab_edge - fab_rise_edge;
+    if (request_edge < 0 && flag_fall_edge >= 0 && read_toggle_last !== dut.fab_read_toggle)
+      request_edge = fab_edge - fab_rise_edge;
+    fab_rst_last = dut.fab_rst;
+    flag_last = dut.fab_reset_flag;
+    read_toggle_last = dut.fab_read_toggle;
+  end
+
+  localparam int REQUEST_AFTER_FLAG_MIN = 2;
+
+  // fabric reset pulse; with hold_work a campaign waits with a tally refused. The read is sampled
+  // on fab_clk edge read_edge after fab_rst_n rises.
+  task automatic read_at_edge(logic [15:0] address, int read_edge, bit hold_work, output string line);
+    string name;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit stuck;
+    int waits;
+    int wait_states;
+    name = $sformatf("%s read at 0x%04h sampled on fab_clk edge %0d after fab_rst_n rises, %s",
+                     address >= REG_HISTOGRAM ? "histogram" : "core register", address, read_edge,
+                     hold_work ? "aborted work waiting" : "core idle");
+    if (hold_work) begin
+      campaign_settings(name);
+      res_ready = 1'b0;
+      write_ok(REG_COMMAND, CMD_CAMPAIGN, name);
+      fork
+        wait (res_valid === 1'b1);
+        #(20000.0);
+      join_any
+      disable fork;
+      if (res_valid !== 1'b1)
+        problem("bench: no tally waiting before the reset");
+    end
+    next_cycle();
+    @(posedge fab_clk);
+    #(0.3);
+    fab_rst_n = 1'b0;
+    repeat (3) @(posedge fab_clk);
+    #(0.5);
+    rst_end_edge = -1;
+    flag_fall_edge = -1;
+    request_edge = -1;
+    fab_rst_n = 1'b1;
+    if (read_edge > 1) begin
+      repeat (read_edge - 1) next_cycle();
+    end
+    drive_address(1'b0, address);
+    next_cycle();
+    if (bus_ready_sample !== 1'b1 || fab_edge - fab_rise_edge != read_edge)
+      problem($sformatf("bench: address phase not sampled on edge %0d", read_edge));
+    drive_idle();
+    data_phase_end(address, STUCK_LIMIT, rdata, error, waits, stuck);
+    wait_states = error ? waits - 1 : waits;
+    if (stuck) begin
+      res_ready = 1'b1;
+      data_phase_end(address, STUCK_LIMIT, rdata, error, waits, stuck);
+      problem($sformatf("ahb_hreadyout low for more than %0d cycles", STUCK_LIMIT));
+      line = "held";
+    end else begin
+      line = $sformatf("%0d wait states, %s", wait_states, error ? "ERROR" : "OKAY");
+      if (wait_states > RESET_WAITS)
+        problem($sformatf("%s after %0d wait states, at most %0d", error ? "ERROR" : "OKAY", wait_states, RESET_WAITS));
+    end
+    res_ready = 1'b1;
+    wait_core_idle(name, value);
+    verdict(name, line);
+  endtask
+
+  task automatic run_read_edge();
+    string line;
+    string table_lines [$];
+    start_up();
+    campaign_settings("settings");
+    capture(SECTOR, "first capture");
+    write_ok(REG_IRQ_ENABLE, 32'h1, "settings");
+    campaign_normal("first campaign");
+    if (problems.size() != 0) begin
+      foreach (problems[i])
+        $display("  %s", problems[i]);
+      $display("FAIL %s: the block does not work before the first reset", test_case);
+      $finish;
+    end
+
+    // request timing, with the core idle
+    read_at_edge(REG_CORE_STATUS, 1, 1'b0, line);
+    $display("measured read-edge, core_clk %0.4f ns: internal reset ends on edge %0d after fab_rst_n rises, the reset flag falls on edge %0d (%0d cycles later), the first request leaves on edge %0d (%0d after the flag); core register read sampled on edge 1: %s",
+             core_period_ns, rst_end_edge, flag_fall_edge, flag_fall_edge - rst_end_edge, request_edge,
+             request_edge - flag_fall_edge, line);
+    if (request_edge - flag_fall_edge < REQUEST_AFTER_FLAG_MIN || flag_fall_edge < 0 || request_edge < 0)
+      $display("FAIL request timing: the first request leaves %0d edges after the reset flag falls, at least %0d",
+               request_edge - flag_fall_edge, REQUEST_AFTER_FLAG_MIN);
+    read_at_edge(REG_HISTOGRAM, 1, 1'b0, line);
+    $display("measured read-edge, core_clk %0.4f ns: histogram read with the core idle sampled on edge 1: %s",
+             core_period_ns, line);
+
+    // histogram reads with the aborted work waiting
+    for (int read_edge = 1; read_edge <= 22; read_edge++) begin
+      read_at_edge(REG_HISTOGRAM + 16'(4 * read_edge), read_edge, 1'b1, line);
+      table_lines.push_back($sformatf("measured read-edge, core_clk %0.4f ns: edge %2d | %s", core_period_ns, read_edge,
+                                      line));
+    end
+    $display("measured read-edge, core_clk %0.4f ns: histogram read with the aborted work waiting, by the edge after fab_rst_n rises at which it is sampled",
+             core_period_ns);
+    foreach (table_lines[i])
+      $display("%s", table_lines[i]);
+  endtask
+
   // run
   initial begin
     #0;
-    if (test_case != "power-up")
+    if (case_file != "")
       read_cases();
     case (test_case)
       "port": run_port();
       "power-up": run_power_up();
       "command": run_command();
       "read": run_read();
+      "abort": run_abort();
+      "stopped-power-up": run_stopped_power_up();
+      "stopped-later": run_stopped_later();
+      "power-up-late": run_power_up_late();
+      "read-edge": run_read_edge();
       default: begin
         $display("FAIL %s: no such case", test_case);
         $finish;
