@@ -997,3 +997,96 @@ stall enable keeps +95.4 ps and the broadcast +324.3 ps in c7's flow.
      - minor
      - The plan's numbers were settled after the last trial, and the views are named.
      - ``signoff run`` (rebuilt); ``make compact-lef-pins``
+
+Port reset and crossing review
+------------------------------
+
+The reset and crossing sections of the plan and the interface, as changed so that the ports drop
+with their reset input and the command handshake survives a reset of either side, were read by a
+reader who had no part in them, with the requirements and the RTL. The cases were worked cycle by
+cycle and run in copies of the project's reset testbench, some with transport delays on the
+crossing signals within the constraints' bounds. No layout or sign-off check was run for this
+reading.
+
+Several cases hold. A 100 ps core reset every 25 ps across a COMMAND write's end gave ERROR or a
+command ended by the reset, and the next campaign ran normally, at both core periods. A fabric reset
+at each cycle of a COMMAND wait, both resets together or overlapping at nine offsets, read and abort
+toggles next to either reset, recovery and removal of the port flops on release, scan shift with the
+asynchronous flops held released, the wait states of core register and histogram reads, STATUS[1]
+timing and the two reset stretches all agreed with the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a fabric reset, with the aborted work still ending behind a refused tally, a new
+       campaign is accepted and waits. An abort written then was used up on the old work, and the
+       new campaign ran in full with an interrupt and a new fit.
+     - high
+     - The core takes an abort edge only when no command waits behind the old work, so the abort is
+       taken with the new command, which ends at once as aborted.
+     - ``make abort-waiting``
+   * - R2
+     - With core_clk stopped and core_rst_n low, the core reset flag, an ordinary core_clk flop,
+       never rose: STATUS[1] stayed clear, a CORE_STATUS read waited over 100 cycles and a COMMAND
+       was accepted.
+     - high
+     - The flag is set at once from the core reset synchronizer's output stage, as the port flops
+       are, and released on the clock.
+     - ``make core-stopped``
+   * - R3
+     - The core's reset window of 8 cycles did not cover a toggle sent on the fabric's last edge
+       before it sees the core reset, with crossing delays within the constraints' bounds: 8 of
+       121 points ran a command after its reset.
+     - medium
+     - The window is 12 core cycles, derived in the plan (10 needed at 666.6 ps, 11 with a late
+       synchronizer stage).
+     - ``make command-reset-delay``
+   * - R4
+     - At power-up with the core out of reset and fab_clk stopped while fab_rst_n is low, the
+       fabric's power-up state can send a command toggle on the first two fab_clk edges, and the
+       core starts a capture that nobody wrote.
+     - medium
+     - None in the RTL, since a fabric side that stops sending at once would lose the command that
+       the interface has accepted and aborted on the edge where its internal reset asserts. The
+       integration notes require both resets low at power-up and core_rst_n low until fab_clk has
+       run three edges with fab_rst_n low.
+     - ``make power-up-rule`` (the rule kept, from unknown and random states)
+   * - R5
+     - The ports' fall after the reset input was untimed (asynchronous arcs), and the layout left
+       it at up to 0.74 ns. No minimum reset pulse was stated.
+     - medium
+     - The layout holds the reset's wires to the synchronizer and from its output stage to the port
+       flops to tight bounds. The interface gives the fall within 0.5 ns and the integration notes a
+       pulse of at least 100 ps.
+     - own check ``reset-drop`` on each layout, with its bad case
+   * - R6
+     - Busy of a command that a core reset ended cleared up to four fab_clk cycles after STATUS[1],
+       where the interface said one.
+     - medium
+     - The interface gives up to four.
+     - ``make command-reset`` (measured and bounded)
+   * - R7
+     - A histogram read after a fabric reset, sampled before the crossing was ready, got ERROR after
+       up to 15 wait states, where the table said one.
+     - medium
+     - The table gives one wait state from the 15th fab_clk edge after the rise, up to 15 before.
+     - ``make read-edge``
+   * - R8
+     - The derivation of the 21 wait states had the reset flag falling eight cycles after the
+       internal reset and requests two cycles after it, where the RTL gives nine and three.
+     - low
+     - Interface and RTL comment corrected.
+     - ``make read-edge``
+   * - R9
+     - A COMMAND accepted and aborted on the edge where the fabric's internal reset asserts leaves
+       BEAT_COUNT 0 for a campaign only.
+     - low
+     - The table says so.
+     - ``make command-end-reset``

@@ -5,18 +5,24 @@ Selenga-VBER is delivered as one flat hard macro, ``vber``, of 287.658 by 144.99
 The SoC carries one instance. ``make views`` writes its views to ``build/views/`` from the final
 layout, after the ECO round:
 
-=======================  =====================================================================
-File                     View
-=======================  =====================================================================
-vber.gds                 layout, merged with the cells' drawn views
-vber.lef                 abstract, with every routing layer obstructed
-vber_ss.lib              timing model at SS (0.63 V, 100 C)
-vber_tt.lib              timing model at TT
-vber_ff.lib              timing model at FF
-vber.v                   final netlist
-vber_ss.spef and others  extracted parasitics of each corner
-func.sdc, shift.sdc      constraints of the functional and the scan shift mode
-=======================  =====================================================================
+============================  =====================================================================
+File                          View
+============================  =====================================================================
+vber.gds                      layout, merged with the cells' drawn views
+vber.lef                      abstract, with every routing layer obstructed
+vber_ss.lib                   timing model at SS (0.63 V, 100 C)
+vber_tt.lib                   timing model at TT
+vber_ff.lib                   timing model at FF
+vber.v                        final netlist
+vber_ss.spef and others       extracted parasitics of each corner
+vber_func_ss.sdc and others   constraints of the functional mode at each corner
+vber_shift_ss.sdc and others  constraints of the scan shift mode at each corner
+============================  =====================================================================
+
+Each SDC file stands alone and is read with the netlist, the SPEF of its corner and propagated
+clocks. Its port delays are numbers against the clock edge. Each budget is moved by the clock
+arrival at the reference register (see Clocks) on the final tree at that corner, the late arrival
+for -max and the early one for -min, as sign-off counts it.
 
 The LEF and the three Liberty files are also committed in ``views/``, and sign-off compares them
 with a fresh build. The ports and registers are specified in :doc:`interface`, and the floorplan,
@@ -153,10 +159,16 @@ Resets
 ------
 
 core_rst_n and fab_rst_n are asynchronous and active low, and may be asserted at any time, either
-alone. Each enters the reset synchronizer of its own domain, which asserts the reset at once and
-releases it on the clock. fab_rst_n is the AHB's HRESETn. Software sees a core reset in STATUS[1]
-and waits for it to clear before it accesses a core register. What each reset does at the ports is
-specified in :doc:`interface`.
+alone. Each enters the reset synchronizer of its own domain, which clears the port flops of
+smp_ready, res_valid and irq at once and releases them on the clock, and asserts the internal
+reset on the second clock edge. fab_rst_n is the AHB's HRESETn. A reset pulse must be at least 100
+ps wide at the pin. Software sees a core reset in STATUS[1] and waits for it to clear before it
+accesses a core register. What each reset does at the ports is specified in :doc:`interface`.
+
+At power-up both resets must be low, and core_rst_n must stay low until fab_clk has run at least
+three edges with fab_rst_n low. The fabric side's flops take their reset values only on those
+edges, and a command toggle left by their power-up state would otherwise reach a core that is out of
+reset and start work that nobody wrote.
 
 Scan
 ----
@@ -176,9 +188,11 @@ Chains         Clock  Flops   Data at the output
 
 scan_en is high during shift and low in functional use, where it is held at 0. In shift mode both
 clocks run at up to 100 MHz and both resets are held inactive. The four asynchronous flops of the
-two reset synchronizers are on no chain. The clock gates take scan_en on their test enable, so every
+two reset synchronizers, the three port flops that the resets clear at once and the core reset flag
+are on no chain. The clock gates take scan_en on their test enable, so every
 bank is clocked during shift. The Liberty models are of the functional mode only, and the SoC
-times shift with the netlist, its SPEF and shift.sdc.
+times shift with the netlist and the SPEF and vber_shift SDC of each corner (vber_shift_ss.sdc with
+vber_ss.spef at SS).
 
 SRAM models
 -----------

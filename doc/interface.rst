@@ -63,16 +63,19 @@ wait for res_valid before raising res_ready. A campaign does not end while a bea
 Reset
 ~~~~~
 
-While core_rst_n is low, and for up to five core_clk cycles after it rises, smp_ready and
-res_valid are low, and the core side is idle. STATUS[1] is set from at most three fab_clk cycles
-after core_rst_n falls until three to eight fab_clk cycles after it rises, and core register reads
-and commands get ERROR while it is set. An access to a core register in the first fab_clk cycle
-after core_rst_n rises therefore gets ERROR, and software waits for STATUS[1] to clear. A core
-reset clears every core register to 0, but CORE_STATUS[0], which reads 1. A core reset while idle
-keeps the captured sector and the histograms.
+smp_ready and res_valid fall within 0.5 ns of core_rst_n falling, and stay low while it is low and
+for up to five core_clk cycles after it rises, also after a pulse of 100 ps and with core_clk
+stopped, and the core side is idle. A beat transfers after core_rst_n has fallen only on a core_clk
+edge within those 0.5 ns, and the logic behind the port takes it as usual. STATUS[1] is set from at
+most three fab_clk cycles after core_rst_n falls, also while core_clk is stopped, until three to
+eight fab_clk cycles after it rises, and core register reads and commands get ERROR while it is set.
+An access to a core register in the first fab_clk cycle after core_rst_n rises therefore gets ERROR,
+and software waits for STATUS[1] to clear. A core reset clears every core register to 0, but
+CORE_STATUS[0], which reads 1. A core reset while idle keeps the captured sector and the histograms.
 
-From the second fab_clk edge after fab_rst_n falls, while it is low, and for up to five fab_clk
-cycles after it rises, the registers hold their defaults, irq is low, and ahb_hreadyout is high
+irq falls within 1.25 ns of fab_rst_n falling, and so before the second fab_clk edge, and stays low
+while fab_rst_n is low and for up to five fab_clk cycles after it rises. From the second fab_clk
+edge after fab_rst_n falls, for as long, the registers hold their defaults and ahb_hreadyout is high
 with ahb_hresp low, except as the next paragraph says.
 
 The AHB slave's address-phase registers have no reset, because the bus drives IDLE transfers while
@@ -93,8 +96,9 @@ register inserts four to five wait states, and a histogram read five to six, whi
 crosses. A fabric register access or COMMAND write sampled in the first cycles after a fabric reset
 waits until the internal reset has ended, and a core register or histogram read also until the
 crossing has settled, which takes at most 21 wait states. The internal reset ends four cycles
-after fab_rst_n rises, the reset flag seen by the core falls eight cycles later, requests start
-two cycles after that, and the crossing itself takes up to seven.
+after fab_rst_n rises, the reset flag seen by the core falls nine cycles later and requests start
+three cycles after that, so a core register read sampled in the first cycle after the rise ends
+after 18 to 19 wait states and a histogram read after 19 to 20.
 
 The slave expects ahb_hready high while HRESETn is low, as the interconnect's default slave gives.
 Its data-phase flag, like its address-phase registers, has no reset and takes its value from the
@@ -169,7 +173,9 @@ An access gets ERROR, and has no effect, in these cases:
   core is in reset;
 - a COMMAND write with capture or campaign whose settings are not supported (see Settings check);
 - a read of a core register or the histogram window while the core is in reset;
-- a read of the histogram window while busy.
+- a read of the histogram window while busy;
+- a read of the histogram window after a fabric reset, until the core has been seen idle, that
+  is while it still ends the work that the reset aborted (busy clear, CORE_STATUS[0] clear).
 
 A COMMAND write with only abort while not busy has no effect and is OKAY. Reads of fabric
 registers are always OKAY, also while busy or while the core is in reset.
@@ -177,15 +183,20 @@ registers are always OKAY, also while busy or while the core is in reset.
 Commands and busy
 ~~~~~~~~~~~~~~~~~
 
-A COMMAND write with capture or campaign sets busy in the same cycle that the write completes, so
-a STATUS read in the next cycle shows it. The core takes one command at a time. After a fabric
-reset alone, a new command is accepted and waits, with busy set, until the aborted one has ended.
-A core_rst_n pulse shorter than about three fab_clk cycles may end before STATUS[1] is set. A
-command accepted in that window is ended by the reset, busy clears and no interrupt is raised. Busy stays set until the core has ended the work, and is
-cleared by the core's acknowledge of that command or by a core reset. On the end of a campaign
-IRQ_STATUS[0] is set, and on the end of a capture IRQ_STATUS[1]. An aborted command sets its bit
-too, and CORE_STATUS[1] tells the two apart. irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
-zero. It comes from a flop, so it follows a change of either register one fab_clk cycle later.
+A COMMAND write with capture or campaign sets busy in the same cycle that the write completes, so a
+STATUS read in the next cycle shows it. The core takes one command at a time. After a fabric reset
+alone, a new command is accepted and waits, with busy set, until the aborted one has ended. A
+core_rst_n pulse shorter than about three fab_clk cycles may end before STATUS[1] is set. A command
+accepted before the fabric side sees the core reset is ended by it: busy clears, no interrupt is
+raised and the core does no work for it. Busy stays set until the core has ended the work, and is
+cleared by the core's acknowledge of that command or, for a command that a core reset ended, up to
+four fab_clk cycles after STATUS[1] is set, so a STATUS read may show both. While core_clk is
+stopped in a core reset, busy stays set until core_clk runs again. A later command is never affected
+by the reset: it sets busy until its own work has ended and raises its interrupt then. On the end of
+a campaign IRQ_STATUS[0] is set, and on the end of a capture IRQ_STATUS[1]. An aborted command sets
+its bit too, and CORE_STATUS[1] tells the two apart. irq is high while ``IRQ_STATUS & IRQ_ENABLE``
+is not zero. It comes from a flop, so it follows a change of either register one fab_clk cycle
+later.
 
 An abort ends a capture after the current beat. It ends a campaign once the result beat that is
 waiting, if any, has been taken. Tallies not yet sent are dropped and the histograms keep what has
@@ -212,7 +223,8 @@ Fabric reset while a COMMAND write waits           The transfer completes OKAY t
                                                    asserts, and the command has no effect. If the
                                                    check ended within those two cycles, the command
                                                    is accepted and the reset ends it as it ends a
-                                                   running command.
+                                                   running command (CORE_STATUS[1] set, no
+                                                   interrupt, for a campaign BEAT_COUNT 0).
 Command while busy                                 ERROR, except abort alone.
 Command while the core is in reset                 ERROR.
 Abort and the natural end of the work together     The order is free. The work ends once, busy clears
@@ -221,6 +233,14 @@ Fabric reset during a capture or campaign          The core aborts at a beat bou
                                                    their defaults. No interrupt is raised for it.
 Core reset during a capture or campaign            The work ends at once. Busy clears, STATUS[1] is set
                                                    until the core is out of reset, no interrupt.
+                                                   A command accepted just before STATUS[1] is set
+                                                   is ended the same way and does no work.
+Histogram read after a fabric reset while the      ERROR, after one wait state when sampled from
+aborted work ends                                  the 15th fab_clk edge after fab_rst_n rises, and
+                                                   after up to 15 when sampled earlier. Once the
+                                                   core has been seen idle, reads return data.
+Abort after a fabric reset while the aborted       Taken with the command that waits behind that
+work ends and a new command waits                  work, which then ends at once as aborted.
 Access in the first cycle after a reset ends       Completes normally, after wait states if it was sampled
                                                    during the slave's internal reset.
 Result beat refused                                Replay is held from the next cycle, the beat stays.

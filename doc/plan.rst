@@ -60,7 +60,12 @@ domain (vber_reset_sync). Two DFFASRHQNx1 flops assert the reset at once and rel
 clock, and two ordinary flops follow them. Every synchronous reset and every clock-gate enable is
 driven from the second ordinary flop. The extra pair keeps the asynchronous assertion away from the
 thousands of flops and gate enables that the reset reaches, so that all of them see it assert on
-the same clock edge. The four asynchronous flops are the only ones off the scan chains.
+the same clock edge. The flops of smp_ready, res_valid and irq are DFFASRHQNx1 cells too, set from
+the second asynchronous flop, because the logic behind those ports runs on for the two edges that
+the reset takes to reach it. Each port therefore drops as soon as its reset input falls and
+follows its internal copy again once the reset has ended. The core's reset flag, which tells the
+fabric side that the core is in reset, is set the same way, so the fabric sees a core reset even
+while core_clk is stopped. The eight asynchronous flops are the only ones off the scan chains.
 
 The modes are ``func`` (scan_en held at 0) and ``shift`` (scan_en held at 1, both resets inactive).
 
@@ -309,10 +314,28 @@ toggles its acknowledge, and the fabric side takes the held data on the synchron
 
 Each side also sees the other's reset as a level. The level from each reset synchronizer is
 stretched by the sending side to at least eight cycles of its own clock, so that the other side's
-synchronizer cannot miss a short reset. While the other side is in reset, and for two cycles after,
-a receiver takes its reference value from its synchronizer, so the toggle that a reset clears never
-looks like a command or an acknowledge. Every crossing therefore survives a reset of either side
-alone.
+synchronizer cannot miss a short reset. In a reset window a receiver takes its reference value from
+its synchronizer, so the toggle that a reset clears never looks like a command or an acknowledge,
+and the core's done and read acknowledges copy their synchronized toggles as well, so that both
+sides agree when the window closes. The core's window lasts while its own stretched level is high,
+12 core cycles after its internal reset, and while the fabric's level is high and for two cycles
+after. The 12 cycles cover a toggle that the fabric sends on its last edge before it sees the core
+reset: the level takes two fab_clk cycles to be seen there, and the toggle at most one core period
+of crossing delay and two core cycles of synchronizer, which needs 10 cycles at 666.6 ps, and 11
+when the first synchronizer stage resolves late. The fabric side sends no toggle
+while it sees the core in reset, so a toggle sent before that reaches the core inside the window
+of the reset that ends its command. The fabric side raises its level on the edge after the last
+one on which it can send, and returns its toggles and the values that they qualify to their reset
+values one edge later, so the core takes a command sent on that last edge before the level and
+then sees it ended by the reset. Busy clears when the done toggle equals the command toggle, and
+the command's interrupt is raised only when that happens outside the core reset's window. Every
+crossing therefore survives a reset of either side alone, and a later command is never affected.
+
+After a fabric reset alone the core may still be ending the aborted work, which owns the histogram
+SRAMs and can wait without bound for the result receiver. Until the fabric side has seen the core
+idle, a histogram read gets ERROR rather than waiting. An abort written in that time belongs to the
+command that waits behind the aborted work, so the core takes it with that command, which then ends
+at once as aborted.
 
 A core reset alone returns the buffer, lanes, control, extrapolator and result port to idle,
 ends an outstanding command, and leaves the registers as they are. A fabric reset alone returns the
@@ -497,11 +520,12 @@ V7, which the kit's deck needs between V6 cuts, and 0.098 um on V8, whose cuts n
 Scan
 ----
 
-Every flop but the four asynchronous reset flops is a scan flop (SDFHx1, whose QN output inverts
-the chain). There are 16 chains of at most 1,500 flops, stitched by location after the first
-global placement, with fab_clk flops on chains of their own, so no chain crosses domains. No chain
-ends on a synchronizer's first stage. Clock gates are ICGx1 or stronger with their test enable on
-scan_en, which has a buffer tree.
+Every flop but the eight asynchronous flops (four in the reset synchronizers, three at the ports
+and the core reset flag) is a scan flop (SDFHx1, whose QN output inverts the chain). There are 16
+chains of at most 1,500 flops, stitched by location after the first global placement, with fab_clk
+flops on chains of their own, so no chain crosses domains. No chain ends on a synchronizer's first
+stage, also where an inverter or buffer stands before that stage. Clock gates are ICGx1 or stronger
+with their test enable on scan_en, which has a buffer tree.
 
 Release 1.1
 -----------

@@ -38,7 +38,7 @@ module vber_reset_sync (
   assign rst = r2;
   assign in_reset = r1;
 
-  // output port flops only
+  // the port flops and the core reset flag, which take the reset at once
   assign port_rst_n = !second_qn;
 
 endmodule

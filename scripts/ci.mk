@@ -3,16 +3,16 @@ include tools/unit.mk
 
 CI := build/ci
 CI_FIRST :=
-CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff-lp ci-signoff-compact ci-signoff-g1500 ci-unit-bad \
-  ci-reset-cases ci-equiv
+CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff-lp ci-signoff-compact ci-unit-bad ci-reset-cases ci-equiv
 CI_LANE_2 := ci-flow-lp ci-floorplan-lp route-gate-lp route-gate-bad ci-lp-checks ci-views-lp
 CI_LANE_3 := ci-flow-compact ci-floorplan-compact route-gate-compact ci-compact-checks ci-views-compact
-CI_LANE_4 := ci-flow-g1500 ci-floorplan-g1500 route-gate-g1500 ci-views-g1500
+CI_LANE_4 := ci-flow-g1500 ci-floorplan-g1500 route-gate-g1500 ci-views-g1500 ci-signoff-g1500
 CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 
 # The bench's sources and the low-power synthesis, which two layouts take, come first. Then four
 # lanes run side by side: the checks without layout and the equivalence proof, the low-power layout
-# with its checks, the compact layout with its checks, and the speed grade with its checks. Each step runs in a make of its own, so
+# with its checks, the compact layout with its checks, and the speed grade with its checks and its
+# bench, whose sources differ by the settings interrupt. Each step runs in a make of its own, so
 # that it sees the files of the steps before it in its lane. CI fails if any step failed. Step times
 # go to build/ci/times.txt and each step's output to build/ci/logs.
 ci_lane = for step in $(2); do \
