@@ -78,7 +78,7 @@ reason = "commands and histogram read requests cross as toggles, and the fabric 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.core_done_toggle", "u_core_regs.core_read_toggle", "u_core_regs.core_reset_flag", "u_core_regs.core_idle"]
+from = ["u_core_regs.core_done_toggle", "u_core_regs.core_read_toggle", "u_core_regs.u_reset_flag", "u_core_regs.core_idle"]
 reason = "completion and read acknowledges cross as toggles, the core reset and idle status as levels, each through a two-flop synchronizer in the fabric domain"
 
 [[crossing]]
