@@ -169,12 +169,16 @@ lp-lef-same-bad: $(LP_VIEWS)/vber_ss.lib
 	@grep "^FAIL lef-same" $(LP)/checks/lef_bad.log
 	@echo "lp-lef-same-bad: the moved pin was caught"
 
-# equivalence of the low-power final netlist, whose gates were merged after synthesis, with the 1.1 RTL;
-# it gives no answer on p4 (runs/lp.rst), a listed miss, so CI does not run it
-.PHONY: lp-equiv
+# equivalence of the low-power final netlist, whose gates were merged after synthesis, and of its
+# synthesis with the RTL; both give no answer (tools/README.rst), a listed miss, so CI does not run them
+.PHONY: lp-equiv lp-synth-equiv
 lp-equiv: $(LP_FLOW)/final.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LP_FLOW)/final.v EQUIV_HINTS=$(LP)/synth_hints \
 	  EQUIV_NAME=lp_final RTL_FILES="$(SRC_RTL_FILES)"
+
+lp-synth-equiv: $(LP)/synth.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LP)/synth.v EQUIV_HINTS=$(LP)/synth_hints \
+	  EQUIV_NAME=lp_synth RTL_FILES="$(SRC_RTL_FILES)"
 
 # every bank gate of the final layout near the centre of its registers (review L1): at most 40 um,
 # two thirds of the 61 um at which the first merge's gates stood in another lane's region

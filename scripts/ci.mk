@@ -3,15 +3,15 @@ include tools/unit.mk
 
 CI := build/ci
 CI_FIRST :=
-CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff-lp ci-signoff-compact ci-unit-bad ci-reset-cases ci-equiv
-CI_LANE_2 := ci-flow-lp ci-floorplan-lp route-gate-lp route-gate-bad ci-lp-checks ci-views-lp
+CI_LANE_1 := ci-model ci-extrap ci-extrap-bad g1500-sdc-check ci-signoff-lp ci-signoff-compact ci-unit-bad ci-reset-cases
+CI_LANE_2 := ci-flow-lp ci-floorplan-lp route-gate-lp route-gate-bad ci-equiv ci-lp-checks ci-views-lp
 CI_LANE_3 := ci-flow-compact ci-floorplan-compact route-gate-compact ci-compact-checks ci-views-compact
 CI_LANE_4 := ci-flow-g1500 ci-floorplan-g1500 route-gate-g1500 ci-views-g1500 ci-signoff-g1500
 CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 
 # The bench's sources and the low-power synthesis, which two layouts take, come first. Then four
-# lanes run side by side: the checks without layout and the equivalence proof, the low-power layout
-# with its checks, the compact layout with its checks, and the speed grade with its checks and its
+# lanes run side by side: the checks without layout, the low-power layout with its equivalence
+# and checks, the compact layout with its checks, and the speed grade with its checks and its
 # bench, whose sources differ by the settings interrupt. Each step runs in a make of its own, so
 # that it sees the files of the steps before it in its lane. CI fails if any step failed. Step times
 # go to build/ci/times.txt and each step's output to build/ci/logs.
@@ -83,11 +83,11 @@ ci-unit-bad: sources
 ci-reset-cases: sources
 	$(MAKE) --no-print-directory -k fab-reset-wait reset-cases reset-cases-bad
 
-# eqcheck on the low-power synthesis, which both layouts take; the final netlists, whose gates were
-# merged after synthesis, give no answer (runs/lp.rst)
+# Equivalence of the low-power final netlist with its synthesis and with the RTL, by the sign-off
+# command's checks, which stand in for the own proof: on the mended sources that proof gives no
+# answer for the synthesis nor the final netlist (tools/README.rst).
 ci-equiv:
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LP)/synth.v EQUIV_HINTS=$(LP)/synth_hints EQUIV_NAME=lp_synth \
-	  RTL_FILES="$(SRC_RTL_FILES)"
+	signoff run signoff/vber_lp.toml --only equiv,rtl --out $(CI)/signoff_lp_equiv
 
 # release 1.4: the low-power layout through its timing round, in the 1.1 footprint
 ci-flow-lp:
