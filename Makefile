@@ -160,15 +160,15 @@ signoff:
 	status=0; \
 	signoff run signoff/vber_lp.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) lp-checks || status=1; \
-	$(MAKE) lp-gated lp-lef-same lp-gate-distance lp-views-sdc lp-check-floorplan || status=1; \
+	$(MAKE) -k lp-gated lp-lef-same lp-gate-distance lp-views-sdc lp-check-floorplan || status=1; \
 	$(MAKE) compact-views || status=1; \
 	signoff run signoff/vber_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) compact-checks || status=1; \
-	$(MAKE) compact-gated compact-gate-distance compact-lef-pins compact-check-floorplan compact-views-sdc || status=1; \
+	$(MAKE) -k compact-gated compact-gate-distance compact-lef-pins compact-check-floorplan compact-views-sdc || status=1; \
 	$(MAKE) g1500-views || status=1; \
 	signoff run signoff/vber_1500.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) g1500-checks || status=1; \
-	$(MAKE) g1500-lef-same g1500-views-sdc g1500-check-floorplan || status=1; \
+	$(MAKE) -k g1500-lef-same g1500-views-sdc g1500-check-floorplan || status=1; \
 	$(MAKE) -k fab-reset-wait reset-cases || status=1; \
 	exit $$status
 
