@@ -7,16 +7,21 @@ not support. Release 1.2 adds a 1.5 GHz speed grade of the 1.1 block, laid out a
 and pins, so that an integrator swaps one abstract for the other. Release 1.3 lays the grade out
 again with spare cells, and then adds an interrupt for refused settings on them as a change of the
 metal masks M1 to M5 alone. Release 1.4 lays the 1.1 block out again for power, in the same die
-and pins at 1.35 GHz, with 9.6% less power on the workload.
+and pins at 1.35 GHz, with 9.6% less power on the workload, and release 1.5 lays that block out in
+a die a tenth smaller. After release 1.5 the ports and crossings were mended against resets, and
+releases 1.3, 1.4 and 1.5 were laid out again from the mended sources (last section). The layouts
+of releases 1.0 to 1.3 before that, with their ECOs, build from the tree of commit cee8242, whose
+README gives their figures.
 
-The RTL of 1.0 is frozen (``runs/rtl_freeze.rst``). Release 1.1 changes it only by the patches in
-``eco/``, and the grade uses the 1.1 sources unchanged.
+The RTL of 1.0 was frozen (``runs/rtl_freeze.rst``). Release 1.1 changed it by the patches in
+``eco/``, which ``rtl/`` now holds, and the grade used the 1.1 sources unchanged.
 
 Runs
 ----
 
 Each release was judged by one whole sign-off run, ``make signoff SIGNOFF_FLAGS=--record`` on a
-clean checkout, which rebuilt the earlier layouts too.
+clean checkout, which rebuilt the earlier layouts too, but r25, which ran the compact layout's
+configuration alone.
 
 =======  ================================  ===  =======  ============================================
 Release  Layout and record                 Run  Commit   Earlier layouts in the same run
@@ -29,6 +34,9 @@ Release  Layout and record                 Run  Commit   Earlier layouts in the 
 1.3      base b2 (``runs/s1500.rst``)      r23  027bfe5  1.0, 1.1 and the grade byte for byte with
          and ECO e2 (``runs/m1500.rst``)                 their figures
 1.4      p4, ``runs/lp.rst``               r24  47dc90b  1.0 to 1.3 with their figures unchanged
+1.5      c15, ``runs/compact.rst``         r25  b22f34f  its own configuration alone
+1.4,     the mended sources,               r26  a5c9541  the grade (1.3) laid out again, not signed
+1.5      ``runs/reset_mend.rst``                         off
 =======  ================================  ===  =======  ============================================
 
 The grade of release 1.2 is judged against its own limits, those of the block but a core period of
@@ -40,8 +48,7 @@ are estimates.
 Figures of 1.0, 1.2 and the 1.3 base
 ------------------------------------
 
-The README gives the figures of the layouts that are taken today (1.1, the 1.3 ECO and 1.4). Those
-of the layouts that they replace follow. Every target was met, the size within 6% of the estimate.
+The figures of the layouts that 1.1, the 1.3 ECO and the first 1.4 replaced follow. Every target was met, the size within 6% of the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -618,3 +625,39 @@ and the compact floorplan check run in CI, and power at a second bench seed is r
 ``runs/power_seeds.rst``. Open at the end of the release's work: the seven-layout run from a
 clean checkout, the DRC draws to 85% of the compact die's windows, a second workload stimulus, the
 tree-stage insertion and the global-route overflow of the chosen floorplan.
+
+Port reset and crossing mends
+-----------------------------
+
+The sources of every earlier layout let smp_ready and res_valid stay up for two core_clk edges of a
+core reset and irq for three fab_clk edges of a fabric reset, could part busy from the core's view
+of a command next to a short core reset, held a histogram read after a fabric reset for as long as
+the result receiver refused a tally, lost a COMMAND whose wait ended on the edge where the internal
+fabric reset asserts, and handed the integrator constraints that need the sign-off installation.
+The mends (:doc:`plan`, Resets and Crossings; :doc:`interface`, Reset and Where requests meet):
+
+- smp_ready, res_valid and irq, and the core reset flag that the fabric reads, come from flops that
+  the output stage of their domain's reset synchronizer sets at once; the internal resets still
+  assert on one edge from the two ordinary flops behind it. The layout holds the reset's wires to
+  those flops short, so the core ports fall within 0.5 ns of core_rst_n (own check ``reset-drop``).
+- The fabric side sends no toggle while it sees the core in reset, raises its own reset level on
+  the edge after the last one on which it can send and resets its toggles one edge later. The core's
+  window lasts 12 cycles after its own reset and copies the synchronized toggles into its
+  acknowledges, busy clears only on equal toggles, and an abort after a fabric reset belongs to the
+  command that waits behind the aborted work.
+- A histogram read after a fabric reset gets ERROR until the core has been seen idle.
+- The views hold resolved SDC of both modes at each corner (:doc:`integration`).
+
+An independent reading of the mended plan gave the findings R1 to R9 of :doc:`design_review`, and
+the unit tests ``make fab-reset-wait reset-cases`` (with ``reset-cases-bad``, whose patches put each
+fault back) cover every case. The 1.1 patches were folded into ``rtl/`` and ``model/``; the locked
+bench patch still applies to a copy of ``tb/``. Releases 1.3, 1.4 and 1.5 were laid out again from
+these sources: 1.4 and 1.5 with their earlier floorplans and settings, and 1.3 as a new layout of
+the grade with the settings interrupt (``g1500/`` patches) in the 1.1 footprint, where it was a
+metal-only ECO on the spare base before. The trials are in ``runs/reset_mend.rst``.
+
+The whole run r26 (``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit a5c9541, 117
+minutes) gave SIGNOFF PASS on 1.4 (29 checks) and 1.5 (30 checks), with every own check passing but
+the gated-flop check, and SIGNOFF FAIL on the grade, whose three misses stand in
+``signoff/pending``. The grade is therefore not offered, and releases 1.4 and 1.5 are the layouts
+that an integrator can take. The README gives their figures.

@@ -57,6 +57,9 @@ p2    1.4, one gate an enable     sign-off    +14.1 (s) 0.0        +9.5   n/a   
 p3    1.4, nearest gate kept      sign-off    +14.4 (s) 0.0        +9.0   n/a      0     n/a               n/a
 p4    1.4, tree balanced again    sign-off    +16.9 (s) 0.0        +9.2   26       0     76,967            10,893 / 26,342 (65%)
 r24   six layouts, whole run      sign-off    +16.9 (s) 0.0        +9.2   26       0     76,967            10,893 / 26,342 (65%)
+r26   1.4, mended sources, whole  sign-off    +15.5 (s) 0.0        +10.3  63       0     74,094            10,603 / 26,052 (64%)
+r26   1.5, the same run           sign-off    +14.9 (s) 0.0        +9.7   15       0     74,610            10,617 / 26,066 (71%)
+r26   1.3 grade, the same run     sign-off    +26.7 (s) 0.0        +8.9   109      0     78,694            11,656 / 27,105 (66%)
 ===== ============================ =========== ========= ========== ====== ======== ===== ================= =========================
 
 (s) marks a sign-off figure. The trials t2 to t7 are the grid's, built from the same netlist and
@@ -105,6 +108,13 @@ sums are in ``lp.rst``), gave SIGNOFF PASS on the six configurations with every 
 layout, and its row gives p4's figures. Its excerpts for 1.4 are ``reports/signoff_r24_lp.txt``
 and ``reports/own_checks_r24_lp.txt``.
 
+r26 is the whole run of the three layouts built from the mended sources (``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit a5c9541, 117 minutes, ``reset_mend.rst``).
+It gave SIGNOFF PASS on 1.4 (29 checks) and 1.5 (30 checks) and SIGNOFF FAIL on the grade (clock
+slew at TT and the drop on VSS, now rows of ``signoff/pending``). Its core_clk figure for the grade
+is at 666.6 ps. The excerpts are ``reports/signoff_r26_lp.txt``, ``reports/signoff_r26_compact.txt``,
+``reports/signoff_r26_1500.txt`` and ``reports/own_checks_r26.txt``.
+
 The records are ``place_groups.rst`` (r01, r02), ``place_flavour.rst``
 (r03 to r05), ``place_capture.rst`` (r04, r06, r07),
 ``place_lanes.rst`` (r08 to r10), ``cts_tree.rst`` (r11),
@@ -115,8 +125,10 @@ release 1.0), ``eco1.rst`` (r21, the release 1.1 ECO and its release run) and ``
 (g0 to g2, the speed grade, with its class reports and layout picture in ``g1500/``), ``s1500.rst``
 (b0 to b2, the spare base, with ``s1500/``) and ``m1500.rst`` (e1, e2, the metal-only ECO, with
 ``m1500/``) and ``lp.rst`` (p0 to p4, the low-power layout of release 1.4, with ``lp/``) and ``compact.rst``
-(c1 to c15 and r25, the compact layout of release 1.5, with ``compact/``). ``area/lp_area.rst``
-splits the 1.4 die by use, and ``power_seeds.rst`` gives power at two bench seeds.
+(c1 to c15 and r25, the compact layout of release 1.5, with ``compact/``) and ``reset_mend.rst``
+(t1 to t4 and r26, the layouts of the mended sources). ``area/lp_area.rst``
+splits the 1.4 die by use, and ``power_seeds.rst`` gives the own power estimate at the workload and
+at the backpressure test.
 ``pdn_ir.rst`` records the grid trial pdn_1, which was not adopted, and ``bench_survivors.rst``
 the tests for the mutants that survived at freeze. ``vber_routed.png`` is the layout of r20, and
 ``eco1_regs_before.png`` and ``eco1_regs_after.png`` show the register block around the ECO's
