@@ -48,18 +48,25 @@ if {$step eq "netlist"} {
   exit 0
 }
 
-# the workload run
+# the bench run
 set saif $::env(POWER_SAIF)
 if {$::env(POWER_BENCH_LOG) ne ""} {
+  set bench_args [string trim $::env(POWER_BENCH)]
   set bench [read_text $::env(POWER_BENCH_LOG)]
   set lines [lsearch -all -inline -not -regexp [split [string trim $bench] \n] {^- }]
   if {[lindex $lines end] ne "BENCH PASS" || [string match "*BENCH FAIL*" $bench]} {
-    fail "the workload run did not pass, see $::env(POWER_BENCH_LOG)"
+    fail "the bench run ($bench_args) did not pass, see $::env(POWER_BENCH_LOG)"
   }
-  if {![regexp {FIGURE pass_cycles (\d+)} $bench -> cycles]} {
-    set cycles "unknown"
+
+  # Only the workload prints pass figures. The bench runs the workload when no test is named.
+  set workload [expr {[regexp {(^|\s)\+test=workload(\s|$)} $bench_args] || ![regexp {\+test=} $bench_args]}]
+  if {[regexp {FIGURE pass_cycles (\d+)} $bench -> cycles]} {
+    set activity_source "bench run $bench_args ($cycles pass cycles)"
+  } elseif {$workload} {
+    fail "the workload run printed no pass cycles, see $::env(POWER_BENCH_LOG)"
+  } else {
+    set activity_source "bench run $bench_args"
   }
-  set activity_source "workload run ($cycles pass cycles)"
 } else {
   set activity_source "activity file $saif, not simulated here"
 }

@@ -1,90 +1,107 @@
-# the power estimate of each release's final layout on the workload at two bench seeds
+# the power estimate of each release's final layout on two bench stimuli
 
-POWER_SEEDS_RELEASES ?= 1.4 1.5
-POWER_SEEDS ?= 1 2
-POWER_SEEDS_OUT ?= build/power/seeds
-# with 1, a finished estimate of the same DEF and SPEF is kept rather than run again
-POWER_SEEDS_KEEP ?=
+POWER_STIMULI_RELEASES ?= 1.3 1.4 1.5
+POWER_STIMULI ?= workload backpressure
+POWER_STIMULI_OUT ?= build/power/stimuli
+# with 1, a finished estimate of the same inputs is kept rather than run again; with only, nothing
+# is run and an estimate that is not kept gets a row that says so
+POWER_STIMULI_KEEP ?=
 
-# final layouts by release
-POWER_SEEDS_LAYOUT_1.4 ?= build/lp/flow
-POWER_SEEDS_LAYOUT_1.5 ?= build/compact/flow
+# bench plusargs by stimulus
+POWER_STIMULUS_workload ?= +test=workload
+POWER_STIMULUS_backpressure ?= +test=backpressure +seed=1
 
-power_seeds_layouts = $(foreach release,$(POWER_SEEDS_RELEASES),$(release):$(or $(POWER_SEEDS_LAYOUT_$(release)),none))
+# final layouts, bench sources and constraints by release
+POWER_LAYOUT_1.3 ?= build/g1500/flow
+POWER_LAYOUT_1.4 ?= build/lp/flow
+POWER_LAYOUT_1.5 ?= build/compact/flow
+POWER_SOURCES_1.3 ?= build/g1500/src
+POWER_SOURCES_1.4 ?= build/src
+POWER_SOURCES_1.5 ?= build/src
+POWER_SDC_1.3 ?= constraints/func_1500.sdc
+POWER_SDC_1.4 ?= constraints/func.sdc
+POWER_SDC_1.5 ?= constraints/func.sdc
 
-# one row of the table from an estimate's summary, bench log and activity file
-define power_seeds_row
-awk -v release=$$release -v seed=$$seed -v minutes=$$minutes \
-  -v run="$$(grep -h '^FIGURE pass_cycles' $$out/bench.log | cut -d' ' -f3)" \
-  -v turn="$$(grep -h '^FIGURE turnaround_cycles' $$out/bench.log | cut -d' ' -f3)" \
-  -v verdict="$$(grep -h '^BENCH ' $$out/bench.log | tail -1)" \
-  -v duration="$$(head -20 $$out/activity.saif | sed -n 's/^(DURATION \([0-9]*\))/\1/p')" \
-  '$$1 == "total_mw" { total = $$2 } $$1 == "cells_mw" { cells = $$2 } \
-   $$1 == "sram_liberty_mw" { liberty = $$2 } $$1 == "sram_estimate_mw" { fixed = $$2 } \
-   $$1 == "signoff_comparable_mw" { comparable = $$2 } \
-   END { \
-     if (comparable == "" || cells == "" || liberty == "" || fixed == "" || run == "" || duration == "") exit 1; \
-     printf "%-8s %-5s %9.3f %9.3f %10.3f  %-10s %-8s %-11s %-11.1f %7.1f\n", release, seed, comparable, cells, \
-       liberty + fixed, run, turn, verdict, duration / 1000, minutes }' $$out/summary.txt
-endef
+power_stimuli_rows = $(foreach release,$(POWER_STIMULI_RELEASES),$(foreach stimulus,$(POWER_STIMULI),\
+  $(POWER_STIMULI_OUT)/$(release)_$(stimulus).row))
+power_stimuli_format = %-8s %-13s %9s %9s %10s %10s %10s %-11s %-9s %-9s %7s\n
 
-.PHONY: power-seeds power-seeds-bad
-power-seeds:
-	@case "$(POWER_SEEDS_OUT)" in build/power/?*) ;; *) echo "FAIL power-seeds: POWER_SEEDS_OUT must lie under build/power/"; exit 1 ;; esac
-	@mkdir -p $(POWER_SEEDS_OUT)
-	@table=$(POWER_SEEDS_OUT)/table.txt; status=0; \
-	printf "%-8s %-5s %9s %9s %10s  %-10s %-8s %-11s %-11s %7s\n" release seed total_mW cells_mW macros_mW \
-	  pass_cyc turnarnd bench traced_ns minutes > $$table.new; \
-	for entry in $(power_seeds_layouts); do \
-	  release=$${entry%%:*}; layout=$${entry#*:}; \
-	  for seed in $(POWER_SEEDS); do \
-	    out=$(POWER_SEEDS_OUT)/$${release}_s$$seed; \
-	    if [ ! -r $$layout/final.def ]; then \
-	      printf "%-8s %-5s not built (no %s/final.def)\n" $$release $$seed $$layout >> $$table.new; \
-	      echo "FAIL power-seeds: release $$release is not built, no $$layout/final.def"; status=1; continue; \
-	    fi; \
-	    if [ ! -r $$layout/final_typical.spef ]; then \
-	      printf "%-8s %-5s no typical SPEF beside %s/final.def\n" $$release $$seed $$layout >> $$table.new; \
-	      echo "FAIL power-seeds: release $$release has no $$layout/final_typical.spef"; status=1; continue; \
-	    fi; \
-	    inputs="$$(md5sum $$layout/final.def $$layout/final_typical.spef)"; \
-	    if [ "$(POWER_SEEDS_KEEP)" = 1 ] && [ -r $$out/summary.txt ] && [ -r $$out.minutes ] && \
-	        [ "$$(cat $$out.inputs 2>/dev/null)" = "$$inputs" ]; then \
-	      echo "power-seeds: release $$release, seed $$seed kept from $$out"; \
-	      estimate=0; minutes=$$(cat $$out.minutes); \
-	    else \
-	      echo "power-seeds: release $$release, seed $$seed, $$layout/final.def into $$out"; \
-	      echo "$$inputs" > $$out.inputs; rm -f $$out.minutes; \
-	      start=$$(date +%s); \
-	      $(MAKE) --no-print-directory power-estimate POWER_DEF=$$layout/final.def POWER_SPEF=$$layout/final_typical.spef \
-	        POWER_SEED=$$seed POWER_OUT=$$out > $$out.log 2>&1; estimate=$$?; \
-	      minutes=$$(awk -v seconds=$$(( $$(date +%s) - start )) 'BEGIN { printf "%.1f", seconds / 60 }'); \
-	      test $$estimate -ne 0 || echo $$minutes > $$out.minutes; \
-	    fi; \
-	    if [ $$estimate -ne 0 ]; then \
-	      printf "%-8s %-5s estimate failed (exit %d), see %s.log\n" $$release $$seed $$estimate $$out >> $$table.new; \
-	      tail -5 $$out.log; echo "FAIL power-seeds: the estimate of release $$release at seed $$seed failed"; status=1; continue; \
-	    fi; \
-	    if ! $(power_seeds_row) >> $$table.new; then \
-	      printf "%-8s %-5s figures not found in %s\n" $$release $$seed $$out >> $$table.new; \
-	      echo "FAIL power-seeds: no figures in $$out/summary.txt or $$out/bench.log"; status=1; continue; \
-	    fi; \
-	    tail -1 $$table.new; \
-	  done; \
-	done; \
-	mv $$table.new $$table; \
+# toggles of the netlist's own nets, the NET block right below the design instance; the cells'
+# pins below it would count every net again at each load
+power_stimuli_toggles = '$$0 ~ /^ *\(INSTANCE dut *$$/ && !inside { inside = 1; base = depth } \
+  inside == 1 && depth == base + 2 && match($$0, /\(TC [0-9]+\)/) { sum += substr($$0, RSTART + 4, RLENGTH - 5) } \
+  { line = $$0; depth += gsub(/\(/, "", line) - gsub(/\)/, "", line); if (inside == 1 && depth <= base) inside = 2 } \
+  END { printf "%.0f", sum }'
+
+# One estimate and its row. A failed or missing input gives a row that says so and a .fail file,
+# and the recipe itself passes, so that the other estimates still run under -j.
+$(POWER_STIMULI_OUT)/%.row: FORCE
+	@release=$(word 1,$(subst _, ,$*)); stimulus=$(word 2,$(subst _, ,$*)); \
+	layout=$(POWER_LAYOUT_$(word 1,$(subst _, ,$*))); source=$(POWER_SOURCES_$(word 1,$(subst _, ,$*))); \
+	sdc=$(POWER_SDC_$(word 1,$(subst _, ,$*))); bench="$(POWER_STIMULUS_$(word 2,$(subst _, ,$*)))"; \
+	out=$(POWER_STIMULI_OUT)/$*; row=$@; rm -f $$row $$out.fail; \
+	failed() { printf "%-8s %-13s %s\n" $$release $$stimulus "$$1" > $$row; echo "FAIL power-stimuli: $$2" | tee $$out.fail; exit 0; }; \
+	test -n "$$layout" || failed "no layout folder" "release $$release has no POWER_LAYOUT_$$release"; \
+	test -n "$$bench" || failed "no plusargs" "stimulus $$stimulus has no POWER_STIMULUS_$$stimulus"; \
+	test -r $$layout/final.def || failed "not built (no $$layout/final.def)" "release $$release is not built, no $$layout/final.def"; \
+	test -r $$layout/final_typical.spef || failed "no typical SPEF in $$layout" "release $$release has no $$layout/final_typical.spef"; \
+	test -r $$source/design.json || failed "no sources at $$source" "release $$release has no $$source/design.json"; \
+	inputs="$$(md5sum $$layout/final.def $$layout/final_typical.spef $$source/design.json $$sdc; echo "bench $$bench")"; \
+	if [ -n "$(POWER_STIMULI_KEEP)" ] && [ -r $$out/summary.txt ] && [ -r $$out.minutes ] && \
+	    [ "$$(cat $$out.inputs 2>/dev/null)" = "$$inputs" ]; then \
+	  echo "power-stimuli: release $$release, $$stimulus kept from $$out"; minutes=$$(cat $$out.minutes); \
+	elif [ "$(POWER_STIMULI_KEEP)" = only ]; then \
+	  failed "not run" "no finished estimate of release $$release on $$stimulus in $$out"; \
+	else \
+	  echo "power-stimuli: release $$release, $$stimulus ($$bench) on $$layout/final.def into $$out"; \
+	  echo "$$inputs" > $$out.inputs; rm -f $$out.minutes; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory power-estimate POWER_DEF=$$layout/final.def POWER_SPEF=$$layout/final_typical.spef \
+	    POWER_SRC=$$source POWER_SDC=$$sdc POWER_BENCH="$$bench" POWER_OUT=$$out > $$out.log 2>&1 || \
+	    { tail -5 $$out.log; failed "estimate failed, see $$out.log" "the estimate of release $$release on $$stimulus failed"; }; \
+	  minutes=$$(awk -v seconds=$$(( $$(date +%s) - start )) 'BEGIN { printf "%.1f", seconds / 60 }'); \
+	  echo $$minutes > $$out.minutes; \
+	fi; \
+	toggles=$$(awk $(power_stimuli_toggles) $$out/activity.saif); \
+	duration=$$(head -20 $$out/activity.saif | sed -n 's/^(DURATION \([0-9]*\))/\1/p'); \
+	verdict=$$(grep -h '^BENCH ' $$out/bench.log | tail -1); \
+	cycles=$$(grep -h '^FIGURE pass_cycles' $$out/bench.log | cut -d' ' -f3); \
+	refused=$$(sed -n 's/^NOTE .* \([0-9]*\) refused cycles.*/\1/p' $$out/bench.log | tail -1); \
+	awk -v release=$$release -v stimulus=$$stimulus -v minutes=$$minutes -v toggles=$$toggles -v duration=$$duration \
+	  -v verdict="$$verdict" -v cycles="$${cycles:--}" -v refused="$${refused:-0}" -v format="$(power_stimuli_format)" \
+	  '$$1 == "cells_mw" { cells = $$2 } $$1 == "sram_liberty_mw" { liberty = $$2 } \
+	   $$1 == "sram_estimate_mw" { fixed = $$2 } $$1 == "signoff_comparable_mw" { comparable = $$2 } \
+	   END { \
+	     if (comparable == "" || cells == "" || liberty == "" || fixed == "" || duration == "" || toggles == 0) exit 1; \
+	     printf format, release, stimulus, sprintf("%.3f", comparable), sprintf("%.3f", cells), \
+	       sprintf("%.3f", liberty + fixed), sprintf("%.1f", duration / 1000), sprintf("%.1f", toggles / 1e6), \
+	       verdict, cycles, refused, minutes }' $$out/summary.txt > $$row || \
+	  failed "figures not found in $$out" "no figures in $$out/summary.txt, bench.log or activity.saif"; \
+	cat $$row
+
+.PHONY: power-stimuli power-stimuli-out power-stimuli-bad
+power-stimuli: $(power_stimuli_rows)
+	@table=$(POWER_STIMULI_OUT)/table.txt; \
+	printf "$(power_stimuli_format)" release stimulus total_mW cells_mW macros_mW traced_ns toggles_M \
+	  bench pass_cyc refused minutes > $$table; \
+	cat $(power_stimuli_rows) >> $$table; \
 	cat $$table; \
-	exit $$status
+	failures=$$(cat $(power_stimuli_rows:.row=.fail) 2>/dev/null | wc -l); \
+	test $$failures -eq 0 || { echo "FAIL power-stimuli: $$failures of $(words $(power_stimuli_rows)) estimates have no figures"; exit 1; }
+
+$(power_stimuli_rows): | power-stimuli-out
+power-stimuli-out:
+	@case "$(POWER_STIMULI_OUT)" in build/power/?*) ;; *) echo "FAIL power-stimuli: POWER_STIMULI_OUT must lie under build/power/"; exit 1 ;; esac
+	@mkdir -p $(POWER_STIMULI_OUT)
 
 # a release whose layout has no DEF must give a row that says so, and fail the target
-POWER_SEEDS_BAD := build/power/seeds_bad
-power-seeds-bad:
-	rm -rf $(POWER_SEEDS_BAD)
-	mkdir -p $(POWER_SEEDS_BAD)
-	@if $(MAKE) --no-print-directory power-seeds POWER_SEEDS_RELEASES=1.5 POWER_SEEDS_LAYOUT_1.5=$(POWER_SEEDS_BAD)/no_layout \
-	    POWER_SEEDS_OUT=$(POWER_SEEDS_BAD) > $(POWER_SEEDS_BAD)/run.log 2>&1; then \
-	  cat $(POWER_SEEDS_BAD)/run.log; echo "FAIL power-seeds-bad: the target passed a release with no layout"; exit 1; \
+POWER_STIMULI_BAD := build/power/stimuli_bad
+power-stimuli-bad:
+	rm -rf $(POWER_STIMULI_BAD)
+	mkdir -p build/power
+	@if $(MAKE) --no-print-directory power-stimuli POWER_STIMULI_RELEASES=1.5 POWER_LAYOUT_1.5=$(POWER_STIMULI_BAD)/no_layout \
+	    POWER_STIMULI_OUT=$(POWER_STIMULI_BAD) > $(POWER_STIMULI_BAD).log 2>&1; then \
+	  cat $(POWER_STIMULI_BAD).log; echo "FAIL power-stimuli-bad: the target passed a release with no layout"; exit 1; \
 	fi
-	@grep -c "^1.5 .* not built" $(POWER_SEEDS_BAD)/table.txt | grep -qx 2 || \
-	  { cat $(POWER_SEEDS_BAD)/run.log; echo "FAIL power-seeds-bad: no 'not built' row for each seed"; exit 1; }
-	@echo "power-seeds-bad: the release with no layout got 'not built' rows and failed the target, as it must"
+	@grep -c "^1.5 .* not built" $(POWER_STIMULI_BAD)/table.txt | grep -qx 2 || \
+	  { cat $(POWER_STIMULI_BAD).log; echo "FAIL power-stimuli-bad: no 'not built' row for each stimulus"; exit 1; }
+	@echo "power-stimuli-bad: the release with no layout got 'not built' rows and failed the target, as it must"
