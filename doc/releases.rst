@@ -659,5 +659,5 @@ metal-only ECO on the spare base before. The trials are in ``runs/reset_mend.rst
 The whole run r26 (``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit a5c9541, 117
 minutes) gave SIGNOFF PASS on 1.4 (29 checks) and 1.5 (30 checks), with every own check passing but
 the gated-flop check, and SIGNOFF FAIL on the grade, whose three misses stand in
-``signoff/pending``. The grade is therefore not offered, and releases 1.4 and 1.5 are the layouts
+``tb/pending``. The grade is therefore not offered, and releases 1.4 and 1.5 are the layouts
 that an integrator can take. The README gives their figures.

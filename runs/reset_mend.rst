@@ -80,4 +80,4 @@ The grade failed the sign-off clocks check on one clock pin at TT (62.4 ps of sl
 u_broadcast.lane_ref[1], 60 ps allowed) and the drop on VSS (3.18% at the west end of a row piece
 beside lane 1's histogram SRAM, under the clock leaf buffer clkbuf_leaf_12_core_clk), and its own
 clock report on the tree-stage database (389.9 ps of insertion, 380 allowed). No fix was tried in
-this run; the three stand in ``signoff/pending`` and the grade is not offered.
+this run; the three stand in ``tb/pending`` and the grade is not offered.

@@ -111,7 +111,7 @@ and ``reports/own_checks_r24_lp.txt``.
 r26 is the whole run of the three layouts built from the mended sources (``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout of commit a5c9541, 117 minutes, ``reset_mend.rst``).
 It gave SIGNOFF PASS on 1.4 (29 checks) and 1.5 (30 checks) and SIGNOFF FAIL on the grade (clock
-slew at TT and the drop on VSS, now rows of ``signoff/pending``). Its core_clk figure for the grade
+slew at TT and the drop on VSS, now rows of ``tb/pending``). Its core_clk figure for the grade
 is at 666.6 ps. The excerpts are ``reports/signoff_r26_lp.txt``, ``reports/signoff_r26_compact.txt``,
 ``reports/signoff_r26_1500.txt`` and ``reports/own_checks_r26.txt``.
 
