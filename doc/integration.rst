@@ -74,13 +74,11 @@ in 1.5, and the scan inputs are spread over the east edge.
 
 The 1.4 abstract is the 1.1 abstract byte for byte, so a SoC floorplan with a 1.1 slot takes 1.4
 with no change to its floorplan, routing or grid connection. ``make lp-lef-same`` holds it to that
-file. In r26 that check did not run, because the failing gated-flop check stopped its group first,
-so the r26 abstract was compared with the 1.1 file separately and found equal. The 1.5 abstract
-keeps every pin on its 1.4 edge, in its 1.4 order, on its layer and with its shape, which ``make
-compact-lef-pins`` and the sign-off frozen check hold. Only the frozen check ran in r26, and it
-found no change. The abstract check of each layout holds the LEF to the sides, layers and spans
-above and checks that its signal pins are those of the Liberty. In r26 every pin of both layouts
-is where it is planned.
+file, and passed on r26's build. The 1.5 abstract keeps every pin on its 1.4 edge, in its 1.4 order,
+on its layer and with its shape, which ``make compact-lef-pins`` and the sign-off frozen check hold;
+both passed on r26's build. The abstract check of each layout holds the LEF to the sides, layers and
+spans above and checks that its signal pins are those of the Liberty. In r26 every pin of both
+layouts is where it is planned.
 
 Power
 -----

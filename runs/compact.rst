@@ -132,9 +132,9 @@ SIGNOFF PASS, 30 checks, the lock included::
 
 The release run ``signoff run signoff/vber_compact.toml --release`` on the same layout (commit
 a2377a9, 36 minutes) gave SIGNOFF PASS with 31 checks, its record check within 2% of r25's figures.
-Its DRC draw, the draw without a seed, is recorded in ``compact/drc/vber_compact.txt``; the seeded
-draws are ``compact/drc/compact_drc_N.txt`` (``scripts/drc_windows.py --records runs/compact/drc
---total 392``, the compact die being 28 by 14 windows).
+Its DRC draw and two seeded draws (163 of the 392 windows, the compact die being 28 by 14 windows)
+were recorded in ``compact/drc`` at commit cee8242; the records there now are those of the layout
+built from the mended sources (``reset_mend.rst``).
 
 The own checks (``make compact-checks compact-gated compact-gate-distance compact-lef-pins
 compact-check-floorplan``, with the router's extraction) all passed but the clock report on the

@@ -81,3 +81,13 @@ u_broadcast.lane_ref[1], 60 ps allowed) and the drop on VSS (3.18% at the west e
 beside lane 1's histogram SRAM, under the clock leaf buffer clkbuf_leaf_12_core_clk), and its own
 clock report on the tree-stage database (389.9 ps of insertion, 380 allowed). No fix was tried in
 this run; the three stand in ``tb/pending`` and the grade is not offered.
+
+DRC draws of 1.5
+----------------
+
+The run's draw of the compact layout judged 79 of its 392 windows. Five seeded draws on the same
+layout (``signoff run signoff/vber_compact.toml --only drc --seed N``, seeds 1, 2, 3, 4 and 6, in a
+clone whose build equals r26's, final DEF MD5 f7d33ae8...) were clean as well, and together the six
+judged 207 windows (53%), recorded one file a draw in ``compact/drc`` (``scripts/drc_windows.py
+--records runs/compact/drc --total 392``). Further draws were stopped to leave the machine to the
+release runs, so 85% is not reached.
