@@ -69,6 +69,9 @@ global route overflow           63 tracks         15 tracks              109 tra
 placed cells                    74,094            74,610                 78,694
 =============================== ================= ====================== ========================
 
+The release runs (``signoff run ... --release``) on the same build gave SIGNOFF PASS with 30 checks
+on 1.4 and 31 on 1.5 (``reports/release_r26_lp.txt``, ``reports/release_r26_compact.txt``).
+
 Every own check of 1.4 and 1.5 passed but the gated-flop check, whose failure stopped the rest of
 that make line in this run: the abstract, gate-distance, resolved-SDC and floorplan checks of both
 layouts were run after it on the same build folder and passed. The gated-flop check finds the 52
